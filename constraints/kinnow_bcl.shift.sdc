@@ -35,7 +35,7 @@ set axi_inputs [get_ports -filter "direction == input" {s_axi_* scan_in[6]}]
 set axi_outputs [get_ports -filter "direction == output" {s_axi_* scan_out[6]}]
 set link_inputs [get_ports {call_ready scan_in[7]}]
 set link_outputs [get_ports {call_valid call_data[*] scan_out[7]}]
-set core_inputs [get_ports {rst_n test_mode scan_en rd_valid rd_sof rd_data[*]
+set core_inputs [get_ports {test_mode scan_en rd_valid rd_sof rd_data[*]
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_outputs [get_ports {rd_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
@@ -51,3 +51,22 @@ set_input_delay {*}$link_outside -max $budget $link_inputs
 set_input_delay {*}$link_outside -min 0.0 $link_inputs
 set_output_delay {*}$link_outside -max $budget $link_outputs
 set_output_delay {*}$link_outside -min 0.0 $link_outputs
+
+# Reset: rst_n is asynchronous to every clock, and test_mode passes it straight to the registers.
+# A test program must hold it inactive through every shift, because an asserted reset clears the
+# chains, and may change it only while the clocks are stopped; so it has no removal or hold check
+# against a shift edge. Its release to every register is bounded to one core period, as in the
+# functional mode, counted from the port.
+set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Call FIFO pointers between clk and link_clk
+# In shift, scan_en selects every flop's scan input and each chain holds one clock domain, so no
+# data crosses between clk and link_clk: the Gray pointer bits reach only the deselected data
+# inputs of the synchronisers' first stages. A hold check between the two trees (about 4.4 ns of
+# insertion on clk against 0.9 ns on link_clk at the slow corner in the routed top's sign-off run)
+# has no meaning there. Setup between them stays timed at the shift period.
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
+# The same for the write pointer bits, from clk into the link_clk synchronisers.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]

@@ -262,6 +262,7 @@ A read and a write that are both pending are served write first.
      - Sums SRAM word i = (address - 0x800) / 8 = region * 8 + class; address bit 2 selects the high half. The 64-bit word: [15:0] count, [39:16] lifetime sum, [63:40] intensity sum, of the region's last closed pass.
 
 Counters are 32 bits and wrap.
+A counter shows an event one ``clk`` cycle after it, and a counter clear also drops the events of the clear's own cycles.
 Configuration registers (``GATE``, ``THRESH``, ``MINPH``, ``CLAMP``) are copied into the lanes at each frame start, so a write takes effect for whole frames only, from the next frame start on.
 ``ADAPT`` and ``CTRL.adapt`` are read by the adaptation unit at each region close.
 

@@ -217,6 +217,7 @@ Centroid adaptation
 -------------------
 
 Two accumulator sets (the region being closed and the next one) hold, per class 0 to 4, a count (16 bits) and sums of L and I (24 bits each).
+Each sum keeps its carry out of bit 13 in a register until the set's next update, and is read with that carry added, so its value is exact in every cycle.
 A feature record with ``ft_dim`` = 0 adds to class ``ft_class`` of the set for ``ft_region``; a dim record only counts toward closing.
 A region closes when every lane has delivered its 64 records of that region, or at a short frame once the lanes have drained.
 At close the five classes are written to the sums SRAM (word region*8+c: [15:0] count, [39:16] L sum, [63:40] I sum) and the set is cleared.
@@ -233,6 +234,8 @@ If ``CTRL.adapt`` is set, the update engine then steps each class with a non-zer
    cL', cI' = clamp(step(cL, meanL), 0, 65535), clamp(step(cI, meanI), 0, 65535)
 
 One shared multiplier serves both features.
+The engine registers the table index from the count one cycle before it reads ``RTAB``, and the multiplier has three register stages (three partial products, then bits 24:0 of the product with their carry, then bits 48:25), so that no carry runs longer than 25 bits in one ``clk`` cycle.
+The index register adds one ``clk`` cycle to the update of each class with a non-zero count; the multiplier's third stage adds none, because the intensity mean is ready in the cycle the centroid word arrives, three cycles after its read is granted. Neither changes a result.
 The rounded step makes a centroid settle within half an integer unit of its mean from either side.
 Because a region is used again only in the next frame, the centroids of frame n+1 reflect the sums of frame n.
 
@@ -242,13 +245,16 @@ Call output
 A round-robin arbiter at ``clk`` takes one call per cycle from the four lane queues, adds the lane number (well = local index * 4 + lane) and writes it into the two-port FIFO on port A.
 Port B is read on ``link_clk``.
 The pointers cross as Gray codes through two-stage synchronisers, and a two-entry registered stage on ``link_clk`` drives ``call_``.
+The FIFO's words cross inside the SRAM, whose port B launches them on ``link_clk``, so the netlist has no path between the clocks for them; they are read only after the synchronised write pointer shows them written.
+In the shift mode the pointer bits reach only the deselected data inputs of the synchronisers, so hold between ``clk`` and ``link_clk`` is not checked there.
 
 AXI4-Lite
 ---------
 
 The slave runs on ``axi_clk``, which is ``clk`` divided by two and timed with it.
-Configuration registers are read by the ``clk`` domain directly.
+Configuration registers are read by the ``clk`` domain directly, except ``CTRL.enable``, which the ingest registers on ``clk`` first, because its paths through frame control would otherwise cross between the two clock trees; the enable is sampled only at a ``rd_sof`` or a frame's end, so the extra ``clk`` cycle is not seen at the interface.
 Counters live in the ``clk`` domain and are read directly.
+Each cycle's count pulses are registered before they are added, so a counter shows an event one ``clk`` cycle later.
 Accesses to the centroid and sums SRAMs are passed to the ``clk`` domain as a request toggle, which an edge detector turns into one request, because an ``axi_clk`` pulse lasts two ``clk`` cycles; a toggle returns the answer.
 
 Clocks, modes and test

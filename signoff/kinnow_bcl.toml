@@ -2,10 +2,16 @@
 include = "signoff/kinnow_bcl.limits.toml"
 design = "designs/kinnow_bcl.json"
 
+# The flow variant whose results are judged (-D variant=NAME): base is the flow's own
+[vars]
+variant = "base"
+# The lane's flow variant whose views and GDS the top holds (-D lane=NAME)
+lane = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/kinnow_bcl/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/kinnow_bcl/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/kinnow_bcl/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/kinnow_bcl/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/kinnow_bcl/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/kinnow_bcl/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,9 +37,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # The hardened lane, placed four times
 [[macro]]
 name = "bcl_lane"
-lef = "build/flow/results/ihp-sg13g2/bcl_lane/base/bcl_lane.lef"
-gds = "build/flow/results/ihp-sg13g2/bcl_lane/base/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/bcl_lane/base/bcl_lane_slow.lib", typical = "build/flow/results/ihp-sg13g2/bcl_lane/base/bcl_lane_typ.lib", fast = "build/flow/results/ihp-sg13g2/bcl_lane/base/bcl_lane_fast.lib" }
+lef = "build/flow/results/ihp-sg13g2/bcl_lane/$lane/bcl_lane.lef"
+gds = "build/flow/results/ihp-sg13g2/bcl_lane/$lane/6_final.gds"
+lib = { slow = "build/flow/results/ihp-sg13g2/bcl_lane/$lane/bcl_lane_slow.lib", typical = "build/flow/results/ihp-sg13g2/bcl_lane/$lane/bcl_lane_typ.lib", fast = "build/flow/results/ihp-sg13g2/bcl_lane/$lane/bcl_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -52,10 +58,10 @@ scheme = "synchroniser"
 from = ["u_call_write.write_gray", "u_call_read.read_gray"]
 reason = "call FIFO pointers cross as Gray codes through two-stage synchronisers"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_call_fifo.u_macro"]
-reason = "call FIFO words are read on link_clk only after the synchronised write pointer shows them written"
+# The call FIFO's words cross inside RM_IHPSG13_2P_512x32 (port A on clk, port B on link_clk),
+# which the crossings check does not see: in the netlist port B's data is launched on link_clk and
+# no path joins the two ports, so no [[crossing]] entry can name them. The read is qualified by the
+# synchronised write pointer; the bench compares every call with link_clk periods of 4, 10 and 25 ns.
 
 # Coverage points that no input reaches
 [[coverage.exclude]]

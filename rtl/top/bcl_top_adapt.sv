@@ -2,7 +2,9 @@
 // Two accumulator sets, chosen by region bit 0, take up to four feature records a cycle and keep
 // per class a count and the sums of lifetime and intensity; a dim record only counts toward closing.
 // Records pass a slice and an addend stage, which forms each set's and class's sum of the cycle's
-// records, so that the accumulators add one registered value. A set closes when each lane has
+// records, so that the accumulators add one registered value. The slice also registers each record's
+// decode (set hit, and class take per set), so that no single slice register fans out to every
+// class adder of both sets. A set closes when each lane has
 // delivered its 64 records of the region, or on a flush request once both stages are empty: its five
 // class words go to the sums memory, the set is cleared and the region is queued for the update
 // engine when CTRL.adapt is set.
@@ -41,39 +43,45 @@ module bcl_top_adapt (
     C_CLEAR
   } close_state_t;
 
-  // Long-wire slice from the lanes
-  logic [3:0]       record_valid_q;
-  logic [3:0]       record_dim_q;
-  logic [3:0][2:0]  record_class_q;
-  logic [3:0][4:0]  record_region_q;
-  logic [3:0][11:0] record_lifetime_q;
-  logic [3:0][11:0] record_intensity_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      record_valid_q <= '0;
-    end else begin
-      record_valid_q <= ft_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    record_dim_q       <= ft_dim;
-    record_class_q     <= ft_class;
-    record_region_q    <= ft_region;
-    record_lifetime_q  <= ft_lifetime;
-    record_intensity_q <= ft_intensity;
-  end
-
-  // Record decode
-  logic [1:0][3:0] record_hit;
+  // Long-wire slice from the lanes, with each record's decode: the set it hits and, per set and
+  // class, whether it adds to that class (not dim)
+  logic [3:0]            record_valid_q;
+  logic [3:0][4:0]       record_region_q;
+  logic [3:0][11:0]      record_lifetime_q;
+  logic [3:0][11:0]      record_intensity_q;
+  logic [1:0][3:0]       record_hit;
+  logic [1:0][4:0][3:0]  record_take;
+  logic [1:0][3:0]       record_hit_q;
+  logic [1:0][4:0][3:0]  record_take_q;
 
   always_comb begin
     for (int set = 0; set < 2; set++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        record_hit[set][lane] = record_valid_q[lane] && record_region_q[lane][0] == 1'(set);
+        record_hit[set][lane] = ft_valid[lane] && ft_region[lane][0] == 1'(set);
+        for (int class_index = 0; class_index < 5; class_index++) begin
+          record_take[set][class_index][lane] = record_hit[set][lane] && !ft_dim[lane]
+                                             && ft_class[lane] == 3'(class_index);
+        end
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid_q <= '0;
+      record_hit_q   <= '0;
+      record_take_q  <= '0;
+    end else begin
+      record_valid_q <= ft_valid;
+      record_hit_q   <= record_hit;
+      record_take_q  <= record_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_region_q    <= ft_region;
+    record_lifetime_q  <= ft_lifetime;
+    record_intensity_q <= ft_intensity;
   end
 
   // Pair sums, shared by every class and set
@@ -104,7 +112,7 @@ module bcl_top_adapt (
     for (int set = 0; set < 2; set++) begin
       addend_region[set] = '0;
       for (int lane = 3; lane >= 0; lane--) begin
-        if (record_hit[set][lane]) begin
+        if (record_hit_q[set][lane]) begin
           addend_region[set] = record_region_q[lane];
         end
       end
@@ -121,9 +129,7 @@ module bcl_top_adapt (
 
       // Each lane pair adds a single value, a lane's or the pair sum; then one add per pair
       always_comb begin
-        for (int lane = 0; lane < 4; lane++) begin
-          take[lane] = record_hit[set][lane] && !record_dim_q[lane] && record_class_q[lane] == 3'(class_index);
-        end
+        take = record_take_q[set][class_index];
         unique case (take[1:0])
           2'b01:   {lifetime_low, intensity_low} = {13'(record_lifetime_q[0]), 13'(record_intensity_q[0])};
           2'b10:   {lifetime_low, intensity_low} = {13'(record_lifetime_q[1]), 13'(record_intensity_q[1])};
@@ -159,7 +165,7 @@ module bcl_top_adapt (
       addend_lifetime_q  <= '0;
       addend_intensity_q <= '0;
     end else begin
-      addend_hit_q       <= record_hit;
+      addend_hit_q       <= record_hit_q;
       addend_region_q    <= addend_region;
       addend_count_q     <= addend_count;
       addend_lifetime_q  <= addend_lifetime;
@@ -200,13 +206,19 @@ module bcl_top_adapt (
     logic [4:0]       region_q;
     logic [3:0][6:0]  records_q;
     logic [4:0][15:0] count_q;
-    logic [4:0][23:0] lifetime_q;
-    logic [4:0][23:0] intensity_q;
+    logic [4:0][13:0] lifetime_low_q;
+    logic [4:0]       lifetime_carry_q;
+    logic [4:0][9:0]  lifetime_high_q;
+    logic [4:0][13:0] intensity_low_q;
+    logic [4:0]       intensity_carry_q;
+    logic [4:0][9:0]  intensity_high_q;
     logic [4:0]       region_next;
     logic [3:0][6:0]  records_next;
     logic [4:0][15:0] count_next;
-    logic [4:0][23:0] lifetime_next;
-    logic [4:0][23:0] intensity_next;
+    logic [4:0][14:0] lifetime_low_next;
+    logic [4:0][9:0]  lifetime_high_next;
+    logic [4:0][14:0] intensity_low_next;
+    logic [4:0][9:0]  intensity_high_next;
 
     // The set's registers move only on a record, a clear or during reset
     bcl_clock_gate u_gate (
@@ -218,6 +230,9 @@ module bcl_top_adapt (
 
     // Add the addend stage; a clear and new records in one cycle keep the new records.
     // The clear selects after the adders, so that its decode and fanout do not lead the carry chains.
+    // The sums split after bit 13, the addend's width: the carry out of the low part is registered
+    // and added to the high part at the set's next clock, so no carry runs through all 24 bits in
+    // one cycle. The sums are read with the pending carry added, so they are exact in every cycle.
     always_comb begin
       region_next = addend_hit_q[set] != '0 ? addend_region_q[set] : set_region_q[set];
       for (int lane = 0; lane < 4; lane++) begin
@@ -226,37 +241,56 @@ module bcl_top_adapt (
       for (int class_index = 0; class_index < 5; class_index++) begin
         count_next[class_index]     = set_clear[set] ? 16'(addend_count_q[set][class_index])
                                     : count_q[class_index] + 16'(addend_count_q[set][class_index]);
-        lifetime_next[class_index]  = set_clear[set] ? 24'(addend_lifetime_q[set][class_index])
-                                    : lifetime_q[class_index] + 24'(addend_lifetime_q[set][class_index]);
-        intensity_next[class_index] = set_clear[set] ? 24'(addend_intensity_q[set][class_index])
-                                    : intensity_q[class_index] + 24'(addend_intensity_q[set][class_index]);
+        lifetime_low_next[class_index]   = set_clear[set] ? 15'(addend_lifetime_q[set][class_index])
+                                         : 15'(lifetime_low_q[class_index]) + 15'(addend_lifetime_q[set][class_index]);
+        lifetime_high_next[class_index]  = set_clear[set] ? 10'd0
+                                         : lifetime_high_q[class_index] + 10'(lifetime_carry_q[class_index]);
+        intensity_low_next[class_index]  = set_clear[set] ? 15'(addend_intensity_q[set][class_index])
+                                         : 15'(intensity_low_q[class_index]) + 15'(addend_intensity_q[set][class_index]);
+        intensity_high_next[class_index] = set_clear[set] ? 10'd0
+                                         : intensity_high_q[class_index] + 10'(intensity_carry_q[class_index]);
       end
     end
 
     always_ff @(posedge set_clock[set] or negedge rst_n) begin
       if (!rst_n) begin
-        active_q    <= 1'b0;
-        region_q    <= '0;
-        records_q   <= '0;
-        count_q     <= '0;
-        lifetime_q  <= '0;
-        intensity_q <= '0;
+        active_q          <= 1'b0;
+        region_q          <= '0;
+        records_q         <= '0;
+        count_q           <= '0;
+        lifetime_low_q    <= '0;
+        lifetime_carry_q  <= '0;
+        lifetime_high_q   <= '0;
+        intensity_low_q   <= '0;
+        intensity_carry_q <= '0;
+        intensity_high_q  <= '0;
       end else begin
         active_q    <= (active_q && !set_clear[set]) || addend_hit_q[set] != '0;
         region_q    <= region_next;
         records_q   <= records_next;
         count_q     <= count_next;
-        lifetime_q  <= lifetime_next;
-        intensity_q <= intensity_next;
+        for (int class_index = 0; class_index < 5; class_index++) begin
+          lifetime_low_q[class_index]    <= lifetime_low_next[class_index][13:0];
+          lifetime_carry_q[class_index]  <= lifetime_low_next[class_index][14];
+          lifetime_high_q[class_index]   <= lifetime_high_next[class_index];
+          intensity_low_q[class_index]   <= intensity_low_next[class_index][13:0];
+          intensity_carry_q[class_index] <= intensity_low_next[class_index][14];
+          intensity_high_q[class_index]  <= intensity_high_next[class_index];
+        end
       end
+    end
+
+    for (genvar class_index = 0; class_index < 5; class_index++) begin : g_sum
+      assign set_lifetime_q[set][class_index]  = {lifetime_high_q[class_index] + 10'(lifetime_carry_q[class_index]),
+                                                  lifetime_low_q[class_index]};
+      assign set_intensity_q[set][class_index] = {intensity_high_q[class_index] + 10'(intensity_carry_q[class_index]),
+                                                  intensity_low_q[class_index]};
     end
 
     assign set_active_q[set]    = active_q;
     assign set_region_q[set]    = region_q;
     assign set_records_q[set]   = records_q;
     assign set_count_q[set]     = count_q;
-    assign set_lifetime_q[set]  = lifetime_q;
-    assign set_intensity_q[set] = intensity_q;
   end
 
   // Close

@@ -1,4 +1,8 @@
-// Event counters of the register map, 32 bits, wrapping
+// Event counters of the register map, 32 bits, wrapping.
+// Each cycle's increments are registered before they are added, because the count pulses are
+// decoded from frame control, FIFO and lane status logic that leaves no time for a 16-bit carry in
+// the same cycle. A counter therefore shows an event one clk cycle after it; a clear also drops
+// the increments registered in its cycles, so the counts are those of the unregistered design.
 module bcl_top_counters (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,6 +26,7 @@ module bcl_top_counters (
   endfunction
 
   logic [9:0][2:0]  increment;
+  logic [9:0][2:0]  increment_q;
   logic [9:0][15:0] low_q;
   logic [9:0]       carry_q;
   logic [9:0][15:0] high_q;
@@ -37,15 +42,15 @@ module bcl_top_counters (
   assign increment[8] = ones(lane_dim);
   assign increment[9] = ones(lane_short_pulse);
 
-  // Registered carry between the halves: a late count pulse ripples through the low 16 bits only,
-  // and the high half adds the carry of the cycle before from registers. The high half is read
+  // Registered carry between the halves: the registered increment ripples through the low 16 bits
+  // only, and the high half adds the carry of the cycle before from registers. The high half is read
   // with its pending carry added, so that the value stays exact in every cycle.
   logic [9:0][16:0] low_sum;
   logic [9:0][15:0] high_value;
 
   always_comb begin
     for (int index = 0; index < 10; index++) begin
-      low_sum[index]    = 17'(low_q[index]) + 17'(increment[index]);
+      low_sum[index]    = 17'(low_q[index]) + 17'(increment_q[index]);
       high_value[index] = high_q[index] + 16'(carry_q[index]);
       counters[index]   = {high_value[index], low_q[index]};
     end
@@ -53,14 +58,16 @@ module bcl_top_counters (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_q   <= '0;
-      carry_q <= '0;
-      high_q  <= '0;
+      increment_q <= '0;
+      low_q       <= '0;
+      carry_q     <= '0;
+      high_q      <= '0;
     end else begin
       for (int index = 0; index < 10; index++) begin
-        low_q[index]   <= clear ? 16'd0 : low_sum[index][15:0];
-        carry_q[index] <= clear ? 1'b0 : low_sum[index][16];
-        high_q[index]  <= clear ? 16'd0 : high_value[index];
+        increment_q[index] <= clear ? 3'd0 : increment[index];
+        low_q[index]       <= clear ? 16'd0 : low_sum[index][15:0];
+        carry_q[index]     <= clear ? 1'b0 : low_sum[index][16];
+        high_q[index]      <= clear ? 16'd0 : high_value[index];
       end
     end
   end

@@ -12,7 +12,7 @@ module bcl_top_ingest (
   output logic             rd_ready,
   input  logic [63:0]      rd_data,
   input  logic             rd_sof,
-  // control and configuration
+  // control and configuration; enable is CTRL.enable from the axi_clk register file
   input  logic             enable,
   input  logic             centroids_valid,
   input  logic [3:0][31:0] config_words,
@@ -61,6 +61,20 @@ module bcl_top_ingest (
   } state_t;
 
   localparam int QUEUE_LOG2 = 2;
+
+  // CTRL.enable, registered in the clk domain: the register file sits in the axi_clk tree, and a
+  // path from it through frame control into the counters loses the skew between the two trees.
+  // The enable is sampled only at a rd_sof or at the end of a frame, so one clk cycle of extra
+  // latency is not visible at the interface.
+  logic enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= enable;
+    end
+  end
 
   // Pin capture: no logic in front of these registers
   logic        pin_valid_q;
@@ -203,10 +217,10 @@ module bcl_top_ingest (
     clear_request = 1'b0;
     unique case (state_q)
       S_IDLE: begin
-        if (head_valid && !(head_sof && enable && centroids_valid)) begin
+        if (head_valid && !(head_sof && enable_q && centroids_valid)) begin
           pop = 1'b1;
         end
-        count_frame = head_valid && head_sof && enable && centroids_valid;
+        count_frame = head_valid && head_sof && enable_q && centroids_valid;
       end
       S_DRAIN: begin
         flush_request = drained;
@@ -221,7 +235,7 @@ module bcl_top_ingest (
         if (head_valid) begin
           if (head_sof) begin
             count_short = !complete_q;
-            count_frame = enable;
+            count_frame = enable_q;
           end else if (complete_q) begin
             pop           = 1'b1;
             count_overrun = 1'b1;
@@ -306,7 +320,7 @@ module bcl_top_ingest (
         S_RUN: begin
           if (head_valid && head_sof) begin
             if (complete_q) begin
-              if (enable) begin
+              if (enable_q) begin
                 frame_q <= frame_q + 1'b1;
                 state_q <= S_PARITY;
               end else begin
@@ -315,15 +329,15 @@ module bcl_top_ingest (
               end
             end else begin
               // Short frame: drain and flush, then restart at region 0 or stop
-              stop_q  <= !enable;
-              frame_q <= frame_q + 9'(enable);
+              stop_q  <= !enable_q;
+              frame_q <= frame_q + 9'(enable_q);
               state_q <= S_DRAIN;
             end
           end else if (dispatch) begin
             beat_q <= beat_q + 1'b1;
             if (beat_q == 12'd4095) begin
               complete_q <= 1'b1;
-              if (!enable) begin
+              if (!enable_q) begin
                 running_q <= 1'b0;
                 state_q   <= S_IDLE;
               end

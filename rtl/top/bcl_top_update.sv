@@ -35,6 +35,7 @@ module bcl_top_update (
     E_SUMS,
     E_SUMS_WAIT,
     E_CHECK,
+    E_LOOKUP,
     E_MULTIPLY_LIFETIME,
     E_MULTIPLY_INTENSITY,
     E_CENTROID,
@@ -91,6 +92,7 @@ module bcl_top_update (
   logic [23:0]   sum_lifetime_q;
   logic [23:0]   sum_intensity_q;
   logic [7:0]    table_index;
+  logic [7:0]    table_index_q;
   logic [24:0]   table_value;
   logic [24:0]   reciprocal_q;
   logic [31:0]   centroid_q;
@@ -128,7 +130,10 @@ module bcl_top_update (
           end
         end
         E_CHECK: begin
-          state_q <= count_q == '0 ? E_NEXT : E_MULTIPLY_LIFETIME;
+          state_q <= count_q == '0 ? E_NEXT : E_LOOKUP;
+        end
+        E_LOOKUP: begin
+          state_q <= E_MULTIPLY_LIFETIME;
         end
         E_MULTIPLY_LIFETIME: begin
           state_q <= E_MULTIPLY_INTENSITY;
@@ -183,25 +188,30 @@ module bcl_top_update (
     if (centroid_response) begin
       centroid_q <= centroid_read_data;
     end
-    reciprocal_q <= table_value;
+    table_index_q <= table_index;
+    reciprocal_q  <= table_value;
   end
 
-  // Reciprocal of min(count, 256)
+  // Reciprocal of min(count, 256). The index is registered in E_CHECK and the table is read in
+  // E_LOOKUP, because the decrement and the 256-word table together do not fit one clk period.
   assign table_index = count_q > 16'd256 ? 8'd255 : 8'(count_q - 16'd1);
 
   bcl_top_reciprocal_table u_table (
-    .index(table_index),
+    .index(table_index_q),
     .value(table_value)
   );
 
-  // Shared multiplier: lifetime sum first, intensity sum next
-  logic [23:0] multiplicand_q;
-  logic [24:0] multiplier_q;
-  logic [2:0]  lifetime_pipe_q;
-  logic [2:0]  intensity_pipe_q;
-  logic [48:0] product;
-  logic [28:0] mean_wide;
-  logic [15:0] mean;
+  // Shared multiplier: lifetime sum first, intensity sum next. A mean is ready one cycle for the
+  // operand registers and three for the multiplier after its multiply state.
+  localparam int PIPE = 4;
+
+  logic [23:0]     multiplicand_q;
+  logic [24:0]     multiplier_q;
+  logic [PIPE-1:0] lifetime_pipe_q;
+  logic [PIPE-1:0] intensity_pipe_q;
+  logic [48:0]     product;
+  logic [28:0]     mean_wide;
+  logic [15:0]     mean;
 
   always_ff @(posedge clk) begin
     multiplicand_q <= state_q == E_MULTIPLY_INTENSITY ? sum_intensity_q : sum_lifetime_q;
@@ -216,8 +226,8 @@ module bcl_top_update (
       mean_lifetime_seen_q  <= 1'b0;
       mean_intensity_seen_q <= 1'b0;
     end else begin
-      lifetime_pipe_q  <= {lifetime_pipe_q[1:0], state_q == E_MULTIPLY_LIFETIME};
-      intensity_pipe_q <= {intensity_pipe_q[1:0], state_q == E_MULTIPLY_INTENSITY};
+      lifetime_pipe_q  <= {lifetime_pipe_q[PIPE-2:0], state_q == E_MULTIPLY_LIFETIME};
+      intensity_pipe_q <= {intensity_pipe_q[PIPE-2:0], state_q == E_MULTIPLY_INTENSITY};
       if (state_q == E_CHECK) begin
         centroid_seen_q       <= 1'b0;
         mean_lifetime_seen_q  <= 1'b0;
@@ -226,10 +236,10 @@ module bcl_top_update (
         if (centroid_response) begin
           centroid_seen_q <= 1'b1;
         end
-        if (lifetime_pipe_q[2]) begin
+        if (lifetime_pipe_q[PIPE-1]) begin
           mean_lifetime_seen_q <= 1'b1;
         end
-        if (intensity_pipe_q[2]) begin
+        if (intensity_pipe_q[PIPE-1]) begin
           mean_intensity_seen_q <= 1'b1;
         end
       end
@@ -248,10 +258,10 @@ module bcl_top_update (
   assign mean      = mean_wide > 29'd65535 ? 16'hFFFF : mean_wide[15:0];
 
   always_ff @(posedge clk) begin
-    if (lifetime_pipe_q[2]) begin
+    if (lifetime_pipe_q[PIPE-1]) begin
       mean_lifetime_q <= mean;
     end
-    if (intensity_pipe_q[2]) begin
+    if (intensity_pipe_q[PIPE-1]) begin
       mean_intensity_q <= mean;
     end
   end
