@@ -69,7 +69,7 @@ lane-final-noeco: lane-route
 # database becomes 5_2_route.odb, and the flow then fills and finishes it. 5_2_route.eco marks the
 # ECO as done for the present 5_2_route.odb.
 # One round: each takes a whole detailed route of the lane (about 35 minutes on eight threads)
-LANE_ECO_ROUNDS = 1
+LANE_ECO_ROUNDS = 2
 lane_eco_session = $(LANE) RUN_SCRIPT=$(PROJECT_DIR)/flow/bcl_lane/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3)) \
   ECO_IN=$(2) ECO_OUT=$(3) run
 lane-eco: lane-route
@@ -89,7 +89,9 @@ lane-eco: lane-route
 # bcl_lane_{fast,typ,slow}.lib of results STAGE (4_cts, 6_final) into FOLDER. One corner a session:
 # with several loaded, the fast view gets the slow clock-to-output. The stage's SDC is read without
 # the clock port's driving cell, which write_timing_model would count into every arc. The flow reads
-# the copy STAGE_STEM.* (its stage number first, so that the flow finds its parasitics).
+# the copy STAGE_STEM.* (its stage number first, so that the flow finds its parasitics). A LEF whose
+# content is unchanged keeps its old file, so that the top's flow, which depends on it, is not run
+# again from synthesis for a date.
 LANE_VIEW_STEM = _views
 define lane_views
 	mkdir -p $(2)
@@ -98,10 +100,14 @@ define lane_views
 	  ln -sf $(LANE_RESULTS)/$(1).spef $(2)/$(firstword $(subst _, ,$(1)))$(LANE_VIEW_STEM).spef; fi
 	sed -e '/^set_driving_cell .*\[get_ports {clk}\]$$/d' $(LANE_RESULTS)/$(1).sdc \
 	  > $(2)/$(firstword $(subst _, ,$(1)))$(LANE_VIEW_STEM).sdc
+	if [ -f $(2)/bcl_lane.lef ]; then cp -p $(2)/bcl_lane.lef $(2)/bcl_lane.lef.before; fi
 	for corner in fast typ slow; do \
 	  $(LANE) do-generate_abstract CORNERS=$$corner RESULTS_DIR=$(2) \
 	    ABSTRACT_SOURCE=$(firstword $(subst _, ,$(1)))$(LANE_VIEW_STEM) || exit 1; \
 	done
+	if [ -f $(2)/bcl_lane.lef.before ] && cmp -s $(2)/bcl_lane.lef $(2)/bcl_lane.lef.before; then \
+	  mv $(2)/bcl_lane.lef.before $(2)/bcl_lane.lef; echo "Lane LEF unchanged: the old file is kept"; \
+	else rm -f $(2)/bcl_lane.lef.before; fi
 endef
 
 lane-abstract: lane-final

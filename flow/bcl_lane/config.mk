@@ -76,6 +76,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ECO hold margin 0.02 ns: at the flow's 0.08 ns, 1,203 endpoints failed hold on extracted parasitics
 # and drive-2 buffers alone (no delay cells) stopped at -0.169 ns after 1,471 buffers, which then
 # overflowed global routing (GRT-0232)
-export ECO_HOLD_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.03
 # Before the final report: supply pins of dont_touch cells connected
 export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/supply_connect.tcl

@@ -1,14 +1,23 @@
-# Lane route ECO, repair session (make lane-eco): on the routed database ECO_IN, extract, repair
-# slew, fanout, setup and hold, place the new cells, update the global route and release every
-# signal wire; writes ECO_OUT for the routing session (eco_route.tcl). The router runs in a session
-# of its own because a second detailed route in the repair's session left Min Area faults that the
-# router did not report (drt::check_drc on the lane).
+# Lane route ECO, repair session (make lane-eco): on the routed database ECO_IN, extract each corner,
+# split over-long fanouts and slow clock leaves, repair slew, capacitance, setup and hold, place the
+# new cells, update the global route and release the wires of the changed nets; writes ECO_OUT for
+# the routing session (eco_route.tcl). The router runs in a session of its own because a second
+# detailed route in the repair's session left Min Area faults that the router did not report
+# (drt::check_drc on the lane).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_1_grt.sdc
 source [file join $::env(FLOW_COMMON) eco.tcl]
 source [file join [file dirname [info script]] layer_capacity.tcl]
 
-# Stage: constraints after the tree, extracted parasitics
+# Clock-pin slew limit at the slow corner (ns): sign-off's limit is 150 ps at typical, and the slow
+# corner's edges are about 1.3 times the typical's on these leaves
+set lane_eco_clock_slew 0.17
+# Port registers later than the mean register clock arrival by more than the first figure (ns, slow
+# corner, derated) have their clock gate moved up its tree to the second; sign-off allows 0.5
+set lane_eco_gate_limit 0.40
+set lane_eco_gate_target 0.25
+
+# Stage: constraints after the tree, extracted parasitics per corner
 set ::clock_tree_built 1
 source $::env(SDC_FLOW_FILE)
 set_propagated_clock [all_clocks]
@@ -16,13 +25,21 @@ route_eco::extract [file rootname $::env(ECO_OUT)]
 route_eco::slack "Route ECO repair on $::env(ECO_IN)"
 
 # Stage: repair, legalise the new cells, global route of the changed nets
+route_eco::snapshot
 route_eco::freeze
 global_route -start_incremental
+set_dont_use $::env(ECO_DONT_USE)
+route_eco::split_fanout 8
+route_eco::advance_late_gates $lane_eco_gate_limit $lane_eco_gate_target
+route_eco::split_clock_leaves $lane_eco_clock_slew sg13g2_buf_8
 route_eco::repair
+route_eco::unlock_resized
 detailed_placement
+check_placement -verbose
 route_eco::thaw
 global_route -end_incremental
 set changed [route_eco::release_wires]
+route_eco::slack "Route ECO repair, before routing (extracted, changed nets estimated)"
 set stream [open [file join $::env(RESULTS_DIR) [file rootname $::env(ECO_OUT)].changed] w]
 puts $stream $changed
 close $stream

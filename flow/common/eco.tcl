@@ -1,6 +1,7 @@
-# Timing ECO on a routed database: extract, repair setup and hold on the extracted parasitics, place
-# only the new and resized cells, and route the block again from its guides. Procedures only; each
-# level's eco_repair.tcl and eco_route.tcl run them after detailed routing (make lane-eco). The route stage erases the flow's
+# Timing ECO on a routed database: extract per corner, repair slew, fanout, clock leaves, setup and
+# hold on the extracted parasitics, place only the new and resized cells, and release the wires of
+# the nets whose pins changed, so that the router routes only those. Procedures only; each level's
+# eco_repair.tcl and eco_route.tcl run them after detailed routing (make lane-eco). The route stage erases the flow's
 # DONT_USE_CELLS and slack margins, so the ECO takes its own copies (ECO_DONT_USE, ECO_SETUP_MARGIN,
 # ECO_HOLD_MARGIN, flow/common/ihp.mk): without them the first lane ECO chose banned delay cells.
 
@@ -8,19 +9,44 @@ namespace eval ::route_eco {
   variable spef ""
   variable fixed {}
   variable masters {}
+  variable pins {}
+  # Cut resistance per via layer (ohm), as the kit's documentation gives them; the platform's rules
+  # leave vias without resistance
+  variable cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+  # The rules are nominal: the slow corner takes 1.12 times their capacitance, the fast 0.88
+  variable cap_scale {slow 1.12 fast 0.88}
 }
 
-# Extracted parasitics for every corner (the platform's rules, as the final report uses them)
+# Extracted parasitics, one SPEF a corner, each read for its own corner
 proc ::route_eco::extract { name } {
   variable spef
-  set spef [file join $::env(RESULTS_DIR) ${name}.spef]
+  variable cuts
+  variable cap_scale
+  dict for {layer ohms} $cuts {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if { $tech_layer != "NULL" } {
+      $tech_layer setResistance $ohms
+    }
+  }
   if { ![info exists ::route_eco_corner_defined] } {
     define_process_corner -ext_model_index 0 X
     set ::route_eco_corner_defined 1
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  set applied 1.0
+  # The flow's corners, as load.tcl defined them
+  foreach corner $::env(CORNERS) {
+    if { ![dict exists $cap_scale $corner] } {
+      error "route_eco: no capacitance scale for corner $corner"
+    }
+    set scale [dict get $cap_scale $corner]
+    set step [expr { $scale / $applied }]
+    adjust_rc -cc_factor $step -gndc_factor $step
+    set applied $scale
+    set spef [file join $::env(RESULTS_DIR) ${name}_${corner}.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
 }
 
 proc ::route_eco::slack { label } {
@@ -45,6 +71,50 @@ proc ::route_eco::freeze { } {
   }
 }
 
+# Pins of every net, with each pin's cell master and place, before the repair: a net whose record
+# differs afterwards loses its wires
+proc ::route_eco::snapshot { } {
+  variable pins
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      dict set pins [$net getName] [::route_eco::net_record $net]
+    }
+  }
+}
+
+proc ::route_eco::net_record { net } {
+  set record {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend record [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend record [list PIN [$bterm getName]]
+  }
+  return [lsort $record]
+}
+
+# Cells that the repair resized keep their place but not their width: left locked, a grown cell
+# overlapped its neighbour, and the router kept a Metal2 spacing fault there through every
+# iteration (first lane ECOs, a21oi_1 to a21oi_2 under a scan flop). They are legalised with the
+# new cells.
+proc ::route_eco::unlock_resized { } {
+  variable masters
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters $name] && [dict get $masters $name] != [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] == "LOCKED" } {
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  utl::info FLW 981 "Route ECO: $count resized cells free to move in legalisation"
+  return $count
+}
+
 proc ::route_eco::thaw { } {
   variable fixed
   foreach inst $fixed {
@@ -54,12 +124,13 @@ proc ::route_eco::thaw { } {
   }
 }
 
-# Cells that the repair added or resized, counted; then every signal wire goes, so that the router
-# takes the whole block again from the updated guides. Releasing only the nets of changed cells left
-# diagonal segments on nets that the repair had split (DRT-1010 in the first lane ECO), since the
-# resizer already drops the wires of the nets it edits.
+# Cells that the repair added or resized, counted; then the wires of every net whose pins, their
+# cells or their places changed go, so that the router takes those nets again from the updated
+# guides and keeps the rest. A net kept with a pin moved or resized under it would keep wires that
+# end beside the pin (DRT-1010 in the first lane ECO).
 proc ::route_eco::release_wires { } {
   variable masters
+  variable pins
   set added 0
   set resized 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -71,17 +142,23 @@ proc ::route_eco::release_wires { } {
     }
   }
   set removed 0
+  set changed 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] } {
       continue
     }
+    set name [$net getName]
+    if { [dict exists $pins $name] && [dict get $pins $name] == [::route_eco::net_record $net] } {
+      continue
+    }
+    incr changed
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
       incr removed
     }
   }
-  utl::info FLW 971 "Route ECO: $added cells added, $resized resized, wires of $removed nets released"
+  utl::info FLW 971 "Route ECO: $added cells added, $resized resized; $changed nets changed, wires of $removed released"
   return [expr { $added + $resized }]
 }
 
@@ -92,7 +169,6 @@ proc ::route_eco::repair { } {
     }
   }
   set_dont_use $::env(ECO_DONT_USE)
-  split_fanout 8
   # Slew, capacitance and fanout at the extracted loads: the flow skips repair at global route
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
@@ -148,6 +224,232 @@ proc ::route_eco::split_fanout { limit } {
 
 proc ::route_eco::by_x { a b } {
   return [expr { [[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin] }]
+}
+
+# Clock leaves with a slow edge: the sinks of a tree net whose clock-pin slew at the slow corner is
+# over the limit move to a buffer at their centroid, fed from the same net. A gated clock of about a
+# hundred registers spread over the lane gets no sink clustering, and its last H-tree level drove
+# flops up to 500 um away (607 ps of clock slew at typical in the first routed lane's sign-off run,
+# against 150). Setup and hold repair follow, so the buffer's delay is timed.
+proc ::route_eco::split_clock_leaves { limit master } {
+  set count 0
+  # Slow clock pins by net; nets are kept as timer objects, since the database and the timer escape
+  # bus brackets in names differently
+  set slow [dict create]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew <= $limit } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set key [[sta::sta_to_db_net $net] getName]
+    dict set nets $key $net
+    dict lappend slow $key $pin
+  }
+  dict for {key slow_pins} $slow {
+    set net [dict get $nets $key]
+    set driver ""
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      utl::warn FLW 974 "Route ECO: clock net $key has no driver; its leaves are left"
+      continue
+    }
+    # The slow pins and every sink as far from the driver as the nearest of them
+    set drive_box [[$driver getInst] getBBox]
+    set reach 1e18
+    foreach pin $slow_pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set reach [expr { min($reach, [::route_eco::distance $drive_box $box]) }]
+    }
+    set load_pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" || $iterm == "" || [$iterm isOutputSignal] } {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      if { [::route_eco::distance $drive_box $box] >= $reach } {
+        lappend load_pins $pin
+        set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+        set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+      }
+    }
+    set n [llength $load_pins]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr { $sum_x / $n / $dbu }] [expr { $sum_y / $n / $dbu }]]
+    insert_buffer -buffer_cell $master -net $net -load_pins $load_pins \
+      -location $location -buffer_name clock_leaf_$count -net_name clock_leaf_net_$count
+    utl::info FLW 975 [format "Route ECO: %s: %d of its sinks (%d over %.0f ps) to clock_leaf_%d at (%.1f, %.1f) um" \
+      $key $n [llength $slow_pins] [expr { $limit * 1e3 }] $count {*}$location]
+    incr count
+  }
+  return $count
+}
+
+proc ::route_eco::distance { a b } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ax [expr { ([$a xMin] + [$a xMax]) / 2 }]
+  set ay [expr { ([$a yMin] + [$a yMax]) / 2 }]
+  set bx [expr { ([$b xMin] + [$b xMax]) / 2 }]
+  set by [expr { ([$b yMin] + [$b yMax]) / 2 }]
+  return [expr { (abs($ax - $bx) + abs($ay - $by)) / double($dbu) }]
+}
+
+# Gated branches that the tree built late: port registers must sit within the specification's
+# skew of the mean register clock arrival (0.5 ns at the slow corner with SRAMs, sign-off check
+# clocks), and the tree builder padded the short branches of small clock gates with delay buffers
+# up to 0.66 ns past it (first routed lane). The clock pin of each such gate moves up its chain of
+# tree buffers to the net whose arrival is early enough; hold repair then follows.
+proc ::route_eco::advance_late_gates { limit target } {
+  set sum 0.0
+  set n 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [::route_eco::is_gate $pin] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival == "" || $arrival == "INF" } {
+      continue
+    }
+    set sum [expr { $sum + $arrival }]
+    incr n
+  }
+  set mean [expr { $sum / $n }]
+  # Port registers, by the clock gate above each (timer objects throughout: the database and the
+  # timer escape bus brackets in names differently)
+  set late [dict create]
+  set gates [dict create]
+  foreach pin [::route_eco::port_register_clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival == "" || $arrival == "INF" || $arrival - $mean <= $limit } {
+      continue
+    }
+    set gate [::route_eco::gate_above $pin]
+    if { $gate == "" } {
+      continue
+    }
+    set name [get_full_name $gate]
+    set excess [expr { $arrival - $mean - $target }]
+    dict set gates $name $gate
+    if { ![dict exists $late $name] || [dict get $late $name] < $excess } {
+      dict set late $name $excess
+    }
+  }
+  set moved 0
+  dict for {name excess} $late {
+    set clock_pin [get_pins -of_objects [dict get $gates $name] -filter "lib_pin_name == CLK"]
+    set gate_arrival [get_property $clock_pin arrival_max_rise]
+    # Up the chain: each step goes to the input net of the net's driving buffer
+    set chosen ""
+    set gain 0.0
+    set net [get_nets -of_objects $clock_pin]
+    for { set depth 0 } { $depth < 20 } { incr depth } {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if { [llength $driver] != 1 } {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if { ![string match sg13g2_buf_* [get_property $cell ref_name]] } {
+        break
+      }
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set net [get_nets -of_objects $input]
+      set chosen $net
+      set gain [expr { $gate_arrival - [get_property $input arrival_max_rise] }]
+      if { $gain >= $excess } {
+        break
+      }
+    }
+    if { $chosen == "" } {
+      utl::warn FLW 976 [format "Route ECO: gate %s is %.3f ns past the target, with no tree buffer above it" $name $excess]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $chosen]
+    incr moved
+    utl::info FLW 977 [format "Route ECO: gate %s (%.3f ns past the target) onto %s, about %.3f ns earlier" \
+      $name $excess [get_full_name $chosen] $gain]
+  }
+  utl::info FLW 978 [format "Route ECO: mean register clock arrival %.3f ns; %d late gates moved" $mean $moved]
+  return $moved
+}
+
+proc ::route_eco::is_gate { pin } {
+  return [string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+# The clock gate whose output tree drives a register's clock pin, through tree buffers
+proc ::route_eco::gate_above { pin } {
+  set net [get_nets -of_objects $pin]
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if { [::route_eco::is_gate $driver] } {
+      return $cell
+    }
+    if { ![string match sg13g2_buf_* [get_property $cell ref_name]] } {
+      return ""
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+# Clock pins of the registers that a port reaches or that reach a port
+proc ::route_eco::port_register_clock_pins { } {
+  set cells [dict create]
+  foreach port [all_inputs] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if { [get_property $pin direction] != "input" } {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+      }
+    }
+  }
+  set pins {}
+  dict for {name cell} $cells {
+    set clock [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if { $clock != "" && ![::route_eco::is_gate $clock] } {
+      lappend pins $clock
+    }
+  }
+  return $pins
+}
+
+# Every signal wire released before the ECO's detailed route, the guides kept. The router does not
+# read back its own routing cleanly: on the first lane ECO it stopped on diagonal segments where a
+# path ends in an extended point after a jog (DRT-1010, 1,578 such nets, none changed by the
+# repair), and with those released too it counted 165,000 violations at 80% of its first pass.
+# Routing the whole block again from the updated guides took as long as the first route.
+proc ::route_eco::release_all_wires { } {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  utl::info FLW 979 "Route ECO: wires of all $removed routed signal nets released"
+  return $removed
 }
 
 # Antenna repair after the ECO's routing: the route stage's own repair runs before the ECO, and the

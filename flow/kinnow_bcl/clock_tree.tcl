@@ -11,8 +11,9 @@ namespace eval ::top_clock {
   variable directory [file dirname [file normalize [info script]]]
   # SRAM clock pins ahead of the registers around them: pays the SRAMs' input hold
   variable memory_lead 0.5
-  # Readout capture registers ahead of the mean: pays hold at the readout inputs (0 ns minimum)
-  variable readout_lead 0.25
+  # Readout capture registers ahead of the mean: pays hold at the readout inputs (0 ns minimum).
+  # At 0.25 ns they came out 0.56 ns ahead on the routed top (sign-off clocks, port skew limit 0.5)
+  variable readout_lead 0.1
   # Accepted error of a tap against its target (slow corner)
   variable tap_tolerance 0.08
   # The kit's fanout limit binds clock nets too

@@ -79,3 +79,5 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 # Before global routing: the router's reserve and an antenna diode at each lane input and beside
 # each gate that a lane output drives (pre_global_route.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# After the flow's repair at global route: repair_design once more
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl

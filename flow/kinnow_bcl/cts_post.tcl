@@ -9,15 +9,21 @@ proc top_write_schedule { name lines } {
   close $channel
 }
 
-# Stage: the tree as built
+# Stage: the tree as built, with no tree buffer over the kit's fanout limit (the first routed top
+# had clkbuf_0_u_axi.file_clock driving 16)
+source [file join $::env(FLOW_COMMON) eco.tcl]
+route_eco::split_fanout 8
 set_propagated_clock [all_clocks]
 top_write_schedule cts_schedule_built.txt [top_clock::report "as built"]
 
-# Stage: SRAM clock pins and readout capture registers on taps of their own; axi_clk's registers
+# Stage: SRAM clock pins on taps of their own; axi_clk's registers
 # onto clk's mean; with views of the lane after its tree, each lane pin delayed onto the top's
 # registers on its ports
 top_clock::attach_memories
-top_clock::attach_readout
+# The readout capture registers stay on the register tree: on a tap of their own (attach_readout,
+# 0.1 ns ahead of the mean by placement parasitics) they came out 1.3 ns ahead of the mean at
+# global route, which fails the port-register skew limit and cost 0.36 ns of setup at the readout
+# inputs (top global route of this RTL, slow corner)
 top_clock::delay_divided_clock axi_clk clk
 if { [lane_clock::ideal_latency] == {} } {
   top_clock::tune_lanes

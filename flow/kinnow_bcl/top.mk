@@ -2,7 +2,9 @@
 
 TOP_FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_PROJECT_DIR := $(abspath $(TOP_FLOW_MK_DIR)/../..)
-TOP_NUM_CORES ?= 3
+TOP_NUM_CORES ?= 4
+# Detailed routing, most of the top's run time, on eight threads (pinned, so that it repeats)
+TOP_ROUTE_CORES ?= 8
 TOP_WORK_HOME = $(or $(WORK_HOME),$(TOP_PROJECT_DIR)/build/flow)
 TOP_RESULTS = $(TOP_WORK_HOME)/results/ihp-sg13g2/kinnow_bcl/$(or $(FLOW_VARIANT),base)
 TOP_REPORTS = $(TOP_WORK_HOME)/reports/ihp-sg13g2/kinnow_bcl/$(or $(FLOW_VARIANT),base)
@@ -42,7 +44,7 @@ top-grt-images:
 # Detailed routing and fill cells; then metal fill, the final report and the GDS with the lanes'
 # layout (LANE_GDS in config.mk). Both start from the stage before them, as ORFS tracks it.
 top-route:
-	$(TOP_ORFS) route
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final:
 	$(TOP_ORFS) finish
