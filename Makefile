@@ -28,6 +28,7 @@ lane_script = env LANE_ODB=$(2) LANE_RESULTS=$(LANE_RESULTS) LANE_REPORTS=$(LANE
   $(OPENROAD) -threads 8 -no_init -no_splash $(3) -exit $(PROJECT_DIR)/scripts/$(1)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-final-noeco lane-abstract lane-abstract-cts \
+  lane-route-image \
   lane-abstract-placed \
   lane-check lane-reports lane-clean
 
@@ -68,19 +69,23 @@ lane-final-noeco: lane-route
 # eco_route.tcl) from the router's 5_2_route.odb, kept as 5_2_route_pre_eco.odb; the last round's
 # database becomes 5_2_route.odb, and the flow then fills and finishes it. 5_2_route.eco marks the
 # ECO as done for the present 5_2_route.odb.
-# One round: each takes a whole detailed route of the lane (about 35 minutes on eight threads)
-LANE_ECO_ROUNDS = 2
+# Two rounds, each a whole detailed route of the lane (about 25 minutes on eight threads): the first
+# edits only the clock tree (fanout, late gates, slow leaves), the second repairs slew,
+# capacitance, setup and hold on the routed and extracted tree. Done in one round, the repair timed
+# the new tree nets without wires and the routed lane kept hold misses of -0.20 ns; a second round
+# of both moved more gates and ended at -0.29 ns.
+LANE_ECO_ROUNDS = clock timing
 lane_eco_session = $(LANE) RUN_SCRIPT=$(PROJECT_DIR)/flow/bcl_lane/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3)) \
-  ECO_IN=$(2) ECO_OUT=$(3) run
+  ECO_IN=$(2) ECO_OUT=$(3) ECO_STEPS=$(4) run
 lane-eco: lane-route
 	if [ -f $(LANE_RESULTS)/5_2_route.eco ] && [ ! $(LANE_RESULTS)/5_2_route.odb -nt $(LANE_RESULTS)/5_2_route.eco ]; then \
 	  echo "Route ECO up to date"; exit 0; fi; \
 	cp $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_pre_eco.odb; \
 	input=5_2_route_pre_eco.odb; \
-	for round in $$(seq 1 $(LANE_ECO_ROUNDS)); do \
-	  $(call lane_eco_session,eco_repair,$$input,5_2_eco_$${round}_repaired.odb) || exit 1; \
-	  $(call lane_eco_session,eco_route,5_2_eco_$${round}_repaired.odb,5_2_eco_$${round}.odb) || exit 1; \
-	  input=5_2_eco_$${round}.odb; \
+	for steps in $(LANE_ECO_ROUNDS); do \
+	  $(call lane_eco_session,eco_repair,$$input,5_2_eco_$${steps}_repaired.odb,$$steps) || exit 1; \
+	  $(call lane_eco_session,eco_route,5_2_eco_$${steps}_repaired.odb,5_2_eco_$${steps}.odb,$$steps) || exit 1; \
+	  input=5_2_eco_$${steps}.odb; \
 	done; \
 	cp $(LANE_RESULTS)/$$input $(LANE_RESULTS)/5_2_route.odb && touch $(LANE_RESULTS)/5_2_route.eco
 	$(LANE) route
@@ -142,6 +147,13 @@ lane-reports: lane-place
 	  $(LANE_REPORTS)/lane_check.txt $(LANE_RUNS)/
 	cp $(LANE_RESULTS)/bcl_lane.pin_order.tsv $(LANE_RUNS)/pin_order.tsv
 	cp $(LANE_REPORTS)/bcl_lane_3_place.png $(LANE_RUNS)/place.png
+
+# Picture of the final lane into runs/bcl_lane/route.png
+lane-route-image: lane-final
+	rm -f $(LANE_REPORTS)/bcl_lane_6_final.png
+	QT_QPA_PLATFORM=offscreen $(call lane_script,layout_image.tcl,6_final.odb) \
+	  > $(LANE_REPORTS)/lane_route_image.log 2>&1
+	cp $(LANE_REPORTS)/bcl_lane_6_final.png $(LANE_RUNS)/route.png
 
 lane-clean:
 	rm -rf $(LANE_RESULTS) $(LANE_REPORTS) $(WORK_HOME)/logs/$(PLATFORM)/bcl_lane \

@@ -150,6 +150,36 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 (sign-off drc passes)
      - 957.60 x 1,655.64
      - ``bcl_lane/route.rst``
+   * - Lane route ECO, one round of tree and timing edits together (study)
+     - bcl_lane
+     - Detailed route
+     - -0.022 (extracted)
+     - see log
+     - -0.204 (extracted)
+     - 0
+     - 0
+     - 957.60 x 1,655.64
+     - ``bcl_lane/route.rst``, Route ECO
+   * - Lane route ECO, second round of both (study)
+     - bcl_lane
+     - Detailed route
+     - -0.247 (extracted)
+     - see log
+     - -0.287 (extracted)
+     - 0
+     - 0
+     - 957.60 x 1,655.64
+     - ``bcl_lane/route.rst``, Route ECO
+   * - Lane route ECO, tree round then timing round (landed)
+     - bcl_lane
+     - Final, sign-off
+     - -0.127 (sign-off, 4 endpoints)
+     - -0.41 (sign-off, sum)
+     - -0.057 (sign-off, 7 endpoints)
+     - 0
+     - 0 (sign-off drc passes)
+     - 957.60 x 1,655.64
+     - ``bcl_lane/route.rst``, Sign-off
    * - Top placed on the lane's post-tree views
      - kinnow_bcl
      - Placement

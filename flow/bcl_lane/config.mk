@@ -73,9 +73,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
 # parasitics of 4_cts.odb), and the repair's buffers overflowed the channels (GRT-0232). The routed
 # lane is repaired after detailed routing by the project's ECO stage (make lane-eco).
 export SKIP_INCREMENTAL_REPAIR = 1
-# ECO hold margin 0.02 ns: at the flow's 0.08 ns, 1,203 endpoints failed hold on extracted parasitics
-# and drive-2 buffers alone (no delay cells) stopped at -0.169 ns after 1,471 buffers, which then
-# overflowed global routing (GRT-0232)
-export ECO_HOLD_MARGIN = 0.03
+# ECO margins of 0.05 ns for setup and hold: the ECO routes the whole lane again, and that moved
+# the extracted slack of the first ECO round by about 0.03 ns (setup +0.005 before the route, -0.022
+# after). At the flow's hold margin of 0.08 ns, drive-2 buffers alone (no delay cells) stopped at
+# -0.169 ns after 1,471 buffers in an early ECO.
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0.05
 # Before the final report: supply pins of dont_touch cells connected
 export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/supply_connect.tcl

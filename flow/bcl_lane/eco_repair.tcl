@@ -1,7 +1,7 @@
 # Lane route ECO, repair session (make lane-eco): on the routed database ECO_IN, extract each corner,
-# split over-long fanouts and slow clock leaves, repair slew, capacitance, setup and hold, place the
-# new cells, update the global route and release the wires of the changed nets; writes ECO_OUT for
-# the routing session (eco_route.tcl). The router runs in a session of its own because a second
+# then either edit the tree (ECO_STEPS = clock: over-long fanouts, late clock gates, slow clock
+# leaves) or repair slew, capacitance, setup and hold (ECO_STEPS = timing); place the new cells and
+# update the global route; writes ECO_OUT for the routing session (eco_route.tcl). The router runs in a session of its own because a second
 # detailed route in the repair's session left Min Area faults that the router did not report
 # (drt::check_drc on the lane).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,10 +29,16 @@ route_eco::snapshot
 route_eco::freeze
 global_route -start_incremental
 set_dont_use $::env(ECO_DONT_USE)
-route_eco::split_fanout 8
-route_eco::advance_late_gates $lane_eco_gate_limit $lane_eco_gate_target
-route_eco::split_clock_leaves $lane_eco_clock_slew sg13g2_buf_8
-route_eco::repair
+# ECO_STEPS: clock (the tree only) or timing (slew, capacitance, setup, hold), one a round
+if { $::env(ECO_STEPS) == "clock" } {
+  route_eco::split_fanout 8
+  route_eco::advance_late_gates $lane_eco_gate_limit $lane_eco_gate_target
+  route_eco::split_clock_leaves $lane_eco_clock_slew sg13g2_buf_8
+} elseif { $::env(ECO_STEPS) == "timing" } {
+  route_eco::repair
+} else {
+  error "Route ECO: ECO_STEPS is clock or timing, not '$::env(ECO_STEPS)'"
+}
 route_eco::unlock_resized
 detailed_placement
 check_placement -verbose

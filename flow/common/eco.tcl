@@ -202,7 +202,12 @@ proc ::route_eco::split_fanout { limit } {
       continue
     }
     set input [[$inst findITerm A] getNet]
-    set name "fanout_split_$count"
+    # Names stay unique over rounds: a second ECO round finds the first round's copies
+    set index $count
+    while { [$block findInst "fanout_split_$index"] != "NULL" } {
+      incr index
+    }
+    set name "fanout_split_$index"
     set copy [odb::dbInst_create $block $master $name]
     set box [$inst getBBox]
     $copy setLocation [$box xMin] [$box yMin]

@@ -35,6 +35,9 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 6.0 -pitch 75.6 -
 
 # One TopMetal1 pair down each channel between lanes ties the TopMetal2 straps over the lanes to
 # the strip's grid; without them each lane and its straps would be an island fed only from outside.
+# The pair is 3 um wide at 3 um apart, centred, so that each strap keeps 5 um from the lanes'
+# obstructions: the routed lane's abstract blocks TopMetal1 to 0.335 um of its edge, and a 4 um pair
+# at 4 um lost its VSS strap beside the lanes (the final report's supply check failed, PSM-0069).
 proc top_channel_straps { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -48,8 +51,8 @@ proc top_channel_straps { } {
   set lanes [lsort -integer -index 0 $lanes]
   foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
     set centre [expr { ([lindex $west 1] + [lindex $east 0]) / 2.0 }]
-    set offset [expr { ($centre - $core_x) / $dbu - 6.0 }]
-    add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset $offset \
+    set offset [expr { ($centre - $core_x) / $dbu - 4.5 }]
+    add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 75.6 -offset $offset \
       -number_of_straps 1
   }
 }

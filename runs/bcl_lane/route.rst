@@ -1,7 +1,7 @@
 bcl_lane clock tree, route and route ECO run
 ============================================
 
-The lane was taken from the placement of ``place.rst`` through the clock tree, global and detailed routing (``make lane-route``), one round of the route ECO (``make lane-eco``), fill and the final report and GDS (``make lane-final``), on eight threads.
+The lane was taken from the placement of ``place.rst`` through the clock tree, global and detailed routing (``make lane-route``), the two rounds of the route ECO (``make lane-eco``), fill and the final report and GDS (``make lane-final``), on eight threads.
 Timing here is the flow's: slow and fast corners, 5% derates, the functional SDC with ``scan_en`` and ``test_mode`` free, as the flow times them; extracted figures use the platform's RC rules (OpenRCX). Sign-off's own figures are in the sign-off section.
 
 Clock tree
@@ -31,33 +31,38 @@ Detailed route
 Route ECO
 ---------
 
-- ``make lane-eco`` runs a repair session (``flow/bcl_lane/eco_repair.tcl``) and a routing session (``eco_route.tcl``) on the routed database: extraction, split of buffers over the fanout limit of 8, slew and capacitance repair, setup and hold repair at a hold margin of 0.02 ns with drive-2 buffers only, legalisation of the new cells with every other cell locked, incremental global route, then a detailed route of the whole lane from its guides in a fresh session.
-- Repair: 7 buffers over fanout 8 split (two clock buffers of ``u_classify.last_clk`` with 16 loads, two of ``u_pulse`` with 23 and 24), 2,032 cells added, 10 resized; hold repair stopped with endpoints left (RSZ-0064).
-- Why the routing has a session of its own: a second detailed route in the repair's session reported 0 violations, but ``drt::check_drc`` found 957 markers in a 30 x 30 um corner of its result and sign-off's drc check 22,992 Metal2 minimum-area faults; the same reroute in a fresh session gave 0 markers in that corner.
-- Why a hold margin of 0.02 ns: at the flow's 0.08 ns, 1,203 endpoints failed and drive-2 buffers alone stopped at -0.169 ns after 1,471 buffers, which overflowed global routing (GRT-0232).
-- The ECO run of ``make lane-final`` was stopped at 05:19 in its routing session: the router left one violation through its 20 iterations and the antenna repair that followed started two further routes of 5,611 and then 251 violations. The landed lane is therefore the route without the ECO.
+``make lane-eco`` (``LANE_ECO_ROUNDS = clock timing``) runs two rounds on the routed database, each a repair session (``flow/bcl_lane/eco_repair.tcl``) and a routing session (``eco_route.tcl``). Each repair session extracts the lane with the platform's rules (via resistances set, capacitance 1.12 and 0.88 times nominal for slow and fast), legalises only the new and resized cells, and updates the global route; each routing session releases every signal wire and routes the whole lane again from the guides, then repairs antennas.
 
-Landed lane: route without the ECO
-----------------------------------
+- Round ``clock`` (tree edits only, on the route of ``5_2_route_pre_eco.odb``, extracted setup +0.005 ns, hold -0.234 ns):
 
-The routed database before the ECO (``5_2_route_pre_eco.odb``) was filled and finished in the flow variant ``noeco`` (``FLOW_VARIANT=noeco``, the flow's ``finish`` on the same configuration), and sign-off judged it with ``-D variant=noeco``.
+  - 7 buffers over fanout 8 split (two clock buffers of ``u_classify.last_clk`` with 16 loads, two of ``u_pulse`` with 23 and 24).
+  - 9 clock gates whose port registers sat more than 0.40 ns past the mean register clock arrival (2.932 ns, slow, derated) moved up their chain of tree buffers towards 0.25 ns past it: the four configuration gates of ``u_config`` (0.39 to 0.45 ns past the target, moved 0.43 to 0.55 ns earlier), four ``u_classify`` gates and the bank-0 pin gate.
+  - 32 clock leaves with clock-pin slew over 170 ps at slow split: the far sinks onto a ``sg13g2_buf_8`` at their centroid.
+  - After its route: setup -0.114 ns, hold -0.305 ns (extracted), because the repair session times the new tree nets without wires.
 
-- Instances: 33,736 in the final netlist (physical-only cells left out), of which 6,124 buffers; no delay cell, no drive-1 buffer or inverter, no set-and-reset scan flop.
-- Cell area: 619,309 um2 (design area 1,219,719 um2 less the SRAMs), 65.7% of the 943,125 um2 of free area.
-- Flow's final report (extracted, slow and fast): worst setup +0.18 ns, TNS 0; worst hold -0.23 ns.
-- Router: 0 violations; antenna check 0 nets after the router's own repair.
-- Pictures: ``route.png`` (the landed routed lane), ``route_congestion.png`` (global route after the tree, router's congestion map: SRAMs red because blocked).
+- Round ``timing`` (repair only, on the routed and extracted tree, margins 0.05 ns): 684 hold buffers (drive 2 and up, no delay cell), 9 buffers and 12 resized cells from repair_design; before its route setup +0.102 ns, hold +0.050 ns; after it setup -0.127 ns and hold -0.057 ns in the functional mode (the flow's own figure, -0.368 ns, includes ``scan_en``'s tree, which the functional mode holds at 0).
+- Router: 0 violations after each round; antenna repair 28, 2, 1, then 0 nets in the timing round.
+- Studies, each in this session's log folder: one round with both kinds of edit ended at hold -0.204 ns; a second such round moved 7 more gates and ended at setup -0.247 ns, hold -0.287 ns. Keeping the untouched nets' wires failed: the router read 1,578 of them back with diagonal segments (DRT-1010) and, with those released too, counted 165,000 violations at 80% of its first pass.
+- The fault that had stayed through 20 router iterations in earlier ECO runs was a cell resized in place (``a21oi_1`` to ``a21oi_2``) overlapping its locked neighbour; resized cells are now legalised with the new ones (``route_eco::unlock_resized``).
+
+Final lane
+----------
+
+- Cells: 35,972 (fill and the four SRAMs left out), of which 6,140 timing-repair buffers, 1,812 clock buffers, 365 antenna diodes, 4,739 flops, 39 clock gates; no delay cell, no drive-1 buffer or inverter (flow final report, ``6_report.log``).
+- Cell area: 637,537 um2 with the diodes; design area 1,237,946 um2 with the SRAMs, 79% of the core in the flow's count.
+- Pictures: ``route.png`` (the final lane), ``route_congestion.png`` (global route after the tree, router's congestion map: SRAMs red because blocked).
 
 Sign-off
 --------
 
-``signoff run signoff/bcl_lane.toml -D variant=noeco --record -j 8 --out build/signoff/bcl_lane`` (1,103 s): SIGNOFF FAIL, 25 checks passed, failed slack, clocks and electrical (rows of ``signoff/pending``), figures in ``runs/signoff.csv``.
+``signoff run signoff/bcl_lane.toml --record -j 8 --out build/signoff/bcl_lane`` (signoff 1.6d, drc 944 s): SIGNOFF OPEN, 25 checks passed; slack, clocks and electrical open, each a row of ``signoff/pending``; figures in ``runs/signoff.csv``.
 
 - Passed: lock, design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, antenna, grid, routing, placement, macros, parasitics, corners, constrained, exceptions, sdc, power, ir, drc, lvs.
-- Setup: +0.149 ns worst over the three corners and both modes.
-- Hold: -0.234 ns at slow (69 endpoints), -0.205 ns at typical (281), -0.212 ns at fast (515), from ``u_lifetime.hold_q[15]`` to ``u_bank_bus.read_word[33]/SCD`` and ``u_ring.u_mult_mean.carry_q[9]`` to ``u_classify.other_q[4]/SCD``: scan shift hops between flops under different clock gates; reset removal -0.032 ns at fast on 9 configuration registers.
-- Clocks: leaf slew up to 607 ps at typical on 90 of 4,739 clock pins (150 ps limit); port-register skew 0.66 ns at slow (0.5 limit).
-- Electrical: slew 3.9 ns on ``u_bank_bus.g_bank[3].enable_q/D`` at slow (2.5 limit, 60 pins over), 455 fF on ``u_bank_bus.request_data_q[40]`` (300 limit), fanout 16 on ``clkbuf_1_0_0_u_classify.last_clk`` and ``clkbuf_1_1_0_u_classify.last_clk``.
-- IR: 0.183% (2.2 mV) on VSS and 0.181% on VDD, against the lane's 2%, fed over the TopMetal1 pin shapes.
-- Power: 55.12 mW at typical on the bench run ``case=fit``, 26.6 mW of it in the clock.
-- Cell area 619,309 um2; wire 1,633,740 um; 20,278 timed endpoints.
+- Setup (functional): -0.127 ns at slow on 4 endpoints (``u_prepare.held_counts_q[9]`` to ``u_prepare.photons_q[9]``), +1.797 ns at typical, +2.595 ns at fast; shift mode +25.13 ns at slow.
+- Hold: +0.066 ns at slow, -0.0003 ns at typical (1 endpoint), -0.057 ns at fast (7 endpoints, ``u_lifetime.record_result[72]`` to ``u_bank_bus.capture_q[145]/SCD``), both modes; before the ECO -0.234, -0.205 and -0.212 ns on up to 515 endpoints.
+- Reset recovery and removal: pass (removal -0.032 ns on 9 registers before the ECO).
+- Clocks: port-register skew 0.435 ns at slow (0.5 limit; 0.66 before the ECO); leaf slew up to 263 ps at typical on 14 of 4,739 clock pins (150 ps limit; 607 ps on 90 before); latency 2.76 ns at slow.
+- Electrical: fanout passes (16 before); slew up to 1.27 ns at slow on SRAM read and write enables (0.595 ns limit, 15 pins over) and capacitance up to 409 fF on ``u_bank_bus.request_data_q[23]`` (300 fF limit, 9 pins over).
+- IR: 0.183% (2.19 mV) against the lane's 2%, fed over the TopMetal1 pin shapes.
+- Power: 55.80 mW at typical on the bench run ``case=fit``, 26.9 mW of it in the clock.
+- Cell area 637,537 um2, 78.8% in sign-off's count (SRAMs included); wire 1,705,162 um; router 0 violations; drc 0.
