@@ -168,6 +168,19 @@ TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG)
 top-%:
 	$(TOP) $*
 
+# Every result from committed files, in order: the lane to its final views (route ECO included) and
+# picture, the top to GDS on those views and its pictures, sign-off of both levels (recorded), then
+# the hierarchy checks. A check that fails does not stop the later ones; each prints its verdict.
+.PHONY: results
+results: lane-abstract lane-route-image
+	$(MAKE) top-route
+	$(MAKE) top-final
+	$(MAKE) top-route-images
+	-signoff run signoff/bcl_lane.toml --record -j 8 --out $(SIGNOFF_OUT)/bcl_lane
+	-signoff run signoff/kinnow_bcl.toml --record -j 12 --out $(SIGNOFF_OUT)/kinnow_bcl
+	-$(MAKE) flat-timing
+	-$(MAKE) ir-sum
+
 # Landing test: model, benches, coverage and mutants at both levels, the lane through
 # placement with its floorplan and scan checks, and each level's constraints by signoff --early
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff

@@ -471,7 +471,7 @@ It writes ``top_check.txt`` into the top's flow report folder.
 Runs so far
 ~~~~~~~~~~~
 
-No routed database and no sign-off run of the routed levels existed when these runs were made, so none of the three scripts has run on its default inputs yet.
+The first rows below ran before any routed database existed. The rows marked routed ran on their default inputs: the recorded sign-off output of both routed levels of commit 6f8ca75.
 The flat timing script ran on netlists and placement-estimated SPEF written with OpenROAD from the lane's and the top's ``3_place.odb`` of the same build, with ``FLAT_CLOCKS = ideal``.
 The IR sum ran on a hand-made pair of sign-off folders (``report.json`` with an ir check and a ``power_mw`` figure, voltage files in PSM's format), and its PSM fallback on the top's ``3_place.odb``.
 
@@ -488,6 +488,8 @@ The IR sum ran on a hand-made pair of sign-off folders (``report.json`` with an 
      - Exit 0. Eight ``PASS`` lines, the worst ``u_lane2 VDD: top 10.00 mV 0.833%, lane 22.00 mV 1.833%, sum 2.667%``
    * - IR sum, fixture without lane rows, PSM on the top's ``3_place.odb`` with 80 mW a lane
      - Exit 0. 0.48 mV (VDD) and 0.44 mV (VSS) at every lane's pins, 34 s. This rests on the fixture's lane power and the placed grid, so it is a test of the path, not a figure of the design
+   * - Flat timing, routed, all four sessions (``make flat-timing``, about 90 s each at 179,611 cells)
+     - Exit 1. Every lane linked, no loaded net without parasitics. ``func`` slow: setup -1.266 ns (the top's clock-gate enables), hold +0.066 ns, across a lane boundary setup +1.571 ns and hold +0.193 ns, spread 0.604 ns in each lane (fail). ``func`` fast: hold -0.053 ns inside the lanes, boundary hold +0.005 ns, spread 0.293 ns (pass). ``shift`` slow: setup -9.984 ns through the reset bypass. Hold buffers 2,727 at the top and 4,023 in each lane, no delay cell
    * - Top check on the top's ``3_place.odb``
      - Exit 1. 69 checks pass. Utilization fails at 56.3% of the strip's free area (829,601 um2) with 467,143 um2 of cells, of which 20,067 um2 are tie cells, and 48.7% of the whole free area. The floorplan sizes the strip before the tie cells are added, most of them (2,171) on the ``RESET_B`` pins of scan flops without a reset
 

@@ -55,6 +55,8 @@ top-route-images:
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_DIR=$(TOP_REPORTS) \
 	  FLOW_COMMON=$(TOP_PROJECT_DIR)/flow/common MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  openroad -gui -exit $(TOP_FLOW_MK_DIR)/route_images.tcl
+	cp $(TOP_REPORTS)/top_route_die.png $(TOP_PROJECT_DIR)/runs/kinnow_bcl/route.png
+	cp $(TOP_REPORTS)/top_route_congestion_die.png $(TOP_PROJECT_DIR)/runs/kinnow_bcl/route_congestion.png
 
 top-clean:
 	$(TOP_ORFS) clean_all
