@@ -89,7 +89,7 @@ Plan review
      - Medium
      - Lane limit 2%, the top's drop at the lanes' supply pins at most 1%, the top's own cells 3%.
      - Both levels' IR checks and the project's script that adds the two drops.
-     - Open: lane 0.183% in its sign-off (limit 2%), the top's ir check passed; the sum (``make ir-sum``) not run on the routed levels
+     - Passed by number, input open: ``make ir-sum`` on both levels' sign-off runs gives 0.183% at every lane's pins (lane 2.19 mV, top 0.00 mV); the top's own drop is 0.133% (1.59 mV), but sign-off feeds it at every TopMetal2 strap, so its drop at the lanes' pins reads zero until the bump or pad positions are given as sources
    * - R13
      - With a 240 um strip the FIFO's pin edge is 20 um from lane 3's port edge, where about 33,000 um2 of port registers and FIFO control would have to sit.
      - Medium

@@ -377,6 +377,11 @@ Runs on the rebuilt lane (``3_place.odb``) and both levels' synthesized netlists
 * Lane scan flush: chains of 1,184, 1,185, 1,185 and 1,185 flops, all on ``clk``, pass in 27 s; the broken copy fails with ``FAIL chain 0``.
 * Reset X check: 0 of 9 control outputs X or Z at each level, RTL and netlist; the broken copy fails with ``FAIL bcl_lane wf_ready: x at 20 ns``.
 
+Runs on the final netlists of commit 6f8ca75 (``6_final.odb`` of both levels):
+
+* Lane scan flush: chains of 1,184, 1,185, 1,185 and 1,185 flops, all on ``clk``, pass in 40 s; the broken copy fails with ``FAIL chain 0``.
+* Top scan flush, lanes as shift registers of their chain length: chains 0 to 3 through the lanes (4,736 to 4,740 flops), chains 4 and 5 of 1,990 flops on ``clk``, chain 6 of 180 on ``axi_clk``, chain 7 of 152 on ``link_clk``, pass in 101 s; the broken copy fails with ``FAIL chain 4``.
+
 Icarus cannot parse the project's SystemVerilog, so "RTL" here is the RTL as Yosys elaborates it (``read_slang``), written as Verilog.
 
 Hierarchy checks

@@ -210,5 +210,15 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 by the router
      - 3,908.64 x 1,954.26
      - ``kinnow_bcl/route.rst``
+   * - Top routed on the final lane's views (landed)
+     - kinnow_bcl
+     - Final, sign-off
+     - -1.266 (sign-off, functional, 36 endpoints)
+     - -4.68 (sign-off, functional, sum)
+     - -0.008 (sign-off, functional, 3 endpoints)
+     - 0
+     - 0 by the router; sign-off drc did not end
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/route.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

@@ -36,11 +36,15 @@ Detailed route and final
 Sign-off
 --------
 
-See the README's sign-off rows and ``runs/signoff.csv``; the command was ``signoff run signoff/kinnow_bcl.toml --record -j 12 --out build/signoff/kinnow_bcl``.
+``signoff run signoff/kinnow_bcl.toml --record -j 12 --out build/signoff/kinnow_bcl`` (signoff 1.6d): SIGNOFF FAIL, 23 checks passed; figures in ``runs/signoff.csv``.
 
 - Passed: lock, design, size, placement, structure, antenna, grid, bench, parasitics, crossings, equiv, corners, constrained, exceptions, sdc, coverage, gatesim, power, routing, ir, rtl, mutants; clocks and macros passed every item but failed on their stale pending rows, which were removed after the run.
 - Functional setup: -1.266 ns at slow on 36 endpoints, all enables of the adaptation's clock gates (``u_adapt.close_state_q[1]`` through buffers loaded with 150 to 220 fF into ``u_adapt.g_set[*].u_gate`` GATE, 1.78 ns in the last nand3_1): the flow's timing repair does not take a clock gate's enable as an endpoint.
 - Functional hold: -0.008 ns at fast on 3 scan hops into ``u_sums_store.write_data_q``; typical and slow pass.
 - Shift mode: setup -10.0 ns and recovery -9.45 ns (2,059 registers) at slow, from ``rst_n`` through the ``test_mode`` reset bypass against the shift SDC's 8.5 ns bound: the flow's SDC holds ``test_mode`` at 0, so no repair sees the bypass nets, and one nand2_1 drives 831 fF across 3.1 mm (slew 8.1 ns).
 - Electrical: the same bypass nets (slew up to 8.1 ns at slow, 24 pins over), and up to 740 fF on ``buf_2`` drivers of lane configuration inputs that span three lanes (600 fF limit, 40 pins over): the flow's wire estimate at global route is below the extracted 0.29 fF/um.
-- lvs: 13 of 14 items; the lane macro is not signed off, so nothing shows it clean inside the top.
+- lvs: 13 of 14 items; the lane macro is not signed off, so nothing shows it clean inside the top. levels: open for the same reason.
+- drc: error after 4,256 s, one KLayout deck killed (exit -9) for want of memory at -j 12 beside the project's other runs; the other decks did not report. Not known.
+- record: failed only on its stale pending row; 15 figures written.
+- IR: 0.133% (1.59 mV), fed at every TopMetal2 strap; ``make ir-sum``: 0.183% at each lane's pins, of which 0.00 mV the top's.
+- Power: 38.83 mW at typical; sign-off notes that the lanes count only with what their Liberty states, so power and IR drop are estimates. Port-register skew 0.084 ns; clock slew 89 ps.
