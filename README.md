@@ -59,7 +59,7 @@ Open (each sign-off item is a row of `signoff/pending`):
 - Top shift mode and electrical: the `test_mode` reset bypass nets are never repaired, because the flow's SDC holds `test_mode` at 0 (slew 8.1 ns, shift recovery -9.45 ns against the 8.5 ns bound); lane configuration nets spanning three lanes carry up to 740 fF on `buf_2`.
 - Top lvs and levels: the lane is not signed off, so nothing shows it clean inside the top.
 - R10 at slow: the lane's own port registers span 0.60 ns; R12: the sum passes (0.183% at every lane's pins) but the top's drop there reads 0.00 mV, because sign-off feeds the top at every TopMetal2 strap; no bump or pad positions are given as sources.
-- Top drc: the recorded run's KLayout deck was killed out of memory; a run of drc alone (`signoff run signoff/kinnow_bcl.toml --only drc -j 3`) had not ended at this commit.
+- Top drc: the recorded run's KLayout deck was killed out of memory; a run of drc alone (`signoff run signoff/kinnow_bcl.toml --only drc -j 3`) was stopped unfinished after 45 minutes, so the top's layout rules are not known.
 - NUM_MULT = 2 would bring the lane nearer 17,000 cells (about 17,200 by the trial synthesis) and reach 9,570 frames/s with a six-cycle schedule that is not built.
 - The late kit update (banned cells, +10% wire capacitance) has not been applied; no banned cell is used at either level.
 
