@@ -30,3 +30,7 @@ uncertainty_ns = [0.05, 1.2]
 [routing]
 top_layer = "Metal5"               # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1"     # lane grid on Metal5 and TopMetal1
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: placed cells of the frozen RTL (522,200 um2) at 52% of the free
+max = 1650000                      # area, plus four 512x64 SRAMs, their halos and the core margin

@@ -76,3 +76,7 @@ top_supply_layer = "TopMetal2"     # top grid on Metal5, TopMetal1 and TopMetal2
 [[goal]]
 figure = "bench_frames_per_s"      # 'FIGURE frames_per_s X' from the workload run: sustained over all 8,192 wells
 min = 9000
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: the 2:1 rectangle around four lanes 20 um apart over a strip of
+max = 7850000                      # at least 280 um; the top's own cells at 54% of its free area would need less than that
