@@ -19,12 +19,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Functional operation: no reset bypass. The bypass is timed in the shift mode.
-set_case_analysis 0 [get_ports test_mode]
-# The flow leaves scan_en free (SDC_FREE_TEST_PORTS = 1), so that shift paths are repaired too
+# The flow leaves scan_en and test_mode free (SDC_FREE_TEST_PORTS = 1), so that shift paths get
+# hold repair and the reset bypass gets buffered like any other net. Held at 0, the bypass gate's
+# output is a constant that repair_design passes over.
 if { !([info exists ::env(SDC_FREE_TEST_PORTS)] && $::env(SDC_FREE_TEST_PORTS)) } {
   # Functional operation: no shift, and every clock gate follows its enable
   set_case_analysis 0 [get_ports scan_en]
+  # Functional operation: no reset bypass, which is timed in the shift mode
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Drivers and loads

@@ -148,3 +148,25 @@ A second reading of the plan gave five more cases.
      - Each centroid update is indivisible. A host write to the word is held until the engine has written back, and then overwrites it.
      - Top bench run ``axi`` (host writes during adaptation).
      - Passed, top run ``axi``
+
+Sign-off review
+---------------
+
+The first routed top's sign-off failed on one structure in the RTL, which was changed after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - A1
+     - The accumulator sets' clock gates take their enable from the close state through the clear decode, whose buffers drive about 200 fF, and a ``nand3_1`` drives the gate over a long wire. The gate's latch is clocked at the root of its own tree, about 1.8 ns before the registers that launch the enable, and functional setup at slow misses by 1.27 ns on 36 endpoints (the first routed top's sign-off).
+     - High
+     - The enable is a register (``set_enable_q``), loaded one cycle ahead from the slice's set hits and from the close's last write. Only the reset term stays outside the register, so the gates open during reset as before.
+     - Top bench (every run), coverage and mutants, and functional setup at slow after the tree and at global route.
+     - Passed bench, coverage and mutants. Timing open until sign-off: the adaptation's clock gate enables at global route +2.01 ns at slow, -0.43 ns with 1.7 times the wire capacitance, both at the addend gate (``runs/kinnow_bcl/closure.rst``)

@@ -218,6 +218,8 @@ Centroid adaptation
 
 Two accumulator sets (the region being closed and the next one) hold, per class 0 to 4, a count (16 bits) and sums of L and I (24 bits each).
 Each sum keeps its carry out of bit 13 in a register until the set's next update, and is read with that carry added, so its value is exact in every cycle.
+Each set's registers sit behind their own clock gate, which is open in a cycle in which the addend stage holds a record of that set or the set is cleared, and during reset.
+The gate's enable is a register that is decoded one cycle ahead, from the slice's set hits and from the last write of a close, so that the gate's latch sees nothing but that register and the reset.
 A feature record with ``ft_dim`` = 0 adds to class ``ft_class`` of the set for ``ft_region``; a dim record only counts toward closing.
 A region closes when every lane has delivered its 64 records of that region, or at a short frame once the lanes have drained.
 At close the five classes are written to the sums SRAM (word region*8+c: [15:0] count, [39:16] L sum, [63:40] I sum) and the set is cleared.

@@ -220,5 +220,45 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 by the router; sign-off drc did not end
      - 3,908.64 x 1,954.26
      - ``kinnow_bcl/route.rst``
+   * - Top closure 1: bypass seen, reset trees, lane drivers, registered set enables
+     - kinnow_bcl
+     - Global route (sign-off SDC, functional; shift in the record)
+     - -0.05
+     - -0.08
+     - -0.00 (fast)
+     - 0
+     - not run
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/closure.rst``
+   * - Top closure 2: trunk buffers, enable drivers beside the clock gates
+     - kinnow_bcl
+     - Global route (sign-off SDC, functional; shift -0.214)
+     - +0.044
+     - 0
+     - +0.015 (fast)
+     - 0
+     - not run
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/closure.rst``
+   * - Top closure 3: enable drivers follow the clock gates after the tree
+     - kinnow_bcl
+     - Global route failed (GRT-0116 after the stage's hold repair); tree judged (sign-off SDC, functional; shift -0.292)
+     - -0.292
+     - -0.292
+     - +0.046 (fast)
+     - failed
+     - not run
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/closure.rst``
+   * - Top closure 4: synchroniser flops beside the rst_n pin (dropped)
+     - kinnow_bcl
+     - Clock tree (sign-off SDC, functional; shift -0.291)
+     - -0.291
+     - -0.291
+     - +0.046 (fast)
+     - not run
+     - not run
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/closure.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

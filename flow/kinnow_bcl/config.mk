@@ -65,7 +65,13 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/padding.tcl
-export PRE_RESIZE_TCL = $(FLOW_COMMON)/padding.tcl
+# Before repair_design: a buffer tree on each domain's reset and a driver below each lane pin of a
+# net into several lanes (fanout_trees.tcl, which also pads)
+export PRE_RESIZE_TCL = $(TOP_FLOW)/fanout_trees.tcl
+# Extraction puts about 0.29 fF/um on the top's signal wires against the flow's 0.17, so
+# repair_design leaves room for the difference
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 30
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
@@ -81,3 +87,6 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # After the flow's repair at global route: repair_design once more
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+# There, every scan input with less hold than this gets a buffer of its own: HOLD_SLACK_MARGIN and
+# the 0.09 ns that a scan hop lost between global-route parasitics and sign-off's extraction at fast
+export GRT_HOLD_MARGIN = 0.17

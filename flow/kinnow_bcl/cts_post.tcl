@@ -30,6 +30,41 @@ if { [lane_clock::ideal_latency] == {} } {
 }
 top_write_schedule cts_schedule_taps.txt [top_clock::report "with the SRAM, readout and lane taps"]
 
+# Stage: clock gate enables
+# The tree builder moves clock gates toward their registers, away from the gate that drives the
+# enable (fanout_trees.tcl had put it beside the clock gate). That gate and any buffers between
+# follow the clock gate again, so that the long wire stays on the reset tree and the enable's
+# register; legalisation after repair places them.
+proc top_follow_clock_gates { } {
+  set moved 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" } {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set net [[$gate findITerm GATE] getNet]
+    while { $net ne "NULL" && [llength [$net getITerms]] == 2 } {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || [[$driver getMaster] isSequential] } {
+        break
+      }
+      $driver setLocation $x $y
+      incr moved
+      set net "NULL"
+      if { [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  utl::info FLW 965 "Clock gate enables: $moved cells moved beside their gates after the tree"
+}
+top_follow_clock_gates
+
 # Stage: the SDC again, setup and hold repair, legalisation
 set ::top_hold_before [top_clock::hold_buffers]
 source [file join $::env(FLOW_COMMON) post_cts.tcl]

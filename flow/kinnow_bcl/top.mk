@@ -13,7 +13,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_FLOW_MK_DIR)/config.mk NUM_CORES=$(TOP_NUM_CORES)
 
 .PHONY: top-synth top-floorplan top-place top-report top-capacitance top-images top-grt-images \
-        top-route top-final top-route-images top-clean
+        top-route top-final top-route-images top-clean top-closure
 
 top-synth:
 	TMPDIR=/tmp $(TOP_ORFS) synth
@@ -34,6 +34,17 @@ top-capacitance: top-place
 top-images: top-place
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_DIR=$(TOP_REPORTS) \
 	  openroad -gui -exit $(TOP_FLOW_MK_DIR)/images.tcl
+
+# One stage (CLOSURE_STAGE: 3_place, 4_cts or 5_1_grt) in sign-off's modes, with their case
+# analysis: functional setup at slow, hold at fast, shift at slow; top_closure_*.txt in the reports
+CLOSURE_STAGE ?= 5_1_grt
+CLOSURE_RUNS = func:slow func:fast shift:slow
+
+top-closure:
+	$(foreach run,$(CLOSURE_RUNS),CLOSURE_STAGE=$(CLOSURE_STAGE) \
+	  CLOSURE_MODE=$(word 1,$(subst :, ,$(run))) CLOSURE_CORNER=$(word 2,$(subst :, ,$(run))) \
+	  $(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW_MK_DIR)/closure_timing.tcl \
+	  RUN_LOG_NAME_STEM=top_closure_$(CLOSURE_STAGE)_$(subst :,_,$(run)) run &&) true
 
 # The globally routed top with the router's congestion map (the database is routed again)
 top-grt-images:

@@ -183,7 +183,7 @@ module bcl_top_adapt (
   logic [1:0][4:0][23:0]       set_lifetime_q;
   logic [1:0][4:0][23:0]       set_intensity_q;
   logic [1:0]                  set_clear;
-  logic [1:0]                  set_enable;
+  logic [1:0]                  set_enable_q;
   logic [1:0]                  set_full;
   logic [1:0]                  set_clock;
 
@@ -194,10 +194,24 @@ module bcl_top_adapt (
 
   always_comb begin
     for (int set = 0; set < 2; set++) begin
-      set_clear[set]  = close_state_q == C_CLEAR && close_set_q == 1'(set);
-      set_enable[set] = addend_hit_q[set] != '0 || set_clear[set];
-      set_full[set]   = set_records_q[set][0][6] && set_records_q[set][1][6]
-                     && set_records_q[set][2][6] && set_records_q[set][3][6];
+      set_clear[set] = close_state_q == C_CLEAR && close_set_q == 1'(set);
+      set_full[set]  = set_records_q[set][0][6] && set_records_q[set][1][6]
+                    && set_records_q[set][2][6] && set_records_q[set][3][6];
+    end
+  end
+
+  // Each set's clock enable comes straight from a register, decoded a cycle ahead, because the
+  // gate's latch is clocked at the root of its own tree, well ahead of the registers that decode
+  // the close. Next cycle's addend_hit_q is record_hit_q (the addend stage loads whenever either
+  // is non-zero), and the clear follows the last write of a close.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_enable_q <= '0;
+    end else begin
+      for (int set = 0; set < 2; set++) begin
+        set_enable_q[set] <= record_hit_q[set] != '0
+                          || (close_state_q == C_WRITE && close_class_q == 3'd4 && close_set_q == 1'(set));
+      end
     end
   end
 
@@ -223,7 +237,7 @@ module bcl_top_adapt (
     // The set's registers move only on a record, a clear or during reset
     bcl_clock_gate u_gate (
       .clk      (clk),
-      .enable   (set_enable[set] || !rst_n),
+      .enable   (set_enable_q[set] || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(set_clock[set])
     );

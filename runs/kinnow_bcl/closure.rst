@@ -1,0 +1,153 @@
+kinnow_bcl closure at placement, clock tree and global route
+============================================================
+
+The recorded sign-off of the routed top (``route.rst``) failed on four classes: functional setup into the accumulator sets' clock gates, setup and recovery of the reset bypass in the shift mode, capacitance on the lane configuration nets, and hold on three scan hops into the sums store.
+This record gives the cause and the fix of each and judges the fixes at placement, after the clock tree and at global route of the flow variant ``top6``.
+Detailed routing was not started, so no figure below is sign-off's.
+
+The runs were ``make top-place``, ``make top-cts`` and ``make top-grt`` with ``FLOW_VARIANT=top6 TOP_NUM_CORES=4 NUM_CORES=4``, on the lane's views in ``bcl_lane/base``.
+The variant was run four times as the fixes came in (rows in ``runs.rst``), each from placement on the same synthesis and floorplan; the committed hooks are those of the third run, with the scan-hop step below added.
+Each stage was judged by ``make top-closure FLOW_VARIANT=top6 CLOSURE_STAGE=<stage>`` (``flow/kinnow_bcl/closure_timing.tcl``).
+It loads one corner a session, reads the committed SDC of a sign-off mode with that mode's case analysis (the flow's own SDC leaves ``scan_en`` and ``test_mode`` free) and, at global route, routes the database again with the flow's layers and reserve.
+The landed run (variant ``base``) was judged by the same target, with its reports written outside the variant.
+
+The flow's signal wire estimate is about 0.17 fF/um and extraction gives about 0.29 fF/um, so the script repeats its figures with 1.7 times every layer's capacitance.
+That view is rough.
+On the landed run at global route it gave -1.69 ns at the clock gate enables and -9.01 ns in shift, against sign-off's -1.27 and -10.0 ns, while the flow's own estimate gave +0.87 and -4.64 ns.
+
+Clock gate enables
+------------------
+
+Sign-off had ``u_adapt.close_state_q`` through the clear decode and a ``nand3_1`` into 150 to 220 fF at the ``GATE`` pins of ``u_adapt.g_set[*].u_gate``, with functional setup at -1.266 ns at slow on 36 endpoints.
+The gate's latch is clocked at the root of its own tree, about 1.8 ns before the register that launches the enable, so the enable gets well under a period.
+
+The RTL now loads each set's enable into a register (``set_enable_q``) one cycle ahead.
+Next cycle's ``addend_hit_q`` is this cycle's ``record_hit_q``, because the addend stage loads whenever either is non-zero, and the clear follows the close's last write (``close_class_q == 4`` in ``C_WRITE``).
+``|| !rst_n`` stays outside the register, so every gate is still open during reset, and the register has an asynchronous reset only.
+This is a change after the RTL freeze, made because of that sign-off report (Kinnow-BCL design review, A1).
+The top bench passes every run, coverage is 100% of lines and 99.46% of branches, and 26 of 30 mutants and 20 of 20 control mutants are caught (``signoff run --only lock,design,bench,coverage,mutants``).
+
+The flow's setup repair does take a clock gate's enable pin as an endpoint.
+On the landed database after the tree, ``u_adapt.g_set[0].u_gate.u_icg/GATE`` is in ``sta::endpoints``.
+With 0.6 pF put on its enable net (-5.76 ns), ``repair_timing -setup`` named that pin as the worst endpoint in every pass and brought it to -2.99 ns with 30 resized cells and 16 buffers.
+So the landed run missed the path because its estimate never showed it failing, not because repair skipped it.
+
+Reset bypass in shift
+---------------------
+
+Sign-off's shift mode had -10.0 ns of setup and -9.45 ns of recovery at slow on 2,059 registers, from ``rst_n`` through the ``test_mode`` bypass.
+The bypass gate (a ``nand2_1`` at x = 3,398 um) drove 831 fF to the axi domain's mux at x = 319 um with 8.1 ns of slew, and the core reset ran through a chain of ten ``buf_2``.
+``constraints/kinnow_bcl.func.sdc`` held ``test_mode`` at 0 in the flow as well, so the bypass gate's output was a constant, which neither the placer nor repair_design buffers.
+The reset itself was buffered, but repair_design strings a high-fanout net into a chain in which each buffer drives seven loads and the next buffer.
+
+``test_mode`` is now held only when ``SDC_FREE_TEST_PORTS`` is not set, as ``scan_en`` already was, so sign-off's modes keep their case analysis (``signoff run --early`` on the placed top: constrained, exceptions and sdc pass).
+Before repair_design, ``flow/kinnow_bcl/fanout_trees.tcl`` removes the placer's buffers from ``core_rst_n``, ``axi_rst_n`` and ``link_rst_n`` and builds a tree on each.
+The loads are cut at the median of the wider side into groups of at most eight, with ``buf_4`` at the leaves, ``buf_8`` one level up, ``buf_16`` above that and one ``buf_16`` beside the mux.
+The core reset gets 294 buffers for 1,891 loads, four deep.
+Each synchroniser sits in the middle of its registers, and the bypass gate, which the three share, beside the ``rst_n`` pin.
+``rst_n`` then reaches the synchroniser flops over 2 mm of the placer's ``buf_2`` chain, which sets the worst shift figure after the tree (-0.29 ns).
+A fourth run kept the flops beside the pin, but the placer's buffers on ``rst_n`` stayed where they were and the figure did not move (-0.29 ns, one endpoint), so that change was dropped; the net should get a tree of its own like the three resets.
+
+The path still runs from the west edge to the far end of the 3.9 mm strip, and the 8.5 ns bound of the shift SDC counts from the mean register clock arrival (about 4.5 ns at slow), which leaves about 3.7 ns for all of it.
+The three accumulator gates' enables also carry ``!rst_n``, and the tree builder moves each clock gate toward its registers, away from the gate that drives its enable.
+So ``fanout_trees.tcl`` puts that gate beside its clock gate before repair, and ``cts_post.tcl`` moves it there again after the tree; without the second move the addend gate's enable was left on a ``nand2_1`` driving 140 fF (-0.21 ns at global route, -2.18 ns with 1.7 times the capacitance).
+
+Lane configuration nets
+-----------------------
+
+Sign-off had 40 pins over capacitance at slow, the worst ``place12421/X`` (``buf_2``) with 740 fF on ``cfg_data[116]`` to lanes 1 to 3 against a 600 fF limit.
+The flow saw about 60% of that wire.
+``fanout_trees.tcl`` now gives each net into two lanes or more one ``buf_2`` below every lane pin (364 buffers on 110 nets, after removing the placer's 123 buffers on them), so that no driver sees the wire between lanes.
+repair_design also runs with ``CAP_MARGIN`` 40 and ``SLEW_MARGIN`` 30 at placement, at global route and in ``post_global_route.tcl`` (20 and 20 there before).
+Those margins are set for the estimate's shortfall and hold whether or not the flow's layer capacitance is calibrated later.
+
+Scan hops into the sums store
+-----------------------------
+
+Sign-off had -0.008 ns at fast on three hops from ``u_adapt.g_set[0].lifetime_carry_q`` straight into ``u_sums_store.write_data_q[*]/SCD``.
+The hop has no logic, so its hold is the skew between the set's gated tree and the register tree.
+Sign-off's extraction put the set's branch 0.13 ns earlier at fast than the flow's estimate did (gated leaf 1.80 against 1.93 ns, capture 2.00 against 2.04 ns), so the flow's +0.079 ns at global route became -0.008 ns.
+The flow could not restore its margin either.
+Its hold repair at global route stops with RSZ-0064 and keeps only the buffers of its best pass, because an SRAM data input it cannot fix sets the worst slack: the landed run left 175 endpoints below 0.08 ns and inserted 16 buffers.
+``post_global_route.tcl`` then repaired setup with ``scan_en`` held at 0, where the scan inputs' hold is not seen, and ran repair_design, both after that last hold repair.
+In the first ``top6`` run the worst of these hops fell to +0.054 ns at fast there.
+
+``post_global_route.tcl`` now ends by giving every scan input with less than ``GRT_HOLD_MARGIN`` (0.17 ns, config.mk) of hold one ``buf_2`` of its own, since the scan paths have the shift period for setup.
+The step was checked only in a scratch session on the second run's global-route database: 1,206 scan inputs at fast were below 0.17 ns, the sums store's worst went from +0.091 to +0.133 ns, and every scan input's worst from below that to +0.110 ns.
+No flow run has included it yet (see below).
+
+Figures
+-------
+
+Slow is setup and recovery in ``func`` or ``shift``, fast is hold in ``func``.
+"Electrical" counts pins over Liberty's slew, capacitance and fanout limits as repair_design sees them, then with 1.7 times the wire capacitance.
+Landed is the variant ``base``; ``top6`` is the run named in the stage column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, figure
+     - Landed
+     - top6
+   * - Placement: func setup (slow)
+     - -0.060 ns, 6 endpoints
+     - +0.189 ns (run 2)
+   * - Placement: shift setup and recovery (slow, ideal clocks)
+     - -2.796 ns, 2,030 endpoints
+     - +4.225 ns (run 2)
+   * - Placement: electrical; with 1.7 times the capacitance
+     - 7 slew; 29 slew, 60 capacitance
+     - 0; 17 slew, 0 capacitance (run 2)
+   * - Tree: func setup (slow)
+     - +0.015 ns (the clock gate enable)
+     - -0.292 ns, 1 endpoint, ``rst_n`` into ``u_reset_core.stage2_q`` (run 3)
+   * - Tree: clock gate enables (slow); with 1.7 times
+     - +0.015 ns; -3.063 ns
+     - +2.811 ns; +1.059 ns (run 3)
+   * - Tree: hold (fast)
+     - +0.054 ns
+     - +0.046 ns (run 3)
+   * - Tree: shift setup and recovery (slow)
+     - -7.826 ns, 2,067 endpoints
+     - -0.292 ns, 8 endpoints (run 3)
+   * - Tree: electrical; with 1.7 times the capacitance
+     - 7 slew; 40 slew, 60 capacitance
+     - 0; 17 slew, 0 capacitance (run 3)
+   * - Global route: func setup (slow)
+     - +0.085 ns
+     - +0.044 ns (run 2)
+   * - Global route: clock gate enables (slow); with 1.7 times
+     - +0.870 ns; -1.689 ns
+     - +2.013 ns; -0.432 ns (run 2, addend gate before its enable followed it)
+   * - Global route: hold (fast); sums store scan inputs
+     - -0.030 ns, 1 endpoint; +0.079 ns
+     - +0.015 ns; +0.091 ns (run 2)
+   * - Global route: shift setup and recovery (slow); with 1.7 times
+     - -4.639 ns, 2,071 endpoints; -9.014 ns
+     - -0.214 ns, 1 endpoint (addend gate enable); -2.176 ns, 1,398 endpoints (run 2)
+   * - Global route: register resets, recovery in shift (slow); with 1.7 times
+     - not taken
+     - +0.877 ns; -0.404 ns (run 2)
+   * - Global route: electrical; with 1.7 times the capacitance
+     - 4 slew; 25 slew, 14 capacitance
+     - 0; 13 slew, 0 capacitance (run 2)
+   * - Global route: overflow
+     - 0
+     - 0 (runs 1 and 2)
+
+A few lines from the second run's global-route report (``top_closure_5_1_grt_shift_slow.txt``)::
+
+   Setup: worst -0.214 ns, total -0.214 ns, 1 endpoints over
+   Clock gate enables, setup: -0.214 ns at u_adapt.u_addend_gate.u_icg/GATE
+   Register resets, recovery: 0.877 ns at g_port[3].u_port.st_init_done_out$_DFF_PN0_/RESET_B
+   With 1.7 times the wire capacitance: register resets -0.404 ns at u_call_write.g_lane[2].u_buffer.count[1]$_DFF_PN0_/RESET_B
+
+What failed or is open
+----------------------
+
+- The third run stopped at global route with GRT-0116: the stage's own hold repair inserted 194 buffers, mostly toward the centroid SRAM's data inputs, and the incremental route after it ended congested. The second run, whose clock gates' enables had not yet been moved after the tree, passed the same stage with 0 overflow. The scan-hop buffers and the moves after the tree have therefore not been through a global route together.
+- The fourth run (synchroniser flops beside the ``rst_n`` pin, dropped) also showed 9 pins over slew after the tree around ``u_call_read.u_capture_gate``, where the stage's repair had cloned the clock gate (``clone_1_u_call_read.u_capture_gate.u_icg``, 5.98 ns at its ``GATE``); the third run had none. It was not followed up.
+- ``rst_n`` into the synchronisers' own resets (-0.29 ns after the tree, -2.8 ns with 1.7 times the capacitance) is still on the placer's ``buf_2`` chain.
+- With 1.7 times the wire capacitance the reset still misses in shift by about 0.4 ns (second run), and the functional mode shows about -2.1 ns on logic paths in every run, the landed one included. Only extraction can settle both.
+- Hold buffers after the tree rose from 2,516 in the landed run to 3,688 in every ``top6`` run; the cause was not looked into.
+- No figure here is sign-off's; detailed routing, extraction and the hold margin's effect at sign-off are untested.
