@@ -68,26 +68,33 @@ lane-final-noeco: lane-route
 # Route ECO: rounds of a repair session and a routing session (flow/bcl_lane/eco_repair.tcl,
 # eco_route.tcl) from the router's 5_2_route.odb, kept as 5_2_route_pre_eco.odb; the last round's
 # database becomes 5_2_route.odb, and the flow then fills and finishes it. 5_2_route.eco marks the
-# ECO as done for the present 5_2_route.odb.
-# Two rounds, each a whole detailed route of the lane (about 25 minutes on eight threads): the first
-# edits only the clock tree (fanout, late gates, slow leaves), the second repairs slew,
-# capacitance, setup and hold on the routed and extracted tree. Done in one round, the repair timed
-# the new tree nets without wires and the routed lane kept hold misses of -0.20 ns; a second round
-# of both moved more gates and ended at -0.29 ns.
-LANE_ECO_ROUNDS = clock timing
+# ECO as done for the present 5_2_route.odb; a round whose database is missing runs again, and so
+# does every round after it.
+# The first two rounds each route the whole lane again (about 25 minutes on eight threads): clock
+# edits the tree (fanout, late gates, slow leaves), timing repairs slew, capacitance, setup and hold
+# on the routed and extracted tree. The round final repeats the repair on the extracted lane and
+# routes only the nets that it touched, keeping every other wire (about 5 minutes).
+LANE_ECO_ROUNDS = clock timing final final2 final3 final4 final5
 lane_eco_session = $(LANE) RUN_SCRIPT=$(PROJECT_DIR)/flow/bcl_lane/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3)) \
   ECO_IN=$(2) ECO_OUT=$(3) ECO_STEPS=$(4) run
 lane-eco: lane-route
 	if [ -f $(LANE_RESULTS)/5_2_route.eco ] && [ ! $(LANE_RESULTS)/5_2_route.odb -nt $(LANE_RESULTS)/5_2_route.eco ]; then \
-	  echo "Route ECO up to date"; exit 0; fi; \
-	cp $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_pre_eco.odb; \
-	input=5_2_route_pre_eco.odb; \
+	  echo "5_2_route.odb is the route ECO's; rounds whose database is missing run again"; \
+	else \
+	  cp $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_pre_eco.odb; \
+	  rm -f $(LANE_RESULTS)/5_2_eco_*; \
+	fi; \
+	input=5_2_route_pre_eco.odb; redo=0; \
 	for steps in $(LANE_ECO_ROUNDS); do \
-	  $(call lane_eco_session,eco_repair,$$input,5_2_eco_$${steps}_repaired.odb,$$steps) || exit 1; \
-	  $(call lane_eco_session,eco_route,5_2_eco_$${steps}_repaired.odb,5_2_eco_$${steps}.odb,$$steps) || exit 1; \
+	  if [ $$redo = 1 ] || [ ! -f $(LANE_RESULTS)/5_2_eco_$${steps}.odb ]; then \
+	    redo=1; \
+	    $(call lane_eco_session,eco_repair,$$input,5_2_eco_$${steps}_repaired.odb,$$steps) || exit 1; \
+	    $(call lane_eco_session,eco_route,5_2_eco_$${steps}_repaired.odb,5_2_eco_$${steps}.odb,$$steps) || exit 1; \
+	  fi; \
 	  input=5_2_eco_$${steps}.odb; \
 	done; \
-	cp $(LANE_RESULTS)/$$input $(LANE_RESULTS)/5_2_route.odb && touch $(LANE_RESULTS)/5_2_route.eco
+	if ! cmp -s $(LANE_RESULTS)/$$input $(LANE_RESULTS)/5_2_route.odb; then \
+	  cp $(LANE_RESULTS)/$$input $(LANE_RESULTS)/5_2_route.odb && touch $(LANE_RESULTS)/5_2_route.eco; fi
 	$(LANE) route
 
 # Timing views and LEF of a lane stage: $(call lane_views,STAGE,FOLDER) writes bcl_lane.lef and
@@ -116,6 +123,10 @@ define lane_views
 endef
 
 lane-abstract: lane-final
+	$(call lane_views,6_final,$(LANE_RESULTS))
+
+# Views of the final lane of the present FLOW_VARIANT alone, with no stage run before them
+lane-views:
 	$(call lane_views,6_final,$(LANE_RESULTS))
 
 # Views of the lane after the tree, so that the top can start before the lane is routed
@@ -159,6 +170,53 @@ lane-clean:
 	rm -rf $(LANE_RESULTS) $(LANE_REPORTS) $(WORK_HOME)/logs/$(PLATFORM)/bcl_lane \
 	  $(WORK_HOME)/objects/$(PLATFORM)/bcl_lane
 
+# Late kit update by ECO (flow variant eco), on each level's closed routed database: an extraction
+# session with the updated rules, then rounds of a repair session (flow/common/kit_eco_repair.tcl)
+# and a routing session that keeps untouched wires (kit_eco_route.tcl); the last round places the
+# fill cells, and the flow's final report and GDS follow. Banned list, rules and layer RC come from
+# make kit-update-files (flow/common/kit_update.mk).
+include $(PROJECT_DIR)/flow/common/kit_update.mk
+include $(PROJECT_DIR)/flow/common/layer_rc.mk
+KIT_ECO_ROUNDS = 1 2
+KIT_ECO_SETTINGS = RCX_RULES=$(KIT_RULES) KIT_LAYER_RC=$(KIT_LAYER_RC) KIT_BANNED=$(KIT_BANNED) \
+  ECO_CLOCK_SLEW=0.17 ECO_LEAF_RADIUS=80 ECO_ELECTRICAL=0.9
+# $(call kit_eco,LEVEL MAKE COMMAND,RESULTS,GRT TCL): the whole ECO of one level
+define kit_eco
+	mkdir -p $(2) $(subst /results/,/logs/,$(2)) $(subst /results/,/reports/,$(2)) $(subst /results/,/objects/,$(2))
+	cp -p $(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2))/6_final.odb $(2)/6_kit_closed.odb
+	cp -p $(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2))/6_final.sdc $(2)/6_kit_closed.sdc
+	cp -p $(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2))/1_2_yosys.v $(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2))/clock_period.txt $(2)/
+	cp -rp $(subst /results/,/objects/,$(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2)))/. $(subst /results/,/objects/,$(2))/
+	$(1) FLOW_VARIANT=$(ECO_VARIANT) $(KIT_ECO_SETTINGS) RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_kit_closed_extract ECO_IN=6_kit_closed.odb ECO_SDC=6_kit_closed.sdc ECO_SPEF_STEM=6_kit_closed run
+	input=6_kit_closed; last=$(lastword $(KIT_ECO_ROUNDS)); \
+	for round in $(KIT_ECO_ROUNDS); do \
+	  $(1) FLOW_VARIANT=$(ECO_VARIANT) $(KIT_ECO_SETTINGS) ECO_GRT_TCL=$(3) ECO_ROUND=$$round RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_kit_$${round}_repaired ECO_IN=$$input.odb ECO_SDC=6_kit_closed.sdc ECO_SPEF_STEM=$$input \
+	    ECO_OUT=6_kit_$${round}_repaired.odb run || exit 1; \
+	  $(1) FLOW_VARIANT=$(ECO_VARIANT) $(KIT_ECO_SETTINGS) RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_kit_$${round} ECO_IN=6_kit_$${round}_repaired.odb ECO_SDC=6_kit_closed.sdc \
+	    ECO_FILL=$$([ $$round = $$last ] && echo 1 || echo 0) ECO_OUT=6_kit_$${round}.odb run || exit 1; \
+	  input=6_kit_$${round}; \
+	done; \
+	cp $(2)/$$input.odb $(2)/6_1_fill.odb && cp $(2)/6_kit_closed.sdc $(2)/6_1_fill.sdc
+	$(1) FLOW_VARIANT=$(ECO_VARIANT) RCX_RULES=$(KIT_RULES) do-6_report do-gds
+endef
+
+LANE_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/bcl_lane/$(ECO_VARIANT)
+.PHONY: lane-kit-eco lane-kit-eco-views
+lane-kit-eco: kit-update-files
+	$(call kit_eco,$(LANE),$(LANE_ECO_RESULTS),$(PROJECT_DIR)/flow/bcl_lane/layer_capacity.tcl)
+
+lane-kit-eco-views:
+	$(MAKE) lane-views FLOW_VARIANT=$(ECO_VARIANT)
+
+# The top's ECO holds the lane's ECO views and layout
+TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(ECO_VARIANT)
+.PHONY: top-kit-eco
+top-kit-eco: kit-update-files
+	$(call kit_eco,$(TOP) LANE_ABSTRACT_DIR=$(LANE_ECO_RESULTS) LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds,$(TOP_ECO_RESULTS),$(PROJECT_DIR)/flow/kinnow_bcl/pre_global_route_capacity.tcl)
+
 # Top level: flow/kinnow_bcl/top.mk may define its own top-* targets, which take precedence;
 # any other top-STAGE runs that ORFS stage on the top's configuration.
 TOP_CONFIG = $(PROJECT_DIR)/flow/kinnow_bcl/config.mk
@@ -168,18 +226,44 @@ TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG)
 top-%:
 	$(TOP) $*
 
-# Every result from committed files, in order: the lane to its final views (route ECO included) and
-# picture, the top to GDS on those views and its pictures, sign-off of both levels (recorded), then
-# the hierarchy checks. A check that fails does not stop the later ones; each prints its verdict.
-.PHONY: results
-results: lane-abstract lane-route-image
-	$(MAKE) top-route
-	$(MAKE) top-final
-	$(MAKE) top-route-images
-	-signoff run signoff/bcl_lane.toml --record -j 8 --out $(SIGNOFF_OUT)/bcl_lane
-	-signoff run signoff/kinnow_bcl.toml --record -j 12 --out $(SIGNOFF_OUT)/kinnow_bcl
-	-$(MAKE) flat-timing
-	-$(MAKE) ir-sum
+# Sign-off from committed files, in order: the lane to its final views (route ECO included) and
+# picture, the lane's sign-off, the top to GDS on those views and its pictures, the top's sign-off
+# with nothing else running (its DRC decks take over 10 GB each), then the project's own checks.
+# A check that fails does not stop the later ones; each item's verdict goes to SIGNOFF_SUMMARY,
+# which is printed at the end, and the target fails if any item failed.
+SIGNOFF_SUMMARY = $(PROJECT_DIR)/build/signoff_summary.txt
+SIGNOFF_LANE_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 6
+# $(call signoff_item,NAME,COMMAND): runs COMMAND and adds its verdict to the summary
+signoff_item = if $(2); then echo "PASS $(1)" >> $(SIGNOFF_SUMMARY); else echo "FAIL $(1)" >> $(SIGNOFF_SUMMARY); fi
+# $(call signoff_level,CONFIG,JOBS): a recorded run of one level; only SIGNOFF PASS passes
+signoff_level = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
+  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$(1).log
+
+.PHONY: signoff results
+signoff:
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_item,lane flow to final views,$(MAKE) lane-abstract lane-route-image)
+	$(call signoff_item,lane sign-off,$(call signoff_level,bcl_lane,$(SIGNOFF_LANE_JOBS)))
+	$(call signoff_item,top flow to GDS,$(MAKE) top-route top-final top-route-images)
+	$(call signoff_item,top sign-off,$(call signoff_level,kinnow_bcl,$(SIGNOFF_TOP_JOBS)))
+	$(call signoff_item,lane kit-update ECO,$(MAKE) lane-kit-eco lane-kit-eco-views)
+	$(call signoff_item,lane ECO sign-off,$(call signoff_level,bcl_lane_eco,$(SIGNOFF_LANE_JOBS)))
+	$(call signoff_item,lane ECO placement kept and ban,$(MAKE) lane-eco-check)
+	$(call signoff_item,top kit-update ECO,$(MAKE) top-kit-eco)
+	$(call signoff_item,top ECO sign-off,$(call signoff_level,kinnow_bcl_eco,$(SIGNOFF_TOP_JOBS)))
+	$(call signoff_item,top ECO placement kept and ban,$(MAKE) top-eco-check)
+	$(call signoff_item,ECO check fails on a broken copy,$(MAKE) eco-check-fails)
+	$(call signoff_item,lane floorplan and scan targets,$(MAKE) lane-check LANE_CHECK_ODB=6_final.odb)
+	$(call signoff_item,top floorplan and scan targets,$(MAKE) top-check)
+	$(call signoff_item,lane scan flush,$(MAKE) lane-scan-flush)
+	$(call signoff_item,top scan flush,$(MAKE) top-scan-flush)
+	$(call signoff_item,reset X check,$(MAKE) reset-x-check)
+	$(call signoff_item,flat timing,$(MAKE) flat-timing)
+	$(call signoff_item,IR-drop sum,$(MAKE) ir-sum)
+	@echo "Sign-off summary ($(SIGNOFF_SUMMARY)):"; cat $(SIGNOFF_SUMMARY); ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+results: signoff
 
 # Landing test: model, benches, coverage and mutants at both levels, the lane through
 # placement with its floorplan and scan checks, and each level's constraints by signoff --early

@@ -12,6 +12,10 @@ source [file join [file dirname [info script]] layer_capacity.tcl]
 # Clock-pin slew limit at the slow corner (ns): sign-off's limit is 150 ps at typical, and the slow
 # corner's edges are about 1.3 times the typical's on these leaves
 set lane_eco_clock_slew 0.17
+# Leaf groups of the last rounds: sinks within this distance (um) of each other share a buffer
+set lane_eco_leaf_radius 80
+# Slew and capacitance fixed at their drivers above this share of the limit (extracted, slow)
+set lane_eco_electrical 0.9
 # Port registers later than the mean register clock arrival by more than the first figure (ns, slow
 # corner, derated) have their clock gate moved up its tree to the second; sign-off allows 0.5
 set lane_eco_gate_limit 0.40
@@ -21,7 +25,12 @@ set lane_eco_gate_target 0.25
 set ::clock_tree_built 1
 source $::env(SDC_FLOW_FILE)
 set_propagated_clock [all_clocks]
-route_eco::extract [file rootname $::env(ECO_OUT)]
+# The last rounds keep wires, so they read the parasitics that the previous routing session wrote
+if { [string match final* $::env(ECO_STEPS)] } {
+  route_eco::read_extracted [file rootname $::env(ECO_IN)]
+} else {
+  route_eco::extract [file rootname $::env(ECO_OUT)]
+}
 route_eco::slack "Route ECO repair on $::env(ECO_IN)"
 
 # Stage: repair, legalise the new cells, global route of the changed nets
@@ -36,10 +45,27 @@ if { $::env(ECO_STEPS) == "clock" } {
   route_eco::split_clock_leaves $lane_eco_clock_slew sg13g2_buf_8
 } elseif { $::env(ECO_STEPS) == "timing" } {
   route_eco::repair
+} elseif { [string match final* $::env(ECO_STEPS)] } {
+  # Last rounds: slow leaves by groups, then the usual repair; the router then keeps every wire
+  # that the round did not touch (eco_route.tcl)
+  route_eco::strengthen_clock_drivers $lane_eco_clock_slew
+  # New leaf buffers only in the first of these rounds: each one delays its sinks' clock by about
+  # 0.25 ns once routed, which the round that adds it cannot see, and the next round repairs the
+  # hold that this costs (the lane lost 0.19 ns on a scan hop behind a new buffer in its second
+  # round when every round added them)
+  if { $::env(ECO_STEPS) == "final" } {
+    route_eco::group_clock_leaves $lane_eco_clock_slew $lane_eco_leaf_radius sg13g2_buf_8
+  }
+  foreach corner {slow fast} {
+    route_eco::electrical_fix $corner $lane_eco_electrical
+  }
+  route_eco::upsize_slow_stages $::env(ECO_SETUP_MARGIN) 0.5
+  route_eco::repair
 } else {
-  error "Route ECO: ECO_STEPS is clock or timing, not '$::env(ECO_STEPS)'"
+  error "Route ECO: ECO_STEPS is clock, timing or final, not '$::env(ECO_STEPS)'"
 }
 route_eco::unlock_resized
+route_eco::settle_new
 detailed_placement
 check_placement -verbose
 route_eco::thaw

@@ -7,7 +7,10 @@ source [file join [file dirname [info script]] layer_capacity.tcl]
 
 # Stage: detailed route and antennas
 set stem [file rootname $::env(ECO_OUT)]
-route_eco::release_all_wires
+# The last rounds keep every wire that the repair session left: it released the nets that it touched
+if { ![string match final* $::env(ECO_STEPS)] } {
+  route_eco::release_all_wires
+}
 # At most 20 iterations: in the first ECO run one violation stayed from the 8th to the 60th, whose
 # stubborn-tile passes took over 8 minutes each
 detailed_route -output_drc [file join $::env(REPORTS_DIR) ${stem}_drc.rpt] -droute_end_iter 20 -verbose 1

@@ -49,6 +49,21 @@ proc ::route_eco::extract { name } {
   }
 }
 
+# Parasitics of an earlier extraction session, one SPEF a corner. A round that keeps wires must not
+# extract in its own session: extract_parasitics rewrites every net's wire encoding (all 35,312
+# routed nets of the lane), and the router then read 16 of them back with diagonal segments
+# (DRT-1010).
+proc ::route_eco::read_extracted { name } {
+  variable spef
+  foreach corner $::env(CORNERS) {
+    set spef [file join $::env(RESULTS_DIR) ${name}_${corner}.spef]
+    if { ![file exists $spef] } {
+      error "route_eco: no extracted parasitics $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
 proc ::route_eco::slack { label } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -107,12 +122,38 @@ proc ::route_eco::unlock_resized { } {
     set name [$inst getName]
     if { [dict exists $masters $name] && [dict get $masters $name] != [[$inst getMaster] getName] \
       && [$inst getPlacementStatus] == "LOCKED" } {
+      # Into the nearest gap that holds its new width, or legalisation takes it far away (a
+      # lane inv_2 grown to inv_16 in the full band between two banks went 290 um south)
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      lassign [::route_eco::free_spot [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+        [[$inst getMaster] getName] $inst] spot_x spot_y
       $inst setPlacementStatus PLACED
+      $inst setLocation [expr { round($spot_x * $dbu) }] [expr { round($spot_y * $dbu) }]
       incr count
     }
   }
   utl::info FLW 981 "Route ECO: $count resized cells free to move in legalisation"
   return $count
+}
+
+# Cells that the repair added go to the nearest free place before legalisation, one after another,
+# so that legalisation has short moves only
+proc ::route_eco::settle_new { } {
+  variable masters
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $masters [$inst getName]] || [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [::route_eco::free_spot [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+      [[$inst getMaster] getName] $inst] spot_x spot_y
+    $inst setLocation [expr { round($spot_x * $dbu) }] [expr { round($spot_y * $dbu) }]
+    incr count
+  }
+  utl::info FLW 991 "Route ECO: $count new cells set at the nearest free place"
 }
 
 proc ::route_eco::thaw { } {
@@ -296,6 +337,311 @@ proc ::route_eco::split_clock_leaves { limit master } {
     incr count
   }
   return $count
+}
+
+# Clock leaves with a slow edge, by groups: the sinks of such a net are grouped by place, and each
+# group farther than the radius from the driver moves to a buffer of its own at its centroid. One
+# buffer at the centroid of all far sinks (split_clock_leaves) sat between groups 500 um apart and
+# left 263 ps at typical (lane sign-off, clock round of the route ECO).
+proc ::route_eco::group_clock_leaves { limit radius master } {
+  set count 0
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew <= $limit } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [[sta::sta_to_db_net $net] getName] $net
+  }
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {key net} $nets {
+    set driver ""
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      utl::warn FLW 982 "Route ECO: clock net $key has no driver; its leaves are left"
+      continue
+    }
+    set drive_box [[$driver getInst] getBBox]
+    # Sinks outside the radius, farthest first; each opens a group of the sinks within the radius
+    set far {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if { [get_property $pin lib_pin_name] != "CLK" } {
+        continue
+      }
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set reach [::route_eco::distance $drive_box $box]
+      if { $reach > $radius } {
+        lappend far [list $reach $pin $box]
+      }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    set taken [dict create]
+    foreach seed $far {
+      set seed_name [get_full_name [lindex $seed 1]]
+      if { [dict exists $taken $seed_name] } {
+        continue
+      }
+      set group {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $far {
+        set name [get_full_name [lindex $sink 1]]
+        if { [dict exists $taken $name] || [::route_eco::distance [lindex $seed 2] [lindex $sink 2]] > $radius } {
+          continue
+        }
+        dict set taken $name 1
+        lappend group [lindex $sink 1]
+        set box [lindex $sink 2]
+        set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+        set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+      }
+      set n [llength $group]
+      set location [::route_eco::free_spot [expr { $sum_x / $n / $dbu }] [expr { $sum_y / $n / $dbu }] $master]
+      set index $count
+      while { [$block findInst "clock_group_$index"] != "NULL" } {
+        incr index
+      }
+      insert_buffer -buffer_cell $master -net $net -load_pins $group \
+        -location $location -buffer_name clock_group_$index -net_name clock_group_net_$index
+      utl::info FLW 983 [format "Route ECO: %s: %d sinks (from %.0f um out) to clock_group_%d at (%.1f, %.1f) um" \
+        $key $n [lindex $seed 0] $index {*}$location]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Slew and capacitance misses at the extracted loads, fixed at their drivers: a buffer or inverter
+# becomes the strongest of its kind, any other driver gets a buffer beside it that takes every
+# load. repair_design cannot do this on a routed database, because it times the wires that the
+# extraction annotated as having none (EST-0027): the lane's shared SRAM read enable, an inv_2 into
+# 300 fF, kept 1.27 ns of slew through every ECO round that left it to repair_design.
+proc ::route_eco::electrical_fix { corner ratio } {
+  # The report's command is substituted here: with_output_to_variable does not see this proc's
+  # variables, and it returned an empty report when it was given -corner $corner
+  with_output_to_variable report \
+    "report_check_types -max_slew -max_capacitance -max_count 5000 -corner $corner"
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if { [llength $fields] < 4 || ![string is double -strict [lindex $fields 1]] \
+      || ![string is double -strict [lindex $fields 2]] } {
+      continue
+    }
+    lassign $fields name limit value
+    if { $value <= $ratio * $limit } {
+      continue
+    }
+    # Bus brackets in the report are literal, not a pattern
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin == "" } {
+      # A bus bit of a macro pin (A_DIN[13]) is found only by its name as written
+      set pin [get_pins -quiet $name]
+    }
+    if { $pin == "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" || [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    if { ![dict exists $drivers [get_full_name $driver]] } {
+      dict set drivers [get_full_name $driver] [list $driver $net "$name $value ($limit)"]
+    }
+  }
+  set block [ord::get_db_block]
+  set resized 0
+  set buffered 0
+  dict for {name entry} $drivers {
+    lassign $entry driver net reason
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    # An SRAM's read data keeps its register at the pins, with no buffer between
+    if { [[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+      continue
+    }
+    if { [regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind drive] } {
+      if { $drive < 16 } {
+        replace_cell $cell sg13g2_${kind}_16
+        incr resized
+        utl::info FLW 984 "Route ECO: $name ($master) resized to sg13g2_${kind}_16, for $reason"
+        continue
+      }
+      # Already the strongest: loads over 100 um away go behind a buffer beside it, so that it drives
+      # the near loads and one short wire (the lane's read enable, whose far branch to banks 2 and 3
+      # held the pins of banks 0 and 1 at 0.49 ns against 0.38 at fast)
+      set drive_box [[sta::sta_to_db_inst $cell] getBBox]
+      set others {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
+        if { [::route_eco::distance $drive_box $box] > 100 } {
+          lappend others $load
+        }
+      }
+      if { $others == {} } {
+        continue
+      }
+      set loads $others
+    } else {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+    }
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [::route_eco::free_spot [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] sg13g2_buf_8]
+    set index $buffered
+    while { [$block findInst "drive_$index"] != "NULL" } {
+      incr index
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location $location \
+      -buffer_name drive_$index -net_name drive_net_$index
+    incr buffered
+    utl::info FLW 985 "Route ECO: $name ($master) drives [llength $loads] loads through drive_$index, for $reason"
+  }
+  utl::info FLW 986 "Route ECO: slew and capacitance at $corner over [expr { $ratio * 100 }]% of the limit: $resized drivers resized, $buffered buffered"
+}
+
+# Stages with a slow edge on the worst setup paths move up one drive strength. repair_timing left
+# such paths where it could not buffer a net (RSZ-0075, an xor2_1 into 80 fF with a 1 ns edge on
+# the lane's u_prepare photon count).
+proc ::route_eco::upsize_slow_stages { margin slew } {
+  set count 0
+  set done [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" || [get_property $pin slew_max] <= $slew } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if { [dict exists $done $name] || ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> stem drive] } {
+        continue
+      }
+      dict set done $name 1
+      set stronger ${stem}_[expr { $drive * 2 }]
+      if { [get_lib_cells -quiet */$stronger] != "" } {
+        replace_cell $cell $stronger
+        utl::info FLW 988 [format "Route ECO: %s %s to %s, %.2f ns edge on a path of slack %.3f ns" \
+          $name $master $stronger [get_property $pin slew_max] [get_property $path slack]]
+      } else {
+        # No stronger cell of its kind (xor2 and xnor2 come in drive 1 only): a buffer beside it
+        set net [get_nets -of_objects $pin]
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+          -location [::route_eco::free_spot [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] sg13g2_buf_4] \
+          -buffer_name stage_$count -net_name stage_net_$count
+        utl::info FLW 989 [format "Route ECO: %s %s buffered, %.2f ns edge on a path of slack %.3f ns" \
+          $name $master [get_property $pin slew_max] [get_property $path slack]]
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# Clock nets with a slow register clock pin get the strongest buffer as their driver
+proc ::route_eco::strengthen_clock_drivers { limit } {
+  set count 0
+  set done [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew <= $limit } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if { [dict exists $done $name] || ![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] || $drive >= 16 } {
+      continue
+    }
+    dict set done $name 1
+    replace_cell $cell sg13g2_buf_16
+    incr count
+    utl::info FLW 987 [format "Route ECO: clock driver %s (%s) to sg13g2_buf_16, %.0f ps at %s" $name $master [expr { $slew * 1e3 }] [get_full_name $pin]]
+  }
+  return $count
+}
+
+# The free place nearest to (x, y) um, for a new cell of the given master, in the rows within
+# 40 um of it: with every other cell locked, a buffer inserted at a full spot was moved up to 287 um
+# by legalisation (a lane clock buffer, whose sink then got a 0.26 ns edge). Gives (x, y) itself
+# when no gap is found.
+proc ::route_eco::free_spot { x y master_name { self "" } } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set width [expr { [$master getWidth] + 2 * $site_width }]
+  set target_x [expr { round($x * $dbu) }]
+  set target_y [expr { round($y * $dbu) }]
+  set window [expr { 40 * $dbu }]
+  set x_low [expr { $target_x - $window }]
+  set x_high [expr { $target_x + $window }]
+  set y_low [expr { $target_y - $window }]
+  set y_high [expr { $target_y + $window }]
+  # Cells in the window
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { $inst == $self } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high } {
+      continue
+    }
+    lappend cells [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+  set best [list $x $y]
+  set best_cost 1e18
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if { $row_y < $y_low || $row_y > $y_high || [$box xMax] < $x_low || [$box xMin] > $x_high } {
+      continue
+    }
+    set intervals {}
+    foreach cell $cells {
+      lassign $cell left right bottom top
+      if { $bottom <= $row_y && $top > $row_y } {
+        lappend intervals [list $left $right]
+      }
+    }
+    set intervals [lsort -integer -index 0 $intervals]
+    set start [expr { max([$box xMin], $x_low) }]
+    lappend intervals [list [expr { min([$box xMax], $x_high) }] [expr { min([$box xMax], $x_high) }]]
+    foreach span $intervals {
+      lassign $span left right
+      if { $left - $start >= $width } {
+        # Closest point of the gap to the target, on the site grid
+        set gap_x [expr { max($start + $site_width, min($target_x, $left - $width + $site_width)) }]
+        set gap_x [expr { [$box xMin] + (($gap_x - [$box xMin]) / $site_width) * $site_width }]
+        set cost [expr { abs($gap_x - $target_x) + abs($row_y - $target_y) }]
+        if { $cost < $best_cost } {
+          set best_cost $cost
+          set best [list [expr { $gap_x / double($dbu) }] [expr { $row_y / double($dbu) }]]
+        }
+      }
+      set start [expr { max($start, $right) }]
+    }
+  }
+  return $best
 }
 
 proc ::route_eco::distance { a b } {

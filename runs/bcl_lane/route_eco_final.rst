@@ -1,0 +1,106 @@
+bcl_lane route ECO, final rounds that keep the routing
+======================================================
+
+The recorded lane sign-off of the two-round route ECO (``route.rst``) missed on four classes: setup -0.127 ns at slow on four ``u_prepare`` endpoints, hold -0.057 ns at fast on seven scan hops, clock-pin slew up to 263 ps at typical on 14 pins, and slew up to 1.27 ns on the SRAM read and write enables with capacitance up to 409 fF on the bank bus's write-data registers.
+Each earlier round routed the whole lane again, which moved the tree's wires by about 0.1 ns, so every round left new misses behind.
+This record covers the rounds ``final`` to ``final5`` that now follow the rounds ``clock`` and ``timing`` in ``make lane-eco`` (``LANE_ECO_ROUNDS``): each repairs on the extracted lane and routes only the nets that it touched.
+All figures are the flow's own (``FLW-0970``, slow and fast corners, extracted with the platform's rules at 1.12 and 0.88 times nominal capacitance, functional SDC with ``scan_en`` and ``test_mode`` free) unless the line says sign-off.
+
+Routing that keeps wires
+------------------------
+
+The first attempt in ``route.rst`` failed because the router read 1,578 untouched nets back with diagonal segments (DRT-1010).
+We found the cause: ``extract_parasitics`` rewrites the wire encoding of every routed net in the session that runs it.
+On ``5_2_eco_timing.odb``, extraction alone changed the decoded wire of all 35,312 routed nets.
+A repair session that extracted and then wrote its database handed those rewritten wires to the router, and the first ``final`` trial stopped on 16 of them::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(326.28, 1460.47) end=(326.4, 1459.5), layer Metal2 on net u_bank_bus.g_bank\[3\].data_q\[21\]
+
+Without extraction in the session, 117 nets released on the routed lane were routed again in 195 s on eight threads, with no violation and no DRT-1010.
+So the final rounds never extract in a session that writes a database.
+The repair session reads the SPEF that the previous routing session wrote after its database (``route_eco::read_extracted``), and the routing session routes only the released nets.
+
+What the repair does
+--------------------
+
+- ``repair_design`` does not see the extracted wires on a routed database (EST-0027), so the shared SRAM read enable, an ``inv_2`` into 300 fF, kept 1.27 ns of slew through every earlier round.
+  ``route_eco::electrical_fix`` reads the timer's slew and capacitance report at slow and at fast and fixes each pin over 90% of its limit at its driver.
+  A buffer or inverter becomes the drive-16 cell of its kind, and any other driver gets a ``buf_8`` beside it; SRAM outputs are left alone.
+- ``route_eco::upsize_slow_stages`` moves cells with an edge over 0.5 ns on the worst setup paths up one drive strength.
+  An ``xor2`` or ``xnor2`` gets a ``buf_4`` after it, because those come in drive 1 only.
+  This closed the ``u_prepare`` photon count (``_18004_``, an ``xor2_1`` into 80 fF with a 0.82 ns edge, where ``repair_timing`` had stopped with RSZ-0075).
+- ``route_eco::strengthen_clock_drivers`` gives every clock net with a register clock pin over 170 ps at slow a ``buf_16`` driver.
+  The first final round also moves far sinks of such nets to ``buf_8`` leaves by groups within 80 um of each other (``group_clock_leaves``).
+  A single buffer at the centroid of all far sinks had sat between groups 500 um apart.
+- Leaf buffers are added in the first final round only.
+  Each one delays its sinks' clock by about 0.25 ns once routed, which the round that adds it cannot see.
+  When every round added them, a scan hop behind a new buffer lost 0.19 ns of hold and the rounds oscillated (setup -0.28 ns, hold -0.36 ns after the second round).
+- New and resized cells are set at the nearest free place before legalisation (``route_eco::free_spot``), because every other cell is locked.
+  A resized ``inv_2`` grown to ``inv_16`` in the full band between banks 0 and 1 had gone 290 um south.
+  Legalisation still moved one cell 326 um in the first final round, and the read enable's driver chain sits south of bank 0 since then.
+
+Rounds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Resized
+     - Nets rerouted
+     - Setup after route (ns)
+     - Hold after route (ns)
+     - Router
+   * - before (``timing``)
+     -
+     -
+     -
+     - -0.368 (scan enables); -0.127 functional
+     - -0.057
+     - 0 violations
+   * - final
+     - 192
+     - 12
+     - 398
+     - +0.121
+     - -0.171
+     - 0 violations, 0 antenna
+   * - final2
+     - 83
+     - 2
+     - 162
+     - -0.279 (a scan enable, timed only in shift)
+     - +0.041
+     - 0, 0
+   * - final3
+     - 9
+     - 5
+     - 25
+     - +0.102
+     - +0.048
+     - 0, 0
+   * - final4
+     - 7
+     - 2
+     - 16
+     - +0.103
+     - +0.051
+     - 0, 0
+   * - final5
+     - 2
+     - 2
+     - 6
+     - +0.103
+     - +0.051
+     - 0, 0
+
+Each final round took 5 to 8 minutes on eight threads, against about 25 for a round that routes the whole lane.
+
+Not checked or still open
+-------------------------
+
+- The flow's extraction of ``5_2_eco_final3.odb`` at three corners still had the SRAM read enables of banks 0 and 1 at 0.76 ns and the write enable of bank 2 at 0.77 ns at slow (0.60 ns limit), and one clock pin over 170 ps at slow (``u_pulse.write_word[15]``, whose leaf buffer legalisation placed 290 um from it).
+  The later rounds resize and buffer the same two drivers each time, so the enables do not converge in this scheme.
+  The band between banks 0 and 1 has no free site near their pins.
+- Sign-off's figures of this lane are in the README and ``runs/signoff.csv``.
