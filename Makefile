@@ -165,6 +165,9 @@ lane-route-image: lane-final
 	QT_QPA_PLATFORM=offscreen $(call lane_script,layout_image.tcl,6_final.odb) \
 	  > $(LANE_REPORTS)/lane_route_image.log 2>&1
 	cp $(LANE_REPORTS)/bcl_lane_6_final.png $(LANE_RUNS)/route.png
+	QT_QPA_PLATFORM=offscreen LANE_IMAGE_RESOLUTION=1.3 $(call lane_script,layout_image.tcl,6_final.odb) \
+	  > $(LANE_REPORTS)/lane_route_image_large.log 2>&1
+	cp $(LANE_REPORTS)/bcl_lane_6_final_large.png $(LANE_RUNS)/route_large.png
 
 lane-clean:
 	rm -rf $(LANE_RESULTS) $(LANE_REPORTS) $(WORK_HOME)/logs/$(PLATFORM)/bcl_lane \
@@ -173,11 +176,12 @@ lane-clean:
 # Late kit update by ECO (flow variant eco), on each level's closed routed database: an extraction
 # session with the updated rules, then rounds of a repair session (flow/common/kit_eco_repair.tcl)
 # and a routing session that keeps untouched wires (kit_eco_route.tcl); the last round places the
-# fill cells, and the flow's final report and GDS follow. Banned list, rules and layer RC come from
-# make kit-update-files (flow/common/kit_update.mk).
+# fill cells, and the flow's final report and GDS follow. A round whose database exists is kept,
+# except the last. Banned list, rules and layer RC come from make kit-update-files
+# (flow/common/kit_update.mk).
 include $(PROJECT_DIR)/flow/common/kit_update.mk
 include $(PROJECT_DIR)/flow/common/layer_rc.mk
-KIT_ECO_ROUNDS = 1 2
+KIT_ECO_ROUNDS = 1 2 3
 KIT_ECO_SETTINGS = RCX_RULES=$(KIT_RULES) KIT_LAYER_RC=$(KIT_LAYER_RC) KIT_BANNED=$(KIT_BANNED) \
   ECO_CLOCK_SLEW=0.17 ECO_LEAF_RADIUS=80 ECO_ELECTRICAL=0.9
 # $(call kit_eco,LEVEL MAKE COMMAND,RESULTS,GRT TCL): the whole ECO of one level
@@ -189,8 +193,10 @@ define kit_eco
 	cp -rp $(subst /results/,/objects/,$(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2)))/. $(subst /results/,/objects/,$(2))/
 	$(1) FLOW_VARIANT=$(ECO_VARIANT) $(KIT_ECO_SETTINGS) RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=6_kit_closed_extract ECO_IN=6_kit_closed.odb ECO_SDC=6_kit_closed.sdc ECO_SPEF_STEM=6_kit_closed run
-	input=6_kit_closed; last=$(lastword $(KIT_ECO_ROUNDS)); \
+	input=6_kit_closed; last=$(lastword $(KIT_ECO_ROUNDS)); redo=0; \
 	for round in $(KIT_ECO_ROUNDS); do \
+	  if [ $$redo = 0 ] && [ -f $(2)/6_kit_$${round}.odb ] && [ $$round != $$last ]; then input=6_kit_$${round}; continue; fi; \
+	  redo=1; \
 	  $(1) FLOW_VARIANT=$(ECO_VARIANT) $(KIT_ECO_SETTINGS) ECO_GRT_TCL=$(3) ECO_ROUND=$$round RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_repair.tcl \
 	    RUN_LOG_NAME_STEM=6_kit_$${round}_repaired ECO_IN=$$input.odb ECO_SDC=6_kit_closed.sdc ECO_SPEF_STEM=$$input \
 	    ECO_OUT=6_kit_$${round}_repaired.odb run || exit 1; \

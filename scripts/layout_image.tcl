@@ -2,7 +2,7 @@
 # Runs headless: the GUI opens offscreen, draws, saves and closes (QT_QPA_PLATFORM=offscreen).
 source [file join [file dirname [info script]] lane_load.tcl]
 
-proc draw_lane { path } {
+proc draw_lane { path resolution } {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -13,9 +13,15 @@ proc draw_lane { path } {
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 3.2 $path
+  save_image -resolution $resolution $path
 }
 
 read_db [file join $::env(LANE_RESULTS) $::env(LANE_ODB)]
 set image [file join $::env(LANE_REPORTS) bcl_lane_[file rootname $::env(LANE_ODB)].png]
-gui::show "draw_lane $image" false
+# um a pixel: 3.2 for the README, 1.3 (1,270 pixels tall) for reading the tree and the bands
+set resolution 3.2
+if { [info exists ::env(LANE_IMAGE_RESOLUTION)] } {
+  set resolution $::env(LANE_IMAGE_RESOLUTION)
+  set image [file rootname $image]_large.png
+}
+gui::show "draw_lane $image $resolution" false
