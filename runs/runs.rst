@@ -260,5 +260,35 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not run
      - 3,908.64 x 1,954.26
      - ``kinnow_bcl/closure.rst``
+   * - Lane route ECO, final rounds keeping the routing (``final`` to ``final5``)
+     - bcl_lane
+     - Routed, sign-off (three corners, both modes)
+     - +0.334 (sign-off, slow)
+     - 0
+     - +0.030 (sign-off, fast)
+     - 0
+     - 0 (router); sign-off drc 0
+     - 957.60 x 1,655.64
+     - ``bcl_lane/route_eco_final.rst``
+   * - Top on the registered enables, full present flow
+     - kinnow_bcl
+     - Global route failed (GRT-0116 after the stage's hold repair, 194 buffers at the centroid SRAM's pins)
+     - not run
+     - not run
+     - not run
+     - failed
+     - not run
+     - 3,908.64 x 1,954.26
+     - README, Open
+   * - Lane kit-update ECO, three rounds
+     - bcl_lane
+     - Routed, ECO sign-off (updated rules)
+     - setup passes at every corner
+     - 0
+     - -0.017 (sign-off, fast, 1 endpoint)
+     - 0
+     - 0 (router)
+     - 957.60 x 1,655.64
+     - ``bcl_lane/kit_eco.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

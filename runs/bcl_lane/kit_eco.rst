@@ -1,0 +1,87 @@
+bcl_lane late kit update by ECO
+===============================
+
+The kit update bans every delay cell, every drive-1 buffer and inverter and the scan flop with asynchronous set and reset, and raises wire capacitance by 10% on Metal1 to Metal5.
+``make lane-kit-eco`` applies it to the closed lane (``base/6_final.odb`` of commit cdfa227) in the flow variant ``eco``.
+
+Update files
+------------
+
+``make kit-update-files`` writes them into ``build/kit_update``:
+
+- The banned list is read from the flow's Liberty at all three corners: ``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_sdfbbp_1``.
+  The closed lane holds none of them, because the flow has kept them out since the first synthesis.
+- The extraction rules get 1.10 times every coupling and fringe capacitance on rule levels 1 to 5 (780 rows), and the layer RC gets the same on Metal2 to Metal5 of the fitted figures (``flow/common/layer_rc.tcl``).
+
+ECO
+---
+
+An extraction session reads the closed lane with the updated rules.
+Then three rounds of a repair session and a routing session follow, each as in the lane's final route ECO rounds (``route_eco_final.rst``): banned cells swapped in place, clock drivers strengthened, far clock leaves grouped in the first round only, slew and capacitance fixed at their drivers, slow stages upsized, setup and hold repaired with the ban as dont-use.
+Only new and resized cells move, and only the nets that a round touched are routed again.
+The last round places the fill cells, and the flow's final report and GDS follow.
+
+The 10% more capacitance cost the closed lane about 0.14 ns of setup in the flow's view (+0.103 ns after the closing rounds, -0.035 ns with the updated rules).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Resized
+     - Nets rerouted
+     - Setup after route (ns)
+     - Hold after route (ns)
+   * - closed lane, updated rules
+     -
+     -
+     -
+     - -0.035
+     - +0.034
+   * - 1
+     - 108
+     - 9
+     - 218
+     - +0.080
+     - -0.405
+   * - 2
+     - 86
+     - 2
+     - 160
+     - +0.081
+     - -0.033
+   * - 3
+     - 24
+     - 2
+     - 52
+     - -0.410 (scan enable, timed only in shift)
+     - -0.012
+
+The flow's figures time ``scan_en`` free, so their setup includes the scan enables into the clock gates, which the functional mode holds at 0.
+Legalisation still moved one cell over 300 um in each round.
+
+Own checks
+----------
+
+``make lane-eco-check`` against the closed lane::
+
+    PASS banned instances: 0 (6 masters banned)
+    PASS standard cells in place: 36280 of 36286 (99.98%, at least 95%); 3 resized in place, 6 moved, 0 removed, 248 added
+    PASS macros unchanged: 4 in the closed database
+    PASS pins unchanged: 216
+    PASS outline unchanged
+
+``make eco-check-fails`` passes the closed lane against itself, and each of the five targets fails on a copy with one ``buf_2`` swapped to ``buf_1``, 2,243 cells moved by 1 um, one SRAM moved, one pin moved and the die 1 um wider.
+
+Sign-off
+--------
+
+``signoff run signoff/bcl_lane_eco.toml -j 8 --out build/signoff/bcl_lane_eco`` on the ECO lane, with the updated rules at every corner:
+
+- Setup passes at every corner and mode; frozen (ports, logic, pins, pin order, outline), equiv, rtl, gatesim, routing, antenna, ir and lvs pass.
+- Hold -0.017 ns at fast on one scan hop (``u_prepare.context_q[0]`` to ``u_ring.entry_context_q[1]/SCD``).
+- Leaf clock slew 360 ps at typical on 3 pins (``u_pulse.waiting_q[8]``): the first round's leaf buffers were placed over 300 um from their sinks by legalisation.
+- SRAM enable slew 1.39 ns at slow (0.595 limit), the closed lane's open electrical miss with 10% more capacitance.
+
+Each miss is a pending row of ``bcl_lane_eco``.
+The top's ECO was not run, since the top was not closed again on the present RTL.

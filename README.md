@@ -10,58 +10,67 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 
 ## Targets and results
 
-Figures come from the runs named in each row, on the RTL and scripts of commit 6f8ca75 (signoff 1.6d); the flat timing and IR sum read both levels' sign-off output of those runs.
+The lane's figures come from its recorded sign-off run on the RTL and scripts of commit cdfa227 (signoff 1.6d), after `make lane-eco` with the final rounds that keep the routing.
+The top was not routed again on this RTL: its figures come from the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as do the flat timing and the IR sum, which read both levels' sign-off output of that time.
+The kit-update figures come from `make lane-kit-eco` and its sign-off run on commit cdfa227.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placement | 8.5 ns (117.6 MHz) at slow, 1.08 V, 125 C; WNS no worse than -0.43 ns placed | Lane +0.672 ns; top -0.015 ns (earlier RTL, ideal clocks) | `runs/bcl_lane/place.rst`, `runs/kinnow_bcl/place.rst` |
-| Lane, routed | sign-off slack not negative, three corners, both modes | Setup -0.127 ns at slow (4 endpoints), +1.797 typical, +2.595 fast; hold +0.066 slow, -0.0003 typical (1), -0.057 fast (7) | lane sign-off, `runs/bcl_lane/route.rst` |
-| Top, routed | as above | Functional setup -1.266 ns at slow (36 clock-gate enables), +1.519 typical, +1.962 fast; hold +0.057 slow, +0.037 typical, -0.008 fast (3); shift setup -10.0 ns and recovery -9.45 ns at slow on the `test_mode` reset bypass | top sign-off, `runs/kinnow_bcl/route.rst` |
-| Hierarchy, flat | both netlists and parasitics together | Functional setup -1.266 ns (slow), hold -0.053 ns (fast, inside the lanes); across the lane boundary setup +1.571 ns, hold +0.005 ns | `make flat-timing` (reports `flat_timing_MODE_CORNER.txt`) |
-| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.293 ns at fast; 0.604 ns at slow, because the lane's own port registers span 0.60 ns | `make flat-timing` |
+| Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.334 ns at slow, +1.800 typical, +2.597 fast; hold +0.118 slow, +0.095 typical, +0.030 fast; shift setup +25.1 ns | lane sign-off, `runs/bcl_lane/route_eco_final.rst` |
+| Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | 147 ps (`u_pulse.write_word[15]`); 0.428 ns at slow | lane sign-off |
+| Lane electrical | Liberty and SDC limits | 3 SRAM enable pins over: 1.07 ns at slow against 0.595 (was 1.27 ns); capacitance and fanout pass (409 fF before) | lane sign-off |
+| Top, routed | as the lane | Functional setup -1.266 ns at slow (36 clock-gate enables, RTL since changed), +1.519 typical, +1.962 fast; hold +0.057 slow, +0.037 typical, -0.008 fast (3); shift setup -10.0 ns and recovery -9.45 ns at slow on the `test_mode` reset bypass | top sign-off of 6f8ca75, `runs/kinnow_bcl/route.rst` |
+| Top, present flow | as above | Clock-gate enables +2.01 ns and functional setup +0.044 ns at slow at global route, shift -0.21 ns; the full present flow stops at global route with GRT-0116 (see Open) | `runs/kinnow_bcl/closure.rst` |
+| Hierarchy, flat | both netlists and parasitics together | Functional setup -1.266 ns (slow), hold -0.053 ns (fast, inside the lanes); across the lane boundary setup +1.571 ns, hold +0.005 ns | `make flat-timing` on the 6f8ca75 runs |
+| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.293 ns at fast; 0.604 ns at slow, because the lane's own port registers span 0.60 ns | `make flat-timing` on the 6f8ca75 runs |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
 | Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | `runs/bcl_lane/route.rst`, `runs/kinnow_bcl/route.rst` |
 | Sustained rate | 9,000 frames/s over 8,192 wells | 14,361 frames/s (8,192 cycles per frame) | top bench run `workload` |
-| Lane cells | 17,000 estimate, 34,000 ceiling | 22,740 synthesised (NUM_MULT = 3); 35,972 final with scan, ties, spares, tree, repair and diodes | lane sign-off, `runs/bcl_lane/route.rst` |
+| Lane cells | 17,000 estimate, 34,000 ceiling | 22,740 synthesised (NUM_MULT = 3); 641,405 um2 of cells final | lane sign-off |
 | Top's own cells | 12,000 estimate, 24,000 ceiling | 26,014 synthesised with scan twins; 35,700 final | `runs/kinnow_bcl/route.rst` |
-| Whole block | about 80,000 cells, 19 SRAMs | 179,611 cells in the flat hierarchy (4 lanes of 35,976 with fill-free netlists, top 35,700); 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` |
-| Outline | 2:1, long edge south | 3,908.64 x 1,954.26 um; lane 957.60 x 1,655.64 um | both sign-off runs |
-| Lane utilization | 52% of free area at the start | 55.4% placed; 637,537 um2 of cells final | `runs/bcl_lane/place.rst`, lane sign-off |
+| Whole block | about 80,000 cells, 19 SRAMs | 179,611 cells in the flat hierarchy (6f8ca75 runs); 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` |
+| Outline | 2:1, long edge south; lane at most 1,650,000 um2, top at most 7,850,000 um2 | 3,908.64 x 1,954.26 um (7,638,441 um2); lane 957.60 x 1,655.64 um (1,585,440 um2) | both sign-off runs (goals) |
+| Lane utilization | 52% of free area at the start | 55.4% placed | `runs/bcl_lane/place.rst` |
 | Top utilization | 54% of free area at the start | 56.4% of the free area final (flow count) | `runs/kinnow_bcl/route.rst` |
-| Static IR drop | 3% per rail (lane 2%) | lane 0.183% (2.19 mV); top 0.133% (1.59 mV); sum at each lane's pins 0.183%, the top's share 0.00 mV because its drop is taken with every TopMetal2 strap as a source | lane and top sign-off, `make ir-sum` |
-| Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | both sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20, top 26/30 and 20/20 | both sign-off runs |
-| Scan | chains flushed on the final netlists | lane 4 chains, top 8 chains pass; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF OPEN: 25 checks pass, slack, clocks and electrical open; top SIGNOFF FAIL: 23 checks pass; drc did not run to the end (KLayout killed, out of memory at -j 12); clocks, macros and record failed only on stale pending rows; slack, electrical, lvs and levels open | `runs/signoff.csv`, `signoff/pending` |
+| Static IR drop | 3% per rail (lane 2%) | lane 0.182% (2.19 mV); top 0.133% (1.59 mV); sum at each lane's pins 0.183%, the top's share 0.00 mV because its drop is taken with every TopMetal2 strap as a source | lane sign-off, top sign-off of 6f8ca75, `make ir-sum` |
+| Power | on the workload | lane 56.04 mW at typical on the bench run `case=fit` | lane sign-off |
+| Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | lane sign-off; top function run of 1d16188 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20, top 26/30 and 20/20 | as above |
+| Scan | chains flushed on the final netlists | lane 4 chains, top 8 chains pass on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
+| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.98% of 36,286 cells in place, 248 added; SRAMs, 216 pins and outline unchanged. ECO sign-off: setup passes at every corner (10% more capacitance cost about 0.14 ns), frozen, equiv, lvs and ir pass; hold -0.017 ns at fast on 1 scan hop, leaf slew 360 ps on 3 pins, SRAM enable slew 1.39 ns at slow | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off |
+| Kit update, top | as the lane | not run (the top was not closed again on this RTL) | |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF OPEN: 28 checks pass, electrical open; lane ECO: slack, clocks and electrical fail (now pending rows); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
+
+The design is not signed off.
 
 ## RTL freeze
 
-- RTL freeze: commit a54ea46 (the top's pipeline stages for the reciprocal table, multiplier, enable, counters and adaptation). A later RTL change needs a reason from a report, a review or a failing test.
+- RTL freeze: commit a54ea46. One change since, with its reason from a report: the accumulator sets' clock-gate enables come from a register decoded a cycle ahead (commit 1d16188), because the top's sign-off failed functional setup by 1.27 ns on those enables (design review, row A1).
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface and review table; reference model with 23 unit tests; 17 generated bench cases.
-- RTL of both levels at full size, NUM_MULT = 3; benches, coverage and mutants pass at both levels in sign-off.
-- Constraints of both levels in `func` and `shift`: sdc, constrained and exceptions pass in both sign-off runs.
-- Lane: routed with its two-round route ECO; sign-off passes 25 checks, drc, lvs, antenna, routing, ir (0.183%), power (55.8 mW) and port-register skew (0.435 ns) among them.
-- Top: routed on the final lane's views and GDS; crossings, clocks (port skew included), macros, routing, antenna, ir, power, equiv and gatesim pass.
-- R10 at fast (boundary registers within 0.293 ns), R11, R13 and R14; boundary setup and hold pass in flat timing at both corners.
-- Netlist checks on the final netlists: scan flush of both levels, reset X check; each broken copy fails.
+- RTL of both levels at full size, NUM_MULT = 3; benches, coverage and mutants pass at both levels.
+- Constraints of both levels in `func` and `shift`: sdc, constrained and exceptions pass.
+- Lane: routed, with a route ECO whose last rounds keep the routing and route only the nets they touch; sign-off passes 28 checks, slack at every corner and mode, clocks (leaf slew and port skew), drc, lvs, antenna, routing, ir and power among them.
+- The cause of the router's DRT-1010 faults in earlier ECOs: `extract_parasitics` rewrites the wire encoding of every routed net in its session, so the ECO extracts only in sessions that write no database (`runs/bcl_lane/route_eco_final.rst`).
+- Layer RC fitted to sign-off's extraction of both routed levels (`make layer-rc`, `runs/layer_rc.txt`); the global-route estimate of the 50 longest nets went from 0.74 to 1.03 of extracted on the lane and from 0.45 to 0.97 on the top.
+- Late kit update: the banned list is read from the installed Liberty (6 cells, none used at either level), the extraction rules and layer RC get +10% on Metal1 to Metal5 by script, and both levels have an ECO stage and an ECO sign-off configuration with a `[frozen]` table; the ECO check fails on its broken copy (`make eco-check-fails`).
+- Top, judged at global route (`runs/kinnow_bcl/closure.rst`): registered clock-gate enables, `test_mode` free in the flow's SDC and buffer trees on the three resets, a driver below each lane pin of nets into several lanes, scan-hop hold buffers.
 
 Open (each sign-off item is a row of `signoff/pending`):
 
-- Lane slack: setup -0.127 ns at slow on 4 endpoints across two clock gates of `u_prepare`, hold -0.057 ns at fast on 7 scan hops; the ECO's last round ended at +0.10 ns and +0.05 ns before its route, and routing the whole lane again moved the tree's wires.
-- Lane clocks: leaf slew up to 263 ps at typical on 14 pins (150 ps limit), from the ECO's fanout and leaf splits, which leave sinks up to 500 um from their driver.
-- Lane electrical: SRAM enable slew up to 1.27 ns (0.595 limit) and write-data capacitance up to 409 fF (300 limit).
-- Top functional setup: -1.266 ns at slow on the adaptation's clock-gate enables; the flow's timing repair does not take a clock gate's enable as an endpoint.
-- Top shift mode and electrical: the `test_mode` reset bypass nets are never repaired, because the flow's SDC holds `test_mode` at 0 (slew 8.1 ns, shift recovery -9.45 ns against the 8.5 ns bound); lane configuration nets spanning three lanes carry up to 740 fF on `buf_2`.
-- Top lvs and levels: the lane is not signed off, so nothing shows it clean inside the top.
-- R10 at slow: the lane's own port registers span 0.60 ns; R12: the sum passes (0.183% at every lane's pins) but the top's drop there reads 0.00 mV, because sign-off feeds the top at every TopMetal2 strap; no bump or pad positions are given as sources.
-- Top drc: the recorded run's KLayout deck was killed out of memory; a run of drc alone (`signoff run signoff/kinnow_bcl.toml --only drc -j 3`) was stopped unfinished after 45 minutes, so the top's layout rules are not known.
-- NUM_MULT = 2 would bring the lane nearer 17,000 cells (about 17,200 by the trial synthesis) and reach 9,570 frames/s with a six-cycle schedule that is not built.
-- The late kit update (banned cells, +10% wire capacitance) has not been applied; no banned cell is used at either level.
+- Lane electrical: the SRAM read enables of banks 0 and 1 and the write enable of bank 2 reach 1.07 ns of slew at slow (0.595 limit). The band between banks 0 and 1 has no free site near their pins, so legalisation moved the upsized drivers to the rows south of bank 0, and later ECO rounds resize and buffer the same drivers without converging.
+- Top: the present flow stops at global route with GRT-0116 (twice, the second time in `make top-route` on this RTL), after the stage's own hold repair put 194 buffers at the centroid SRAM's address and data pins; the top was therefore not routed or signed off on this RTL, and its rows in `signoff/pending` are those of the 6f8ca75 run.
+- Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
+- Top lvs and levels follow a lane SIGNOFF PASS on the top's GDS.
+- The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the kit-update ECO's estimates only.
+- Lane kit-update ECO: its sign-off fails hold by 0.017 ns at fast on one scan hop, leaf slew (360 ps on 3 pins, leaf buffers that legalisation placed over 300 um from their sinks) and the SRAM enables' slew (1.39 ns); each is a pending row.
+- Kit update of the top, the hand-off view targets (`doc/integration.rst` not brought up to date), and the release are not built.
+- R10 at slow (lane port registers span 0.60 ns in the 6f8ca75 flat timing); R12 passes by number only, since no bump or pad positions are given as sources.
 
 ## Layout of the repository
 
@@ -92,11 +101,16 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `python3 model/gen_cases.py` | Writes every case file in `tests/cases` |
 | `make lane-place`, `make lane-reports` | The lane through placement, and its reports and picture |
 | `make lane-cts`, `make lane-route` | The lane's clock tree (SRAM clocks early), global and detailed routing |
-| `make lane-eco`, `make lane-final` | The route ECO (a tree round and a timing round, each a repair session and a whole detailed route in a fresh session), fill, final report and GDS |
+| `make lane-eco`, `make lane-final` | The route ECO (rounds `clock` and `timing`, each routing the whole lane again, then rounds `final` to `final5`, which route only the nets they touch), fill, final report and GDS |
 | `make lane-final-noeco` | The routed lane without the ECO, finished in the flow variant `noeco` (a study) |
 | `make lane-abstract`, `make lane-abstract-cts`, `make lane-route-image` | The lane's LEF and one Liberty view a corner, from the final lane or from the lane after its tree; the final lane's picture |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the final lane's); routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
-| `make results` | Every result from committed files: the lane to its views, the top to GDS, both sign-off runs recorded, flat timing and IR sum |
+| `make signoff` | Every result from committed files, in order: the lane to its views and its recorded sign-off, the top to GDS and its recorded sign-off (alone on the machine), both kit-update ECOs with their sign-off and checks, then the project's checks; prints one verdict an item (`build/signoff_summary.txt`) |
+| `make kit-update-files`, `make lane-kit-eco`, `make top-kit-eco` | The late kit update: banned list, changed extraction rules and layer RC into `build/kit_update`, and each level's ECO in the flow variant `eco` |
+| `make lane-eco-check`, `make top-eco-check`, `make eco-check-fails` | The ECO targets that sign-off does not measure (ban, placement kept, SRAMs, pins, outline), and the check's run on a broken copy |
+| `make layer-rc` | Layer RC fitted to both levels' sign-off extraction (`flow/common/layer_rc.tcl`, `runs/layer_rc.txt`) |
+| `scripts/commit_dates.sh` | Sets each unchanged tracked file to its last commit's date, so that a fresh checkout over an existing `build/` rebuilds only the stages whose sources changed |
 | `make lane-scan-flush`, `make top-scan-flush`, `make reset-x-check` | Netlist checks of the project's own, each with a broken copy that must fail |
 | `make flat-timing`, `make ir-sum`, `make top-check` | Hierarchy checks: flat timing of both levels, the two levels' IR drops summed, the top's floorplan targets |
 | `signoff run signoff/bcl_lane.toml [-D variant=NAME]`, `signoff run signoff/kinnow_bcl.toml [-D variant=NAME -D lane=NAME]` | Sign-off of each level (flow variants: `base` by default) |
+| `signoff run signoff/bcl_lane_eco.toml --out build/signoff/bcl_lane_eco`, `signoff run signoff/kinnow_bcl_eco.toml` | Sign-off of each level's kit-update ECO, against its closed database (`[frozen]`) |
