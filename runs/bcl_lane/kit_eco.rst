@@ -83,5 +83,5 @@ Sign-off
 - Leaf clock slew 360 ps at typical on 3 pins (``u_pulse.waiting_q[8]``): the first round's leaf buffers were placed over 300 um from their sinks by legalisation.
 - SRAM enable slew 1.39 ns at slow (0.595 limit), the closed lane's open electrical miss with 10% more capacitance.
 
-Each miss is a pending row of ``bcl_lane_eco``.
+Each miss is a pending row of ``bcl_lane_eco``; the recorded run (``--record``) is SIGNOFF OPEN with 27 checks passed, drc among them, and setup +0.068 ns at slow.
 The top's ECO was not run, since the top was not closed again on the present RTL.

@@ -40,7 +40,7 @@ The kit-update figures come from `make lane-kit-eco` and its sign-off run on com
 | Scan | chains flushed on the final netlists | lane 4 chains, top 8 chains pass on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.98% of 36,286 cells in place, 248 added; SRAMs, 216 pins and outline unchanged. ECO sign-off: setup passes at every corner (10% more capacitance cost about 0.14 ns), frozen, equiv, lvs and ir pass; hold -0.017 ns at fast on 1 scan hop, leaf slew 360 ps on 3 pins, SRAM enable slew 1.39 ns at slow | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off |
 | Kit update, top | as the lane | not run (the top was not closed again on this RTL) | |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF OPEN: 28 checks pass, electrical open; lane ECO: slack, clocks and electrical fail (now pending rows); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF OPEN: 28 checks pass, electrical open; lane ECO SIGNOFF OPEN: 27 checks pass, slack, clocks and electrical open; top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
 
 The design is not signed off.
 
