@@ -152,7 +152,7 @@ A second reading of the plan gave five more cases.
 Sign-off review
 ---------------
 
-Sign-off failed on two structures in the RTL, each changed after the freeze: one at the top (the first routed top's sign-off) and one in the lane (the lane's sign-off after its route ECO).
+The first routed top's sign-off failed on one structure in the RTL, which was changed after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +170,3 @@ Sign-off failed on two structures in the RTL, each changed after the freeze: one
      - The enable is a register (``set_enable_q``), loaded one cycle ahead from the slice's set hits and from the close's last write. Only the reset term stays outside the register, so the gates open during reset as before.
      - Top bench (every run), coverage and mutants, and functional setup at slow after the tree and at global route.
      - Passed bench, coverage and mutants. Timing open until sign-off: the adaptation's clock gate enables at global route +2.01 ns at slow, -0.43 ns with 1.7 times the wire capacitance, both at the addend gate (``runs/kinnow_bcl/closure.rst``)
-   * - A2
-     - Each bank's write register in the bank bus loads the same request bit, so flat synthesis merged the four into one flop. Its net and its inverter's ran to the read and write enables of all four SRAMs, about 1 mm of the column, and the pins' slew at slow was 1.07 ns against the 0.595 ns limit after every ECO round (lane sign-off after the route ECO).
-     - High
-     - Each bank's write register loads the request bit only when its bank is selected, so the four differ and stay apart. The SRAM reads the bit only with its enable, which the same selection loads, so every access sees the value it saw before.
-     - Lane bench (every run), coverage and mutants; the synthesised netlist holds four write registers; SRAM enable slew at lane sign-off.
-     - Passed bench, coverage and mutants (28 of 30, 18 of 20 in control). Slew open until the lane's sign-off

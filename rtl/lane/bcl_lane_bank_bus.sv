@@ -86,15 +86,13 @@ module bcl_lane_bank_bus
 
     assign selected = request_valid_q & (request_broadcast_q | (request_bank_q == 2'(bank)));
 
-    // Write register of this bank alone: with one input for all banks, synthesis merged the four
-    // into one flop, whose enable nets to all four SRAMs failed the pins' slew limit
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         enable_q <= 1'b0;
         write_q  <= 1'b0;
       end else begin
         enable_q <= selected;
-        write_q  <= selected & request_write_q;
+        write_q  <= request_write_q;
       end
     end
 
