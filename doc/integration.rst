@@ -3,7 +3,54 @@ Integration notes
 
 Kinnow-BCL is delivered as one hard block, ``kinnow_bcl``, that contains four placements of the hardened lane ``bcl_lane``.
 Sixteen blocks serve the sensor's 131,072 wells.
-This note lists what chip integration needs beyond the port tables of the Kinnow-BCL interface document.
+Ports, registers and formats are in the Kinnow-BCL interface document; these notes give what chip integration needs beyond them.
+
+Hand-off views
+--------------
+
+Each level is handed off as one folder of views, ``build/handoff/LEVEL/VARIANT``, which is built from the flow's results and never committed.
+The flow variant ``base`` is the closed run of the level and ``eco`` the late kit-update ECO of it.
+``make lane-handoff`` and ``make top-handoff`` write one level of ``FLOW_VARIANT`` (``base`` by default), and ``make handoff`` writes both levels for both variants.
+The targets read the final database of the level and run no stage of the flow, so the level must have been finished first: ``make lane-final``, ``make top-final`` on the lane views of ``make lane-abstract``, or the kit-update ECOs with ``make lane-kit-eco-views``.
+A view that cannot be made stops the target with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - Layout
+     - ``LEVEL.gds``
+     - The flow's ``6_final.gds``. The top's holds the SRAMs' and the lanes' layout in place of their abstracts.
+   * - Abstract
+     - ``LEVEL.lef``
+     - ORFS ``generate_abstract`` (``write_abstract_lef -bloat_occupied_layers``) on ``6_final.odb``
+   * - Timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ORFS ``generate_abstract`` (``write_timing_model``) on ``6_final.odb`` with that corner's SPEF below, one corner in each openroad run, and the flow's final SDC without the clock ports' driving cells
+   * - Netlist
+     - ``LEVEL.v``
+     - ``6_final.odb`` without its physical-only cells (fill), as the flow writes ``6_final.v``. The top's netlist holds the lanes as instances of ``bcl_lane``, whose netlist is the lane's own view.
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - OpenRCX on ``6_final.odb`` with the kit's rules, for ``eco`` the kit update's rules (see below). The top's file covers the top's own nets; each lane instance takes the lane's file.
+   * - Constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The committed SDC of each mode, unchanged
+   * - Pin order (lane)
+     - ``bcl_lane.pin_order.tsv``
+     - Written by the lane's pin script at floorplan and checked pin for pin against ``6_final.odb``. The kit ECO keeps every pin, so ``eco`` takes the closed lane's file.
+
+Each folder also holds ``handoff.txt``, which names the database, the SDC, the extraction rules and the lane views that the views were made from.
+
+All three corners share one extraction rules file, the kit's nominal OpenRCX rules, which the flow reads as ``RCX_RULES`` and sign-off reads from the kit's LibreLane copy (the kit-update script checks that the two are identical).
+The corner SPEFs therefore come from one extraction and differ only in capacitance, which is scaled by 1.12 at slow, 1.0 at typical and 0.88 at fast, the route ECO's scales for its corners (``runs/bcl_lane/route.rst``, Route ECO), with the kit's via resistances.
+For ``eco`` the rules are the kit update's copy, with 10% more capacitance on Metal1 to Metal5 (``runs/bcl_lane/kit_eco.rst``).
+
+Note that the lane's Liberty here is not the file that the top's flow and sign-off read.
+Those views (``make lane-abstract``) are timed on the flow's own final extraction, which is nominal at every corner, while the hand-off views are timed on each corner's scaled SPEF.
+The top's views are made the same way, with each lane timed by the lane views of the same variant that the top was built on.
 
 Clocks
 ------
@@ -50,6 +97,40 @@ Ports and timing budgets
 Budgets count from the mean clock arrival at the block's port registers.
 Every output is driven from a register, and every input goes into a register near its pin.
 
+Constraints by mode
+-------------------
+
+Each level has one SDC for each mode, and the hand-off gives them as committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Clocks
+     - Port budgets
+     - Test ports
+   * - ``kinnow_bcl``, ``func``
+     - ``clk`` 8.5 ns, ``axi_clk`` generated from ``clk`` by two, ``link_clk`` 10 ns and asynchronous
+     - As in the table above. ``rst_n`` reaches its synchronisers within 8.5 ns and has no hold check; the call FIFO's pointers cross within 8.5 ns each way
+     - ``scan_en`` and ``test_mode`` held at 0; the scan ports get a quarter of their clock's period
+   * - ``kinnow_bcl``, ``shift``
+     - All three at 40 ns, each created on its own port, in phase
+     - 10 ns in and out against each port's own clock; ``rst_n`` as in ``func``
+     - ``scan_en`` and ``test_mode`` held at 1
+   * - ``bcl_lane``, ``func``
+     - ``clk`` 8.5 ns
+     - 4.25 ns in and out, since the top registers every lane port beside the lane's pins
+     - ``scan_en`` and ``test_mode`` held at 0
+   * - ``bcl_lane``, ``shift``
+     - ``clk`` 40 ns
+     - 10 ns in and out
+     - ``scan_en`` and ``test_mode`` held at 1
+
+Every mode has 5% early and late derates on cells and nets, a hold uncertainty of 50 ps and a setup uncertainty of 3% of the period.
+Each SDC sources ``/opt/signoff/sdc.tcl`` from the sign-off tool, whose ``at_mean_arrival`` sets the port delays against the register nearest the mean clock arrival, so a timer outside the project needs that file beside the SDC.
+The flow reads the same files with ``SDC_FREE_TEST_PORTS`` set, which leaves ``scan_en`` and ``test_mode`` free in ``func`` so that the shift paths are repaired as well.
+Leave it unset when timing the block.
+
 Test
 ----
 
@@ -60,13 +141,140 @@ Test
 Lane partition
 --------------
 
-* The lane is placed four times in orientation R0, in one row along the north edge, lane 0 at the west.
-* Its 214 signal pins lie within the west 150 um of its south edge, in the same order on every copy, alternating on Metal2 and Metal4. The order is written by the lane's pin script to ``runs/bcl_lane/pin_order.tsv``.
-* Its supply pins are its TopMetal1 straps. The top's grid joins them from TopMetal2.
-* The lane's timing views are written one corner per session, because with several corners loaded the fast view would take the slow clock-to-output and hide hold misses at the top.
+The lane is placed four times in orientation R0, in one row along the north edge, lane 0 at the west.
+Its supply pins are its TopMetal1 straps, and the top's grid joins them from TopMetal2.
+Its 214 signal pins lie on its south edge (y = 0) within the west 150 um, in the same order on every copy, at a pitch of 0.48 um with 1.44 um between groups, alternating on Metal2 and Metal4 from Metal2 at the west.
+The order below is that of the lane's placement run (``runs/bcl_lane/pin_order.tsv``), and the hand-off's ``bcl_lane.pin_order.tsv`` gives each pin's position, layer and x.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-* Signals use Metal1 to Metal5. The lane's grid uses Metal5 and TopMetal1, the top's grid Metal5, TopMetal1 and TopMetal2.
-* The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane and at most 1% from the block's supply pins to the lanes' supply pins.
+   * - Positions
+     - x (um)
+     - Ports, west to east
+   * - 0 to 54
+     - 4.80 to 30.72
+     - ``wf_valid``, ``wf_ready``, ``wf_index[10:0]``, ``wf_counts[31:0]``, ``wf_frame[8:0]``, ``wf_cset``
+   * - 55 to 92
+     - 32.16 to 49.92
+     - ``cl_valid``, ``cl_clear``, ``cl_set``, ``cl_word[2:0]``, ``cl_data[31:0]``
+   * - 93 to 128
+     - 51.36 to 68.16
+     - ``cfg_valid``, ``cfg_copy``, ``cfg_addr[1:0]``, ``cfg_data[31:0]``
+   * - 129 to 140
+     - 69.60 to 74.88
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - 141 to 172
+     - 76.32 to 91.20
+     - ``lc_valid``, ``lc_ready``, ``lc_data[29:0]``
+   * - 173 to 206
+     - 92.64 to 108.48
+     - ``ft_valid``, ``ft_dim``, ``ft_class[2:0]``, ``ft_region[4:0]``, ``ft_lifetime[11:0]``, ``ft_intensity[11:0]``
+   * - 207 to 213
+     - 109.92 to 112.80
+     - ``st_init_done``, ``st_pending[1:0]``, ``st_unconverged``, ``st_clamped``, ``st_dim``, ``st_short_pulse``
+
+Bus bits run from bit 0 at the west within each group.
+The lane's timing views are written one corner in each openroad run, because with several corners loaded the fast view would take the slow clock-to-output and hide hold misses at the top.
+
+Clock schedule
+--------------
+
+The lane's insertion delay is 2.57 to 2.76 ns at slow and 1.28 to 1.36 ns at fast, taken as the mean clock arrival of the registers around each SRAM (``runs/bcl_lane/route.rst``).
+Without a schedule at the top, the lane's registers would clock about 1.5 ns after the top registers that feed them, and about 680 boundary bits would need delay cells, which the kit update bans (Kinnow-BCL design review, R10).
+The top's tree therefore drives each lane's clock pin early by the lane's insertion delay.
+
+The stock tree builder does most of it.
+A lane view written after the lane's tree carries the tree's shortest and longest path, and the builder drives the lane pins early by the longest one and holds the top's ``clk`` register tree back to match.
+The longest path is longer than the path to the lane's port registers (2.86 against 2.43 ns at slow in the top's first tree run, ``runs/kinnow_bcl/cts.rst``).
+After the tree the flow measures the lane's port-register latency on the lane database beside its views, one corner at a time, and adds buffers in front of each lane pin, one at a time, while the larger of the slow and fast errors against the top's registers on that lane's ports falls.
+The top's tree procedures are in ``flow/kinnow_bcl/clock_tree.tcl``, ``lane_clock.tcl`` and ``lane_latency.tcl``, and the schedule is written after the tree, after the taps and after repair.
+
+The routed top of commit 6f8ca75 had this schedule after the tree's repair, on placement parasitics (``runs/kinnow_bcl/top_cts_schedule.txt``, recorded in ``runs/kinnow_bcl/route.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Clock pin, slow (ns)
+     - Port registers against the top's, slow (ns)
+     - Clock pin, fast (ns)
+     - Port registers against the top's, fast (ns)
+   * - ``u_lane0``
+     - 1.886
+     - -0.030
+     - 0.955
+     - +0.102
+   * - ``u_lane1``
+     - 1.923
+     - +0.006
+     - 0.908
+     - +0.055
+   * - ``u_lane2``
+     - 1.876
+     - -0.040
+     - 0.904
+     - +0.050
+   * - ``u_lane3``
+     - 1.842
+     - -0.074
+     - 0.965
+     - +0.112
+
+The top's 530 registers on the lanes' ports had a mean of 4.317 ns at slow and 1.985 ns at fast in that run.
+Compared mean against mean, the boundary meets R10.
+Flat timing of the same runs puts all boundary registers of both sides within 0.293 ns at fast and 0.604 ns at slow, because the lane's own port registers span 0.60 ns at slow, so R10 is open at slow; across the boundary setup is +1.571 ns and hold +0.005 ns (``make flat-timing``, README, Targets and results).
+
+The other clocks of the top follow the same tree:
+
+* The three SRAMs' clock pins are taken off the tree while it is built and hung on taps of their own, 0.43 to 0.54 ns ahead of their clock's register mean at slow (``runs/kinnow_bcl/route.rst``).
+* ``axi_clk``'s registers are brought onto ``clk``'s mean at slow by a chain of buffers at the ``axi_clk`` root: 4.522 against 4.337 ns (``runs/kinnow_bcl/top_cts_schedule.txt``).
+* The readout capture registers stay on the register tree, 0.014 ns ahead of the ``clk`` mean at slow (``runs/kinnow_bcl/route.rst``), so the readout budgets count from the mean as the table above states.
+
+The top of the present RTL ran its tree in the closure runs (``runs/kinnow_bcl/closure.rst``) but stops at global route, so its schedule follows from the release run.
+
+Power and IR drop
+-----------------
+
+Signals are routed on Metal2 to Metal5. The lane's grid uses Metal5 and TopMetal1, the top's grid Metal5, TopMetal1 and TopMetal2.
+The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane and at most 1% from the block's supply pins to the lanes' supply pins (Kinnow-BCL design review, R12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - Measured
+     - Run
+   * - Inside each lane
+     - 2%
+     - 0.182% (2.19 mV)
+     - Lane sign-off of commit cdfa227 (README, Targets and results)
+   * - Top, at the lanes' supply pins
+     - 1%
+     - 0.00 mV
+     - ``make ir-sum`` on the sign-off runs of commit 6f8ca75
+   * - Top, its own cells
+     - 3%
+     - 0.133% (1.59 mV)
+     - Top sign-off of commit 6f8ca75 (``runs/kinnow_bcl/route.rst``)
+   * - Sum at each lane's pins
+     - 3%
+     - 0.183%
+     - ``make ir-sum`` on the sign-off runs of commit 6f8ca75
+
+The top's share reads zero because sign-off feeds the top's grid at every TopMetal2 strap.
+It becomes a real figure once the bump or pad positions are given as sources, and until then R12 passes by number only.
+
+What was checked
+----------------
+
+* The lane of commit cdfa227 passes 28 sign-off checks, slack at every corner and mode, clocks, drc, lvs and ir among them, with its electrical check open on three SRAM enable pins (README, Targets and results).
+  Its kit-update ECO passes 27 checks, with hold, leaf slew and the same enables open.
+* The top was routed and signed off only on the RTL of commit 6f8ca75 (SIGNOFF FAIL, 23 checks pass, ``runs/kinnow_bcl/route.rst``).
+  The present RTL's top was judged at global route only (``runs/kinnow_bcl/closure.rst``), its drc has never run to the end, and its lvs with the lanes inside waits for a lane that passes sign-off.
+* Flat timing of both levels, the IR sum and the scan flush ran on the routed levels of commit 6f8ca75 (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks").
+* The hand-off targets were tried on the rebuilt lane's placed database (``HANDOFF_STAGE=3_place``): the LEF, a Liberty view at each corner with its own clock-to-output, the netlist, both SDC files and the pin order, checked against the database, were written.
+  A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target.
+  The SPEF, and the Liberty timed on it, ran end to end only on a copy of the placed lane with 200 hand-drawn Metal1 wires. In that trial run of ``make lane-handoff`` the three corners came out at 1.12, 1.0 and 0.88 times the nominal capacitance, and the ``eco`` copy at 1.10 times ``base``.
+* Not run yet: every hand-off view of a final database, at both levels and both variants, and the top's hand-off in any form, since no final top database of the present RTL exists. Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

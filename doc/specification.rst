@@ -326,7 +326,23 @@ Clock structure
 ---------------
 
 ``clk`` reaches every lane through the lane's clock pin, and the lane's own tree then reaches its registers and SRAMs.
-The top's tree drives each lane's clock pin early by the lane's insertion delay, so that the port registers on both sides of the boundary see the clock within 0.3 ns of each other.
-Inside the lane the SRAM clock pins are clocked about 0.5 ns ahead of the registers around them, which pays the SRAMs' input hold of 0.85 to 1.0 ns at the slow corner without delay cells.
-The readout port registers are clocked from an early tap near the pins, so that ``rd_ready`` and the readout inputs keep their budgets counted from the mean clock arrival.
-These three schedules belong to the clock tree stage, which has not been run at the top yet.
+The port registers on both sides of the lane boundary must see the clock within 0.3 ns of each other (Kinnow-BCL design review, R10), so the top's tree drives each lane's clock pin early by the lane's insertion delay.
+The stock tree builder does most of this from the lane's view written after the lane's tree: it drives the lane pins early by the view's longest clock path and holds the top's ``clk`` register tree back to match.
+That path is longer than the one to the lane's port registers (2.86 against 2.43 ns at slow in the top's first tree run, ``runs/kinnow_bcl/cts.rst``).
+After the tree the flow therefore measures the lane's port-register latency on the lane database beside the views, at slow and at fast, and adds buffers in front of each lane pin while the larger of the two corners' errors against the top's registers on that lane's ports falls.
+In the routed top of commit 6f8ca75 the lanes' port registers came out -0.074 to +0.006 ns from the top's at slow and +0.050 to +0.112 ns at fast, mean against mean (``runs/kinnow_bcl/route.rst``).
+Taken register by register, flat timing of the same runs gives a spread of 0.293 ns at fast and 0.604 ns at slow, because the lane's own port registers span 0.60 ns at slow (README, Targets and results).
+
+Inside the lane the SRAM clock pins are taken off the tree while it is built and hung afterwards on a tap through a ``sg13g2_buf_4`` beside each pin, 1.1 ns ahead of the registers that drive the SRAM's inputs at slow (``runs/runs.rst``).
+At the bank bus's slews the SRAM's data-in hold is 1.02 ns at slow, and the lead pays it without delay cells: the routed lane has its SRAM clocks 1.06 to 1.11 ns ahead at slow and 0.45 to 0.51 ns at fast, and no hold buffer on an SRAM input, where a lead of 0.55 ns had left 1,135 (``runs/bcl_lane/route.rst``).
+
+At the top the three SRAMs' clock pins are handled the same way, on taps 1.0 ns ahead of their clock's register mean at slow, since the SRAMs' address and data hold is 0.85 ns there.
+A lead of about 0.5 ns (0.43 to 0.54 ns in the routed top of commit 6f8ca75, ``runs/kinnow_bcl/route.rst``) left the hold repair at global route 194 buffers to place at the centroid SRAM's inputs, and the route overflowed there (``runs/kinnow_bcl/closure.rst``).
+The call FIFO's ``link_clk`` port cannot lead, because ``link_clk``'s register tree is only about 0.9 ns deep at slow; it takes the root's first tap.
+``axi_clk`` is ``clk`` divided by two outside the block, so its registers must tick with ``clk``'s.
+The builder holds back only the ``clk`` register tree, and a chain of buffers at the ``axi_clk`` root brings that clock's register mean onto ``clk``'s at slow (4.522 against 4.337 ns, ``runs/kinnow_bcl/top_cts_schedule.txt``).
+The readout capture registers stay on the register tree, so that ``rd_ready`` and the readout inputs keep their budgets counted from the mean clock arrival.
+An early tap for them came out 1.3 ns ahead of the mean at global route, which failed the port-register skew limit and cost 0.36 ns of setup at the readout inputs; on the tree they are 0.014 ns ahead at slow (``runs/kinnow_bcl/route.rst``).
+
+A view of the placed lane carries no tree, and the top's tree then takes the lanes as plain sinks of the register tree, with R10 not judged.
+The top of the present RTL has built its tree only in the closure runs, which end at global route (``runs/kinnow_bcl/closure.rst``), so its routed schedule follows from the release run.
