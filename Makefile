@@ -181,6 +181,7 @@ lane-clean:
 # (flow/common/kit_update.mk).
 include $(PROJECT_DIR)/flow/common/kit_update.mk
 include $(PROJECT_DIR)/flow/common/layer_rc.mk
+include $(PROJECT_DIR)/flow/common/handoff.mk
 KIT_ECO_ROUNDS = 1 2 3
 KIT_ECO_SETTINGS = RCX_RULES=$(KIT_RULES) KIT_LAYER_RC=$(KIT_LAYER_RC) KIT_BANNED=$(KIT_BANNED) \
   ECO_CLOCK_SLEW=0.17 ECO_LEAF_RADIUS=80 ECO_ELECTRICAL=0.9
@@ -232,8 +233,9 @@ TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG)
 top-%:
 	$(TOP) $*
 
-# Sign-off from committed files, in order: the lane to its final views (route ECO included) and
-# picture, the lane's sign-off, the top to GDS on those views and its pictures, the top's sign-off
+# Sign-off from committed files, in order: the lane's views after its tree, the lane to its final
+# views (route ECO included) and picture, the lane's sign-off, the top to GDS (built on the views
+# after the lane's tree, with the final lane's GDS) and its pictures, the top's sign-off
 # with nothing else running (its DRC decks take over 10 GB each), then the project's own checks.
 # A check that fails does not stop the later ones; each item's verdict goes to SIGNOFF_SUMMARY,
 # which is printed at the end, and the target fails if any item failed.
@@ -249,7 +251,7 @@ signoff_level = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_O
 .PHONY: signoff results
 signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
-	$(call signoff_item,lane flow to final views,$(MAKE) lane-abstract lane-route-image)
+	$(call signoff_item,lane flow to final views,$(MAKE) lane-abstract-cts lane-abstract lane-route-image)
 	$(call signoff_item,lane sign-off,$(call signoff_level,bcl_lane,$(SIGNOFF_LANE_JOBS)))
 	$(call signoff_item,top flow to GDS,$(MAKE) top-route top-final top-route-images)
 	$(call signoff_item,top sign-off,$(call signoff_level,kinnow_bcl,$(SIGNOFF_TOP_JOBS)))
@@ -289,9 +291,9 @@ ci-function:
 ci-lane-early: lane-place
 	signoff run signoff/bcl_lane.toml -j 4 --early $(LANE_PLACED) --out $(SIGNOFF_OUT)/ci_lane_early
 
-# The top's synthesis reads the lane's abstract
+# The top's synthesis reads the placed lane's abstract
 ci-top-early: lane-abstract-placed
-	$(MAKE) top-synth
+	$(MAKE) top-synth LANE_ABSTRACT_DIR=$(LANE_RESULTS)
 	signoff run signoff/kinnow_bcl.toml -j 4 --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/ci_top_early
 
 # Netlist checks

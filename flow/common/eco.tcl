@@ -33,16 +33,14 @@ proc ::route_eco::extract { name } {
     set ::route_eco_corner_defined 1
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set applied 1.0
-  # The flow's corners, as load.tcl defined them
+  # The flow's corners, as load.tcl defined them. adjust_rc scales the extracted values, not the
+  # last adjusted ones, so each corner gets its own factor.
   foreach corner $::env(CORNERS) {
     if { ![dict exists $cap_scale $corner] } {
       error "route_eco: no capacitance scale for corner $corner"
     }
     set scale [dict get $cap_scale $corner]
-    set step [expr { $scale / $applied }]
-    adjust_rc -cc_factor $step -gndc_factor $step
-    set applied $scale
+    adjust_rc -cc_factor $scale -gndc_factor $scale
     set spef [file join $::env(RESULTS_DIR) ${name}_${corner}.spef]
     write_spef $spef
     read_spef -corner $corner $spef
@@ -484,6 +482,10 @@ proc ::route_eco::electrical_fix { corner ratio } {
       set others {}
       foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found pin_x pin_y
+        if { $found } {
+          set box [odb::new_Rect $pin_x $pin_y $pin_x $pin_y]
+        }
         if { [::route_eco::distance $drive_box $box] > 100 } {
           lappend others $load
         }
@@ -497,15 +499,29 @@ proc ::route_eco::electrical_fix { corner ratio } {
     }
     set box [[sta::sta_to_db_inst $cell] getBBox]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set location [::route_eco::free_spot [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] sg13g2_buf_8]
-    set index $buffered
-    while { [$block findInst "drive_$index"] != "NULL" } {
-      incr index
+    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    # Loads far from the driver get a buffer among them, so that the long wire ends at one input.
+    # A buffer beside the driver left the lane's SRAM enables at 1.07 ns of slew: their driver had
+    # been legalised 290 um from the pins.
+    foreach group [::route_eco::load_groups $loads 150.0] {
+      lassign $group group_x group_y group_loads
+      if { abs($group_x - $driver_x) + abs($group_y - $driver_y) > 100.0 } {
+        set location [::route_eco::free_spot $group_x $group_y sg13g2_buf_8]
+      } else {
+        set location [::route_eco::free_spot [expr { [$box xMin] / double($dbu) }] \
+          [expr { [$box yMin] / double($dbu) }] sg13g2_buf_8]
+      }
+      set index $buffered
+      while { [$block findInst "drive_$index"] != "NULL" } {
+        incr index
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $group_loads -location $location \
+        -buffer_name drive_$index -net_name drive_net_$index
+      incr buffered
+      utl::info FLW 985 [format "Route ECO: %s (%s) drives %d loads through drive_%d at (%.1f, %.1f), for %s" \
+        $name $master [llength $group_loads] $index {*}$location $reason]
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location $location \
-      -buffer_name drive_$index -net_name drive_net_$index
-    incr buffered
-    utl::info FLW 985 "Route ECO: $name ($master) drives [llength $loads] loads through drive_$index, for $reason"
   }
   utl::info FLW 986 "Route ECO: slew and capacitance at $corner over [expr { $ratio * 100 }]% of the limit: $resized drivers resized, $buffered buffered"
 }
@@ -642,6 +658,48 @@ proc ::route_eco::free_spot { x y master_name { self "" } } {
     }
   }
   return $best
+}
+
+# Load pins in groups no wider than span um (Manhattan, from the group's first pin), each as
+# {x y pins} with the mean pin position in um. Pin shapes, not cell centres: an SRAM's pins lie
+# on one edge, 100 um from its centre.
+proc ::route_eco::load_groups { loads span } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set points {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    if { !$found } {
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+    }
+    lappend points [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $load]
+  }
+  set groups {}
+  while { $points != {} } {
+    lassign [lindex $points 0] seed_x seed_y
+    set members {}
+    set rest {}
+    foreach point $points {
+      lassign $point x y
+      if { abs($x - $seed_x) + abs($y - $seed_y) <= $span } {
+        lappend members $point
+      } else {
+        lappend rest $point
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach point $members {
+      lassign $point x y pin
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      lappend pins $pin
+    }
+    set count [llength $members]
+    lappend groups [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $pins]
+    set points $rest
+  }
+  return $groups
 }
 
 proc ::route_eco::distance { a b } {

@@ -9,8 +9,10 @@ source [file join [file dirname [info script]] lane_clock.tcl]
 namespace eval ::top_clock {
   # This file's folder: the lane latency script lies beside it
   variable directory [file dirname [file normalize [info script]]]
-  # SRAM clock pins ahead of the registers around them: pays the SRAMs' input hold
-  variable memory_lead 0.5
+  # SRAM clock pins ahead of the registers around them: pays the SRAMs' input hold, 0.85 ns at
+  # slow. At 0.5 ns the hold repair at global route put 194 buffers at the centroid SRAM's inputs,
+  # and the route overflowed there (GRT-0116). The lane leads its SRAMs by 1.1 ns.
+  variable memory_lead 1.0
   # Readout capture registers ahead of the mean: pays hold at the readout inputs (0 ns minimum).
   # At 0.25 ns they came out 0.56 ns ahead on the routed top (sign-off clocks, port skew limit 0.5)
   variable readout_lead 0.1

@@ -25,8 +25,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/kinnow_bcl.func.sdc
 # SDC_FILE is gone after synthesis; the tree hook reads this one
 export SDC_FLOW_FILE = $(SDC_FILE)
 
-# Lane abstract (make lane-abstract)
-export LANE_ABSTRACT_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/bcl_lane/base
+# Lane views after the lane's tree (make lane-abstract-cts), so that the top starts before the lane
+# is routed. Sign-off reads the final lane's views and GDS.
+export LANE_ABSTRACT_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/bcl_lane/base/abstract_cts
 LANE_LEF = $(LANE_ABSTRACT_DIR)/bcl_lane.lef
 
 # Top SRAMs: class sums, centroids, call FIFO

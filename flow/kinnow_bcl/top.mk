@@ -55,6 +55,7 @@ top-grt-images:
 # Detailed routing and fill cells; then metal fill, the final report and the GDS with the lanes'
 # layout (LANE_GDS in config.mk). Both start from the stage before them, as ORFS tracks it.
 top-route:
+	$(TOP_ORFS) grt
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final:
