@@ -206,7 +206,8 @@ define kit_eco
 	    ECO_FILL=$$([ $$round = $$last ] && echo 1 || echo 0) ECO_OUT=6_kit_$${round}.odb run || exit 1; \
 	  input=6_kit_$${round}; \
 	done; \
-	cp $(2)/$$input.odb $(2)/6_1_fill.odb && cp $(2)/6_kit_closed.sdc $(2)/6_1_fill.sdc
+	cp $(2)/$$input.odb $(2)/6_1_fill.odb && cp $(2)/6_kit_closed.sdc $(2)/6_1_fill.sdc && \
+	  cp $(2)/6_kit_closed.sdc $(2)/6_final.sdc
 	$(1) FLOW_VARIANT=$(ECO_VARIANT) RCX_RULES=$(KIT_RULES) do-6_report do-gds
 endef
 

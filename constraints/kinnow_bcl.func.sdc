@@ -27,6 +27,11 @@ if { !([info exists ::env(SDC_FREE_TEST_PORTS)] && $::env(SDC_FREE_TEST_PORTS)) 
   set_case_analysis 0 [get_ports scan_en]
   # Functional operation: no reset bypass, which is timed in the shift mode
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Flow only: both modes hold scan_en constant, so no path from it is ever timed at sign-off.
+  # Timed here at the core period, its tree across the strip read -1.9 ns at 209 scan enables
+  # after the clock tree, and repair_timing spent its passes there.
+  set_false_path -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -32,9 +32,7 @@ handoff_parts = $(filter netlist pins spef,$(call handoff_views,$(1)))
 # Links, logs and reports of the hand-off stay out of the flow's own folders
 handoff_dirs = NUM_CORES=$(HANDOFF_THREADS) RESULTS_DIR=$(call handoff_work,$(1)) REPORTS_DIR=$(call handoff_work,$(1)) \
   OBJECTS_DIR=$(call handoff_work,$(1))/objects $(if $(HANDOFF_RULES),RCX_RULES=$(HANDOFF_RULES))
-# The kit ECO writes no 6_final.sdc, which the flow would copy from 6_1_fill.sdc
-handoff_stage_sdc = $(firstword $(wildcard $(2)/$(HANDOFF_STAGE).sdc) \
-  $(if $(filter 6_final,$(HANDOFF_STAGE)),$(wildcard $(2)/6_1_fill.sdc)))
+handoff_stage_sdc = $(wildcard $(2)/$(HANDOFF_STAGE).sdc)
 handoff_files = $(if $(filter gds,$(2)),$(1).gds) $(if $(filter abstract,$(2)),$(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib)) \
   $(if $(filter netlist,$(2)),$(1).v) $(if $(filter spef,$(2)),$(HANDOFF_CORNERS:%=$(1)_%.spef)) \
   $(if $(filter sdc,$(2)),$(1).func.sdc $(1).shift.sdc) $(if $(filter pins,$(2)),$(1).pin_order.tsv)
