@@ -1,6 +1,6 @@
 # Lane, before the clock tree: padding, and the SRAM clock pins taken off the clock net. The tree
 # builder would otherwise balance them with the registers; flow/bcl_lane/post_cts.tcl hangs them
-# on the built tree about 0.5 ns early (Kinnow-BCL specification, section Clock structure).
+# on the built tree about 1.1 ns early (Kinnow-BCL specification, section Clock structure).
 source [file join $::env(FLOW_COMMON) padding.tcl]
 source [file join [file dirname [info script]] plan.tcl]
 

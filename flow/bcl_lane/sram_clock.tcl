@@ -1,4 +1,4 @@
-# Lane SRAM clock schedule: each SRAM clock pin hangs on a tree node about 0.5 ns ahead of the
+# Lane SRAM clock schedule: each SRAM clock pin hangs on a tree node about 1.1 ns ahead of the
 # registers around that SRAM, through a buffer beside the pin, so that the SRAMs' input hold of 0.85
 # to 1.0 ns at the slow corner is met by the schedule and not by delay cells (Kinnow-BCL design
 # review, R14). Procedures only; flow/bcl_lane/post_cts.tcl runs them after the tree.

@@ -1,9 +1,10 @@
 # Top clock schedule around the stock tree builder (Kinnow-BCL specification, section Clock
 # structure; design review, R10). The builder drives the lanes' clock pins from a macro tree, early
 # by the lanes' insertion delay, and delays the top's clk register tree to match. These procedures
-# keep the SRAMs off that tree while it is built, hang them and the readout capture registers on
-# taps of their own afterwards, bring axi_clk's registers onto clk's, set each lane pin so that the
-# lane's port registers tick with the top's, and measure every schedule at each corner.
+# keep the SRAMs off that tree while it is built and hang them on taps of their own afterwards,
+# bring axi_clk's registers onto clk's, set each lane pin so that the lane's port registers tick
+# with the top's, and measure every schedule at each corner. attach_readout (a tap for the readout
+# capture registers) is kept for studies; the flow leaves those registers on the register tree.
 source [file join [file dirname [info script]] lane_clock.tcl]
 
 namespace eval ::top_clock {
