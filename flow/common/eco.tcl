@@ -499,19 +499,18 @@ proc ::route_eco::electrical_fix { corner ratio } {
     }
     set box [[sta::sta_to_db_inst $cell] getBBox]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    # Loads far from the driver get a buffer among them, so that the long wire ends at one input.
-    # A buffer beside the driver left the lane's SRAM enables at 1.07 ns of slew: their driver had
-    # been legalised 290 um from the pins.
-    foreach group [::route_eco::load_groups $loads 150.0] {
+    # A weak driver gets one buffer beside it for all its loads. The far loads of a drive-16
+    # buffer or inverter get a buffer among each group of them instead, so that the long wire ends
+    # at one input: a buffer beside it left the lane's SRAM enables at 1.07 ns of slew, since the
+    # driver had been legalised 290 um from the pins.
+    if { [regexp {^sg13g2_(buf|inv)_16$} $master] } {
+      set groups [::route_eco::load_groups $loads 150.0]
+    } else {
+      set groups [list [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] $loads]]
+    }
+    foreach group $groups {
       lassign $group group_x group_y group_loads
-      if { abs($group_x - $driver_x) + abs($group_y - $driver_y) > 100.0 } {
-        set location [::route_eco::free_spot $group_x $group_y sg13g2_buf_8]
-      } else {
-        set location [::route_eco::free_spot [expr { [$box xMin] / double($dbu) }] \
-          [expr { [$box yMin] / double($dbu) }] sg13g2_buf_8]
-      }
+      set location [::route_eco::free_spot $group_x $group_y sg13g2_buf_8]
       set index $buffered
       while { [$block findInst "drive_$index"] != "NULL" } {
         incr index
