@@ -99,7 +99,9 @@ lane-eco: lane-route
 
 # Timing views and LEF of a lane stage: $(call lane_views,STAGE,FOLDER) writes bcl_lane.lef and
 # bcl_lane_{fast,typ,slow}.lib of results STAGE (4_cts, 6_final) into FOLDER. One corner a session:
-# with several loaded, the fast view gets the slow clock-to-output. The stage's SDC is read without
+# with several loaded, the fast view gets the slow clock-to-output. The final lane is timed on each
+# corner's own SPEF (scripts/handoff.tcl: one extraction, capacitance scaled as sign-off scales it);
+# the flow's 6_final.spef is nominal at every corner. The stage's SDC is read without
 # the clock port's driving cell, which write_timing_model would count into every arc. The flow reads
 # the copy STAGE_STEM.* (its stage number first, so that the flow finds its parasitics). A LEF whose
 # content is unchanged keeps its old file, so that the top's flow, which depends on it, is not run
@@ -108,12 +110,15 @@ LANE_VIEW_STEM = _views
 define lane_views
 	mkdir -p $(2)
 	ln -sf $(LANE_RESULTS)/$(1).odb $(2)/$(firstword $(subst _, ,$(1)))$(LANE_VIEW_STEM).odb
-	if [ -f $(LANE_RESULTS)/$(1).spef ]; then \
-	  ln -sf $(LANE_RESULTS)/$(1).spef $(2)/$(firstword $(subst _, ,$(1)))$(LANE_VIEW_STEM).spef; fi
 	sed -e '/^set_driving_cell .*\[get_ports {clk}\]$$/d' $(LANE_RESULTS)/$(1).sdc \
 	  > $(2)/$(firstword $(subst _, ,$(1)))$(LANE_VIEW_STEM).sdc
+	rm -f $(2)/$(firstword $(subst _, ,$(1)))$(LANE_VIEW_STEM).spef
+	if [ $(1) = 6_final ]; then \
+	  $(LANE) RESULTS_DIR=$(2) RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff.tcl RUN_LOG_NAME_STEM=lane_views_spef \
+	    HANDOFF_STEM=6$(LANE_VIEW_STEM) HANDOFF_OUT=$(2) HANDOFF_PARTS=spef HANDOFF_CORNERS="fast typ slow" run || exit 1; fi
 	if [ -f $(2)/bcl_lane.lef ]; then cp -p $(2)/bcl_lane.lef $(2)/bcl_lane.lef.before; fi
 	for corner in fast typ slow; do \
+	  if [ $(1) = 6_final ]; then ln -sf $(2)/bcl_lane_$$corner.spef $(2)/6$(LANE_VIEW_STEM).spef; fi; \
 	  $(LANE) do-generate_abstract CORNERS=$$corner RESULTS_DIR=$(2) \
 	    ABSTRACT_SOURCE=$(firstword $(subst _, ,$(1)))$(LANE_VIEW_STEM) || exit 1; \
 	done
@@ -217,7 +222,7 @@ lane-kit-eco: kit-update-files
 	$(call kit_eco,$(LANE),$(LANE_ECO_RESULTS),$(PROJECT_DIR)/flow/bcl_lane/layer_capacity.tcl)
 
 lane-kit-eco-views:
-	$(MAKE) lane-views FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) lane-views FLOW_VARIANT=$(ECO_VARIANT) RCX_RULES=$(KIT_RULES)
 
 # The top's ECO holds the lane's ECO views and layout
 TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(ECO_VARIANT)
