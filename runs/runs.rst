@@ -290,5 +290,65 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 (router)
      - 957.60 x 1,655.64
      - ``bcl_lane/kit_eco.rst``
+   * - Lane with per-bank write registers (RTL withdrawn)
+     - bcl_lane
+     - Global route failed (GRT-0116)
+     - not run
+     - not run
+     - not run
+     - 3,435 (509 with the lowest reserve tried)
+     - not run
+     - 957.60 x 1,655.64
+     - ``bcl_lane/bank_write_register.rst``
+   * - Lane with band fence, per-bank write registers
+     - bcl_lane
+     - Global placement failed (GPL-0307)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 957.60 x 1,655.64
+     - ``bcl_lane/bank_write_register.rst``
+   * - Top on the placed lane's views (variant ``t7``, study)
+     - kinnow_bcl
+     - Clock tree
+     - not judged
+     - not judged
+     - 8,187 hold buffers (lane pins late: the views carry no tree)
+     - not run
+     - not run
+     - 3,908.64 x 1,954.26
+     - this table
+   * - Top on the lane's views after its tree, SRAM lead 1.0 ns (variant ``t8``, study)
+     - kinnow_bcl
+     - Clock tree, stopped
+     - -1.99 at 209 scan enables (scan_en free, core period); repair stalled there for over 30 minutes
+     - -51.9
+     - not judged
+     - not run
+     - not run
+     - 3,908.64 x 1,954.26
+     - this table
+   * - Lane rebuilt, route ECO with buffers among far loads (stopped in round ``final2``)
+     - bcl_lane
+     - Routed, route ECO round ``final``
+     - +0.185 (flow, extracted, after ``final``)
+     - not taken
+     - -0.067 (flow, extracted)
+     - 0
+     - 0 (router)
+     - 957.60 x 1,655.64
+     - ``bcl_lane/route_eco_final.rst``
+   * - Top, full present flow on the lane's views after its tree
+     - kinnow_bcl
+     - Detailed route (second pass after antenna repair unfinished)
+     - -0.19 (flow, global route)
+     - not taken
+     - +0.05 (flow, global route)
+     - 0
+     - 0 after the first pass (stalled at 88 shorts on one repeater cluster for three iterations)
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/closure.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

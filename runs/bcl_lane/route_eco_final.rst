@@ -97,6 +97,55 @@ Rounds
 
 Each final round took 5 to 8 minutes on eight threads, against about 25 for a round that routes the whole lane.
 
+Rebuild with the enable fix
+---------------------------
+
+The lane was rebuilt from synthesis on the frozen RTL with two changes to the route ECO.
+The capacitance scale of each corner is now applied to the extracted values: ``adjust_rc`` scales those, not the last adjusted ones, so the fast corner had 0.79 of nominal instead of 0.88 in every earlier ECO round.
+And a drive-16 driver whose loads lie over 100 um away gets one ``buf_8`` among each group of them (loads within 150 um of each other, by pin position), so that the long wire ends at one input; any other driver still gets one buffer beside it.
+A first try that buffered among far loads for every driver left the long wire on the flop (3.0 ns of slew at the new buffer's input in the next round), so the rounds from ``final`` on were run again.
+
+The rebuild placed and routed like the recorded run: global route after the tree 0 overflow with 2,169,691 um of wire (2,176,797 before), 2,196 hold buffers after the tree, and 0 router violations after 1,156 s of detailed routing with 13 antenna diodes.
+Figures below are the flow's own, as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Resized
+     - Nets changed
+     - Setup after route (ns)
+     - Hold after route (ns)
+   * - clock
+     - 39
+     - 0
+     - 88
+     - -0.205
+     - -0.277
+   * - timing
+     - 1,921
+     - 15
+     - 3,208
+     - -0.393
+     - -0.002
+   * - final
+     - 155
+     - 12
+     - 315
+     - +0.185
+     - -0.067
+   * - final2
+     - 111
+     - 1
+     - 217
+     - routing not finished
+     -
+
+In ``final2`` the read enable of banks 0 and 1 (``_35231_``, an ``inv_16``) was at 0.77 ns at slow in the extraction after ``final``, and got a ``buf_8`` in band A for banks 0 and 1 and one in band B for banks 2 and 3.
+Its routing, with the antenna repairs after it, was still running when the work stopped, as were the rounds after it, so neither the enable's slew after the fix nor the lane's sign-off on this commit is known.
+Each final round now takes 15 to 25 minutes, against 5 to 8 before, because the new buffers' long nets need antenna diodes and a second detailed route.
+
 Not checked or still open
 -------------------------
 

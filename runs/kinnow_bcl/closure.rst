@@ -151,3 +151,29 @@ What failed or is open
 - With 1.7 times the wire capacitance the reset still misses in shift by about 0.4 ns (second run), and the functional mode shows about -2.1 ns on logic paths in every run, the landed one included. Only extraction can settle both.
 - Hold buffers after the tree rose from 2,516 in the landed run to 3,688 in every ``top6`` run; the cause was not looked into.
 - No figure here is sign-off's; detailed routing, extraction and the hold margin's effect at sign-off are untested.
+
+Full flow on the lane's views after its tree
+--------------------------------------------
+
+The present flow was run again from synthesis (``make top-route``, variant ``base``), on the views of the lane after its tree (``make lane-abstract-cts``), which is what the top's flow now reads, so that it starts before the lane is routed.
+Two causes of the earlier stops were fixed first:
+
+- GRT-0116 at global route: the SRAMs' address and data hold at slow is 0.85 ns (0.34 ns at fast), and their clocks led the registers by only 0.5 ns, so the stage's hold repair put 194 buffers at the centroid SRAM's inputs. The lead is now 1.0 ns (``memory_lead``). In this run the three ``clk`` SRAMs came out 0.93 to 1.36 ns ahead at slow and 0.33 to 0.48 ns at fast (``cts_schedule_repaired.txt``), and the hold repair at global route inserted 5 buffers.
+- A first try (variant ``t8``) stalled in timing repair after the tree for over 30 minutes on ``scan_en``'s tree (-1.99 ns at 209 scan enables), which the flow timed at the core period because it leaves ``scan_en`` free. Both sign-off modes hold ``scan_en`` constant, so the flow's SDC now sets no path from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure (flow's own, both corners, flow SDC)
+   * - Tree
+     - 2,724 hold buffers; lanes' port registers within -0.166 to +0.008 ns of the top's at slow and +0.037 to +0.163 ns at fast
+   * - Global route
+     - 0 overflow, 3,364,747 um; worst setup -0.19 ns, hold +0.05 ns after ``post_global_route.tcl``; 1,129 scan inputs below 0.17 ns of hold got a buffer each
+   * - Detailed route
+     - stalled from the 8th to the 10th iteration on 88 shorts in one place (x = 1,500 um, y = 200 to 300 um), one thread, 19 minutes an iteration; then 0 violations
+
+The shorts lay among 46 ``buf_16`` repeaters that repair_design had placed at the midpoint of the lane configuration nets (``cl_data``).
+Synthesis merges the four lanes' equal port registers, so each of these nets runs from one register near lanes 0 and 1 to the drivers below lanes 2 and 3, and every repeater lands at the same x.
+A step that spreads such repeaters along x after global route (variant ``t9``: 117 repeaters moved, 0 overflow) was tried but stopped before detailed routing to give the machine to the lane, so it is not in the flow.
+Not run for lack of time: ``make top-closure`` on this run, and the top's sign-off.

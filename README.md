@@ -10,8 +10,9 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 
 ## Targets and results
 
-The lane's figures come from its recorded sign-off run on the RTL and scripts of commit cdfa227 (signoff 1.6d), after `make lane-eco` with the final rounds that keep the routing.
-The top was not routed again on this RTL: its figures come from the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as do the flat timing and the IR sum, which read both levels' sign-off output of that time.
+The lane's sign-off figures come from its recorded sign-off run on the RTL and scripts of commit cdfa227 (signoff 1.6d), after `make lane-eco` with the final rounds that keep the routing.
+The route ECO's electrical step has changed since (drive-16 drivers now get a buffer among each group of far loads), and the lane rebuilt on this commit's scripts had reached the round `final2` when the work stopped, so no sign-off figure of this commit exists yet; its flow figures are in `runs/bcl_lane/route_eco_final.rst`.
+The top's sign-off figures come from the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as do the flat timing and the IR sum, which read both levels' sign-off output of that time; the present top flow's figures up to detailed routing are in `runs/kinnow_bcl/closure.rst`.
 The kit-update figures come from `make lane-kit-eco` and its sign-off run on commit cdfa227.
 
 | Target | Specification | Measured | Run |
@@ -21,7 +22,7 @@ The kit-update figures come from `make lane-kit-eco` and its sign-off run on com
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | 147 ps (`u_pulse.write_word[15]`); 0.428 ns at slow | lane sign-off |
 | Lane electrical | Liberty and SDC limits | 3 SRAM enable pins over: 1.07 ns at slow against 0.595 (was 1.27 ns); capacitance and fanout pass (409 fF before) | lane sign-off |
 | Top, routed | as the lane | Functional setup -1.266 ns at slow (36 clock-gate enables, RTL since changed), +1.519 typical, +1.962 fast; hold +0.057 slow, +0.037 typical, -0.008 fast (3); shift setup -10.0 ns and recovery -9.45 ns at slow on the `test_mode` reset bypass | top sign-off of 6f8ca75, `runs/kinnow_bcl/route.rst` |
-| Top, present flow | as above | Clock-gate enables +2.01 ns and functional setup +0.044 ns at slow at global route, shift -0.21 ns; the full present flow stops at global route with GRT-0116 (see Open) | `runs/kinnow_bcl/closure.rst` |
+| Top, present flow | as above | Full flow of this commit through global route: 0 overflow, setup -0.19 ns and hold +0.05 ns (flow's estimate, both corners); detailed routing reached 0 violations after a stall on one cluster of repeaters, and its second pass after antenna repair was not finished (see Open) | `runs/kinnow_bcl/closure.rst` |
 | Hierarchy, flat | both netlists and parasitics together | Functional setup -1.266 ns (slow), hold -0.053 ns (fast, inside the lanes); across the lane boundary setup +1.571 ns, hold +0.005 ns | `make flat-timing` on the 6f8ca75 runs |
 | Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.293 ns at fast; 0.604 ns at slow, because the lane's own port registers span 0.60 ns | `make flat-timing` on the 6f8ca75 runs |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
@@ -63,13 +64,14 @@ Closed:
 
 Open (each sign-off item is a row of `signoff/pending`):
 
-- Lane electrical: the SRAM read enables of banks 0 and 1 and the write enable of bank 2 reach 1.07 ns of slew at slow (0.595 limit). The band between banks 0 and 1 has no free site near their pins, so legalisation moved the upsized drivers to the rows south of bank 0, and later ECO rounds resize and buffer the same drivers without converging.
-- Top: the present flow stops at global route with GRT-0116 (twice, the second time in `make top-route` on this RTL), after the stage's own hold repair put 194 buffers at the centroid SRAM's address and data pins; the top was therefore not routed or signed off on this RTL, and its rows in `signoff/pending` are those of the 6f8ca75 run.
+- Lane electrical: the SRAM read enables of banks 0 and 1 and the write enable of bank 2 reach 1.07 ns of slew at slow (0.595 limit) in the recorded sign-off. The four banks' write registers are merged into one flop by synthesis (`runs/bcl_lane/bank_write_register.rst`: keeping them apart in the RTL made the lane unroutable, so that change was withdrawn). The route ECO now puts a buffer among each group of far loads of a drive-16 driver; in the rebuilt lane's first final round the read enable still read 0.77 ns at slow in the flow's extraction, and the rounds after it were not finished.
+- Top: the present flow now passes global route (SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC). Detailed routing stalled for about an hour on 88 shorts among 46 `buf_16` repeaters that repair_design put at one x on the lane configuration nets, whose per-lane port registers synthesis merges. The top was not finished or signed off on this RTL, and its rows in `signoff/pending` are those of the 6f8ca75 run.
 - Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
 - Top lvs and levels follow a lane SIGNOFF PASS on the top's GDS.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the kit-update ECO's estimates only.
 - Lane kit-update ECO: its sign-off fails hold by 0.017 ns at fast on one scan hop, leaf slew (360 ps on 3 pins, leaf buffers that legalisation placed over 300 um from their sinks) and the SRAM enables' slew (1.39 ns); each is a pending row.
-- Kit update of the top, the hand-off view targets (`doc/integration.rst` not brought up to date), and the release are not built.
+- Kit update of the top and the release are not built. The hand-off view targets exist (`make handoff`) but were run only on the placed lane; SPEF and Liberty from a routed database are untested.
+- The lane views that the top's sign-off reads are now timed on each corner's scaled SPEF (`make lane-abstract`); this was not yet run on a final lane.
 - R10 at slow (lane port registers span 0.60 ns in the 6f8ca75 flat timing); R12 passes by number only, since no bump or pad positions are given as sources.
 
 ## Layout of the repository
@@ -104,12 +106,13 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `make lane-eco`, `make lane-final` | The route ECO (rounds `clock` and `timing`, each routing the whole lane again, then rounds `final` to `final5`, which route only the nets they touch), fill, final report and GDS |
 | `make lane-final-noeco` | The routed lane without the ECO, finished in the flow variant `noeco` (a study) |
 | `make lane-abstract`, `make lane-abstract-cts`, `make lane-route-image` | The lane's LEF and one Liberty view a corner, from the final lane or from the lane after its tree; the final lane's picture |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the final lane's); routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the lane's views after its tree, `make lane-abstract-cts`), and the final lane's GDS; detailed routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
 | `make signoff` | Every result from committed files, in order: the lane to its views and its recorded sign-off, the top to GDS and its recorded sign-off (alone on the machine), both kit-update ECOs with their sign-off and checks, then the project's checks; prints one verdict an item (`build/signoff_summary.txt`) |
 | `make kit-update-files`, `make lane-kit-eco`, `make top-kit-eco` | The late kit update: banned list, changed extraction rules and layer RC into `build/kit_update`, and each level's ECO in the flow variant `eco` |
 | `make lane-eco-check`, `make top-eco-check`, `make eco-check-fails` | The ECO targets that sign-off does not measure (ban, placement kept, SRAMs, pins, outline), and the check's run on a broken copy |
 | `make layer-rc` | Layer RC fitted to both levels' sign-off extraction (`flow/common/layer_rc.tcl`, `runs/layer_rc.txt`) |
 | `scripts/commit_dates.sh` | Sets each unchanged tracked file to its last commit's date, so that a fresh checkout over an existing `build/` rebuilds only the stages whose sources changed |
+| `make lane-handoff`, `make top-handoff`, `make handoff` | Hand-off views of each level and flow variant (`base`, `eco`) into `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, the lane's pin order (`doc/integration.rst`) |
 | `make lane-scan-flush`, `make top-scan-flush`, `make reset-x-check` | Netlist checks of the project's own, each with a broken copy that must fail |
 | `make flat-timing`, `make ir-sum`, `make top-check` | Hierarchy checks: flat timing of both levels, the two levels' IR drops summed, the top's floorplan targets |
 | `signoff run signoff/bcl_lane.toml [-D variant=NAME]`, `signoff run signoff/kinnow_bcl.toml [-D variant=NAME -D lane=NAME]` | Sign-off of each level (flow variants: `base` by default) |
