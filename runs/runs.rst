@@ -330,12 +330,12 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not run
      - 3,908.64 x 1,954.26
      - this table
-   * - Lane rebuilt, route ECO with buffers among far loads (stopped in round ``final2``)
+   * - Lane rebuilt, route ECO with buffers among far loads (stopped in round ``final3``)
      - bcl_lane
-     - Routed, route ECO round ``final``
-     - +0.185 (flow, extracted, after ``final``)
+     - Routed, route ECO round ``final2``
+     - +0.158 (flow, extracted, after ``final2``)
      - not taken
-     - -0.067 (flow, extracted)
+     - -0.010 (flow, extracted)
      - 0
      - 0 (router)
      - 957.60 x 1,655.64

@@ -139,11 +139,25 @@ Figures below are the flow's own, as in the table above.
      - 111
      - 1
      - 217
-     - routing not finished
-     -
+     - +0.158
+     - -0.010
 
 In ``final2`` the read enable of banks 0 and 1 (``_35231_``, an ``inv_16``) was at 0.77 ns at slow in the extraction after ``final``, and got a ``buf_8`` in band A for banks 0 and 1 and one in band B for banks 2 and 3.
-Its routing, with the antenna repairs after it, was still running when the work stopped, as were the rounds after it, so neither the enable's slew after the fix nor the lane's sign-off on this commit is known.
+We timed ``5_2_eco_final2.odb`` with the slow SPEF of its routing session (flow SDC, slow corner only, in a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin (slew limit 0.60 ns)
+     - Slew at slow (ns)
+   * - ``A_REN`` of banks 0 and 1
+     - 0.42 (1.07 in the recorded sign-off)
+   * - ``A_WEN`` of banks 0, 1 and 2
+     - 0.56 to 0.59
+   * - ``A_MEN`` of bank 0
+     - 2.09, a new miss of this round, not looked into
+
+The rounds ``final3`` to ``final5`` were still running when the work stopped, so the lane's sign-off on this commit is not known.
 Each final round now takes 15 to 25 minutes, against 5 to 8 before, because the new buffers' long nets need antenna diodes and a second detailed route.
 
 Not checked or still open

@@ -11,7 +11,7 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 ## Targets and results
 
 The lane's sign-off figures come from its recorded sign-off run on the RTL and scripts of commit cdfa227 (signoff 1.6d), after `make lane-eco` with the final rounds that keep the routing.
-The route ECO's electrical step has changed since (drive-16 drivers now get a buffer among each group of far loads), and the lane rebuilt on this commit's scripts had reached the round `final2` when the work stopped, so no sign-off figure of this commit exists yet; its flow figures are in `runs/bcl_lane/route_eco_final.rst`.
+The route ECO's electrical step has changed since (drive-16 drivers now get a buffer among each group of far loads), and the lane rebuilt on this commit's scripts had reached the round `final3` when the work stopped, so no sign-off figure of this commit exists yet; its flow figures are in `runs/bcl_lane/route_eco_final.rst`.
 The top's sign-off figures come from the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as do the flat timing and the IR sum, which read both levels' sign-off output of that time; the present top flow's figures up to detailed routing are in `runs/kinnow_bcl/closure.rst`.
 The kit-update figures come from `make lane-kit-eco` and its sign-off run on commit cdfa227.
 
@@ -64,7 +64,7 @@ Closed:
 
 Open (each sign-off item is a row of `signoff/pending`):
 
-- Lane electrical: the SRAM read enables of banks 0 and 1 and the write enable of bank 2 reach 1.07 ns of slew at slow (0.595 limit) in the recorded sign-off. The four banks' write registers are merged into one flop by synthesis (`runs/bcl_lane/bank_write_register.rst`: keeping them apart in the RTL made the lane unroutable, so that change was withdrawn). The route ECO now puts a buffer among each group of far loads of a drive-16 driver; in the rebuilt lane's first final round the read enable still read 0.77 ns at slow in the flow's extraction, and the rounds after it were not finished.
+- Lane electrical: the SRAM read enables of banks 0 and 1 and the write enable of bank 2 reach 1.07 ns of slew at slow (0.595 limit) in the recorded sign-off. The four banks' write registers are merged into one flop by synthesis (`runs/bcl_lane/bank_write_register.rst`: keeping them apart in the RTL made the lane unroutable, so that change was withdrawn). The route ECO now puts a buffer among each group of far loads of a drive-16 driver; in the rebuilt lane the read enables came down from 0.77 to 0.42 ns at slow in the flow's extraction after round `final2`, but bank 0's memory enable rose to 2.09 ns there, and the rounds after it were not finished.
 - Top: the present flow now passes global route (SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC). Detailed routing stalled for about an hour on 88 shorts among 46 `buf_16` repeaters that repair_design put at one x on the lane configuration nets, whose per-lane port registers synthesis merges. The top was not finished or signed off on this RTL, and its rows in `signoff/pending` are those of the 6f8ca75 run.
 - Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
 - Top lvs and levels follow a lane SIGNOFF PASS on the top's GDS.
