@@ -175,5 +175,24 @@ Two causes of the earlier stops were fixed first:
 
 The shorts lay among 46 ``buf_16`` repeaters that repair_design had placed at the midpoint of the lane configuration nets (``cl_data``).
 Synthesis merges the four lanes' equal port registers, so each of these nets runs from one register near lanes 0 and 1 to the drivers below lanes 2 and 3, and every repeater lands at the same x.
-A step that spreads such repeaters along x after global route (variant ``t9``: 117 repeaters moved, 0 overflow) was tried but stopped before detailed routing to give the machine to the lane, so it is not in the flow.
-Not run for lack of time: ``make top-closure`` on this run, and the top's sign-off.
+A step that spreads such repeaters along x after global route (variant ``t9``: squares of 100 um holding more than 12 repeaters, spread at a pitch of 10 um; 117 moved, 0 overflow) was judged at global route with ``make top-closure CLOSURE_RUNS=func:slow`` and is not in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route (func, slow, sign-off's SDC)
+     - ``base``
+     - ``t9`` (spread)
+   * - Setup, worst / total
+     - -0.019 / -0.019 ns, 1 endpoint
+     - -0.517 / -9.116 ns, 28 endpoints
+   * - Hold
+     - +0.006 ns
+     - +0.010 ns
+   * - Setup with 1.7 times the wire capacitance
+     - -2.107 ns, 351 endpoints
+     - -3.049 ns, 491 endpoints
+
+The loss is on ``u_update``'s divider paths (``u_multiplier.product[19]`` to ``mean_lifetime_q[3]``), whose logic lies in the same square (x 1,630 to 1,750 um, y 190 to 235 um).
+No moved repeater is on them, but each stage is 10 to 50 ps slower, 0.59 ns in all: legalisation moved the divider's cells by up to 18 um, and its nets' routed load rose (``place10147`` from 0.07 to 0.11 pF).
+The flow keeps the unspread repeaters and pays the detailed route's stall.
