@@ -74,7 +74,7 @@ lane-final-noeco: lane-route
 # edits the tree (fanout, late gates, slow leaves), timing repairs slew, capacitance, setup and hold
 # on the routed and extracted tree. The round final repeats the repair on the extracted lane and
 # routes only the nets that it touched, keeping every other wire (about 5 minutes).
-LANE_ECO_ROUNDS = clock timing final final2 final3 final4 final5
+LANE_ECO_ROUNDS = clock timing final final2 final3 final4 final5 final6 final7
 lane_eco_session = $(LANE) RUN_SCRIPT=$(PROJECT_DIR)/flow/bcl_lane/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3)) \
   ECO_IN=$(2) ECO_OUT=$(3) ECO_STEPS=$(4) run
 lane-eco: lane-route

@@ -8,6 +8,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_1_grt.sdc
 source [file join $::env(FLOW_COMMON) eco.tcl]
 source [file join [file dirname [info script]] layer_capacity.tcl]
+# New cells may slide their neighbours along the row to find room (bands between banks are full)
+set ::route_eco::make_room 1
 
 # Clock-pin slew limit at the slow corner (ns): sign-off's limit is 150 ps at typical, and the slow
 # corner's edges are about 1.3 times the typical's on these leaves
@@ -49,11 +51,12 @@ if { $::env(ECO_STEPS) == "clock" } {
   # Last rounds: slow leaves by groups, then the usual repair; the router then keeps every wire
   # that the round did not touch (eco_route.tcl)
   route_eco::strengthen_clock_drivers $lane_eco_clock_slew
-  # New leaf buffers only in the first of these rounds: each one delays its sinks' clock by about
+  # New leaf buffers only in the rounds final and final6: each one delays its sinks' clock by about
   # 0.25 ns once routed, which the round that adds it cannot see, and the next round repairs the
   # hold that this costs (the lane lost 0.19 ns on a scan hop behind a new buffer in its second
-  # round when every round added them)
-  if { $::env(ECO_STEPS) == "final" } {
+  # round when every round added them). In final6 they go beside the leaves whose earlier buffers
+  # legalisation had put across an SRAM (up to 170 ps at typical in the sign-off after final5).
+  if { $::env(ECO_STEPS) in {final final6} } {
     route_eco::group_clock_leaves $lane_eco_clock_slew $lane_eco_leaf_radius sg13g2_buf_8
   }
   foreach corner {slow fast} {

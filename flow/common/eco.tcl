@@ -15,6 +15,9 @@ namespace eval ::route_eco {
   variable cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
   # The rules are nominal: the slow corner takes 1.12 times their capacitance, the fast 0.88
   variable cap_scale {slow 1.12 fast 0.88}
+  # Whether free_spot may slide neighbouring cells along their row to open a gap (route ECO only:
+  # the kit ECO moves no cell but new and resized ones)
+  variable make_room 0
 }
 
 # Extracted parasitics, one SPEF a corner, each read for its own corner
@@ -594,9 +597,11 @@ proc ::route_eco::strengthen_clock_drivers { limit } {
 }
 
 # The free place nearest to (x, y) um, for a new cell of the given master, in the rows within
-# 40 um of it: with every other cell locked, a buffer inserted at a full spot was moved up to 287 um
-# by legalisation (a lane clock buffer, whose sink then got a 0.26 ns edge). Gives (x, y) itself
-# when no gap is found.
+# 40 um of it, else 80 or 160 um: with every other cell locked, a buffer inserted at a full spot was
+# moved up to 287 um by legalisation (a lane clock buffer, whose sink then got a 0.26 ns edge).
+# A gap whose box with (x, y) touches a macro is skipped: in the full band between two lane banks,
+# legalisation took a flop's new buffer 300 um south across bank 0, and its net round the SRAM.
+# Gives (x, y) itself when no gap is found.
 proc ::route_eco::free_spot { x y master_name { self "" } } {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -606,57 +611,237 @@ proc ::route_eco::free_spot { x y master_name { self "" } } {
   set width [expr { [$master getWidth] + 2 * $site_width }]
   set target_x [expr { round($x * $dbu) }]
   set target_y [expr { round($y * $dbu) }]
-  set window [expr { 40 * $dbu }]
-  set x_low [expr { $target_x - $window }]
-  set x_high [expr { $target_x + $window }]
-  set y_low [expr { $target_y - $window }]
-  set y_high [expr { $target_y + $window }]
-  # Cells in the window
-  set cells {}
+  # Macros 5 um inside their edges, where their pins lie
+  set inset [expr { 5 * $dbu }]
+  set macros {}
   foreach inst [$block getInsts] {
-    if { $inst == $self } {
-      continue
+    if { [[$inst getMaster] getType] eq "BLOCK" } {
+      set box [$inst getBBox]
+      lappend macros [list [expr { [$box xMin] + $inset }] [expr { [$box xMax] - $inset }] \
+        [expr { [$box yMin] + $inset }] [expr { [$box yMax] - $inset }]]
     }
-    set box [$inst getBBox]
-    if { [$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high } {
-      continue
-    }
-    lappend cells [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
-  set best [list $x $y]
+  foreach reach {40 room 80 160} {
+    if { $reach eq "room" } {
+      if { $::route_eco::make_room } {
+        foreach slide {30 60 120} {
+          set best [::route_eco::open_gap $target_x $target_y $width $self $slide]
+          if { $best ne {} } {
+            return $best
+          }
+        }
+      }
+      continue
+    }
+    set window [expr { $reach * $dbu }]
+    set x_low [expr { $target_x - $window }]
+    set x_high [expr { $target_x + $window }]
+    set y_low [expr { $target_y - $window }]
+    set y_high [expr { $target_y + $window }]
+    # Cells in the window
+    set cells {}
+    foreach inst [$block getInsts] {
+      if { $inst == $self } {
+        continue
+      }
+      set box [$inst getBBox]
+      if { [$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high } {
+        continue
+      }
+      lappend cells [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    set best {}
+    set best_cost 1e18
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_y [$box yMin]
+      if { $row_y < $y_low || $row_y > $y_high || [$box xMax] < $x_low || [$box xMin] > $x_high } {
+        continue
+      }
+      set intervals {}
+      foreach cell $cells {
+        lassign $cell left right bottom top
+        if { $bottom <= $row_y && $top > $row_y } {
+          lappend intervals [list $left $right]
+        }
+      }
+      set intervals [lsort -integer -index 0 $intervals]
+      set start [expr { max([$box xMin], $x_low) }]
+      lappend intervals [list [expr { min([$box xMax], $x_high) }] [expr { min([$box xMax], $x_high) }]]
+      foreach span $intervals {
+        lassign $span left right
+        if { $left - $start >= $width } {
+          # Closest point of the gap to the target, on the site grid
+          set gap_x [expr { max($start + $site_width, min($target_x, $left - $width + $site_width)) }]
+          set gap_x [expr { [$box xMin] + (($gap_x - [$box xMin]) / $site_width) * $site_width }]
+          set cost [expr { abs($gap_x - $target_x) + abs($row_y - $target_y) }]
+          if { $cost < $best_cost && ![::route_eco::across_macro $macros $target_x $target_y $gap_x $row_y] } {
+            set best_cost $cost
+            set best [list [expr { $gap_x / double($dbu) }] [expr { $row_y / double($dbu) }]]
+          }
+        }
+        set start [expr { max($start, $right) }]
+      }
+    }
+    if { $best ne {} } {
+      return $best
+    }
+  }
+  return [list $x $y]
+}
+
+# A gap of the given width (dbu) at (x, y) dbu, opened by sliding the standard cells within reach
+# um of x in one of the nearest rows apart, none past a tap, an SRAM or the row's end: the lane's
+# band between banks 0 and 1 is 97% full around its enable pins, with no gap for a buf_8 within
+# 160 um, and legalisation with the neighbours unlocked moved some by 81 um. Gives the gap's corner
+# in um, or nothing. The slid cells' nets lose their wires (release_wires) and are routed again.
+proc ::route_eco::open_gap { x y width self reach } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set reach [expr { $reach * $dbu }]
+  set best {}
   set best_cost 1e18
   foreach row [$block getRows] {
     set box [$row getBBox]
     set row_y [$box yMin]
-    if { $row_y < $y_low || $row_y > $y_high || [$box xMax] < $x_low || [$box xMin] > $x_high } {
+    if { abs($row_y - $y) > 8 * $dbu || $x < [$box xMin] || $x > [$box xMax] } {
       continue
     }
-    set intervals {}
-    foreach cell $cells {
-      lassign $cell left right bottom top
-      if { $bottom <= $row_y && $top > $row_y } {
-        lappend intervals [list $left $right]
+    # Cells of the row near x; taps and macros stay
+    set low [expr { max([$box xMin], $x - $reach) }]
+    set high [expr { min([$box xMax], $x + $reach) }]
+    set movable {}
+    foreach inst [$block getInsts] {
+      if { $inst == $self } {
+        continue
       }
+      set cell [$inst getBBox]
+      if { [$cell yMax] <= $row_y || [$cell yMin] > $row_y || [$cell xMax] <= $low || [$cell xMin] >= $high } {
+        continue
+      }
+      set type [[$inst getMaster] getType]
+      if { $type ni {CORE CORE_ANTENNACELL} || [$cell yMax] - [$cell yMin] != [$box dy] } {
+        # An obstacle bounds the segment around x
+        if { [$cell xMax] <= $x } {
+          set low [expr { max($low, [$cell xMax]) }]
+        } elseif { [$cell xMin] >= $x } {
+          set high [expr { min($high, [$cell xMin]) }]
+        } else {
+          set low $high
+        }
+        continue
+      }
+      lappend movable [list [$cell xMin] [$cell xMax] $inst]
     }
-    set intervals [lsort -integer -index 0 $intervals]
-    set start [expr { max([$box xMin], $x_low) }]
-    lappend intervals [list [expr { min([$box xMax], $x_high) }] [expr { min([$box xMax], $x_high) }]]
-    foreach span $intervals {
-      lassign $span left right
-      if { $left - $start >= $width } {
-        # Closest point of the gap to the target, on the site grid
-        set gap_x [expr { max($start + $site_width, min($target_x, $left - $width + $site_width)) }]
-        set gap_x [expr { [$box xMin] + (($gap_x - [$box xMin]) / $site_width) * $site_width }]
-        set cost [expr { abs($gap_x - $target_x) + abs($row_y - $target_y) }]
-        if { $cost < $best_cost } {
-          set best_cost $cost
-          set best [list [expr { $gap_x / double($dbu) }] [expr { $row_y / double($dbu) }]]
+    # A cell across either end of the segment bounds it too
+    set bounded 1
+    while { $bounded && $low < $high } {
+      set bounded 0
+      foreach cell $movable {
+        lassign $cell cell_low cell_high inst
+        if { $cell_low < $low && $cell_high > $low } {
+          set low $cell_high
+          set bounded 1
+        }
+        if { $cell_low < $high && $cell_high > $high } {
+          set high $cell_low
+          set bounded 1
         }
       }
-      set start [expr { max($start, $right) }]
+    }
+    if { $high - $low < $width } {
+      continue
+    }
+    set inside {}
+    foreach cell $movable {
+      lassign $cell cell_low cell_high inst
+      if { $cell_low >= $low && $cell_high <= $high } {
+        lappend inside $cell
+      }
+    }
+    # Each gap place on a grid of four sites: cells pushed out of it, left ones leftwards
+    set first [expr { [$box xMin] + (($low - [$box xMin] + $site_width - 1) / $site_width) * $site_width }]
+    for { set gap $first } { $gap + $width <= $high } { incr gap [expr { 4 * $site_width }] } {
+      set centre [expr { $gap + $width / 2 }]
+      set left {}
+      set right {}
+      foreach cell $inside {
+        lassign $cell cell_low cell_high inst
+        if { ($cell_low + $cell_high) / 2 < $centre } {
+          lappend left $cell
+        } else {
+          lappend right $cell
+        }
+      }
+      set moves {}
+      set cost [expr { abs($gap - ($x - $width / 2)) + abs($row_y - $y) }]
+      set edge $gap
+      foreach cell [lsort -integer -decreasing -index 0 $left] {
+        lassign $cell cell_low cell_high inst
+        set new_low [expr { min($cell_low, $edge - ($cell_high - $cell_low)) }]
+        if { $new_low < $low } {
+          set cost 1e18
+          break
+        }
+        lappend moves [list $inst $new_low]
+        set cost [expr { $cost + $cell_low - $new_low }]
+        set edge $new_low
+      }
+      set edge [expr { $gap + $width }]
+      foreach cell [lsort -integer -increasing -index 0 $right] {
+        lassign $cell cell_low cell_high inst
+        set new_low [expr { max($cell_low, $edge) }]
+        if { $new_low + $cell_high - $cell_low > $high } {
+          set cost 1e18
+          break
+        }
+        lappend moves [list $inst $new_low]
+        set cost [expr { $cost + $new_low - $cell_low }]
+        set edge [expr { $new_low + $cell_high - $cell_low }]
+      }
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best [list $gap $row_y $moves]
+      }
     }
   }
-  return $best
+  if { $best eq {} } {
+    return {}
+  }
+  lassign $best gap row_y moves
+  set moved 0
+  set slid 0
+  foreach move $moves {
+    lassign $move inst new_low
+    lassign [$inst getLocation] old_x old_y
+    set shift [expr { $new_low - [[$inst getBBox] xMin] }]
+    set slid [expr { $slid + abs($shift) }]
+    if { $shift != 0 } {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr { $old_x + $shift }] $old_y
+      $inst setPlacementStatus $status
+      incr moved
+    }
+  }
+  utl::info FLW 992 [format "Route ECO: gap opened at (%.1f, %.1f), %d cells slid by %.1f um in all" \
+    [expr { $gap / double($dbu) }] [expr { $row_y / double($dbu) }] $moved [expr { $slid / double($dbu) }]]
+  return [list [expr { ($gap + $site_width) / double($dbu) }] [expr { $row_y / double($dbu) }]]
+}
+
+proc ::route_eco::across_macro { macros x1 y1 x2 y2 } {
+  set left [expr { min($x1, $x2) }]
+  set right [expr { max($x1, $x2) }]
+  set bottom [expr { min($y1, $y2) }]
+  set top [expr { max($y1, $y2) }]
+  foreach macro $macros {
+    lassign $macro m_left m_right m_bottom m_top
+    if { $m_left < $right && $m_right > $left && $m_bottom < $top && $m_top > $bottom } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Load pins in groups no wider than span um (Manhattan, from the group's first pin), each as
