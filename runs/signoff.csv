@@ -1,16 +1,16 @@
 name,figure,value
-bcl_lane,cell_area_um2,641405
+bcl_lane,cell_area_um2,644936
 bcl_lane,core_area_um2,1.57029e+06
 bcl_lane,die_area_um2,1.58544e+06
 bcl_lane,excepted_endpoints,0
 bcl_lane,exceptions,4
-bcl_lane,hold_slack_ns,0.02955
+bcl_lane,hold_slack_ns,0.031697
 bcl_lane,period_ns,8.5
-bcl_lane,power_mw,56.0394
-bcl_lane,setup_slack_ns,0.334127
+bcl_lane,power_mw,56.2116
+bcl_lane,setup_slack_ns,0.190074
 bcl_lane,synth_cells,22740
 bcl_lane,timed_endpoints,20278
-bcl_lane,wire_length_um,1.73889e+06
+bcl_lane,wire_length_um,1.78206e+06
 bcl_lane_eco,cell_area_um2,644464
 bcl_lane_eco,core_area_um2,1.57029e+06
 bcl_lane_eco,die_area_um2,1.58544e+06

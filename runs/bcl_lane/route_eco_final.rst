@@ -143,27 +143,140 @@ Figures below are the flow's own, as in the table above.
      - -0.010
 
 In ``final2`` the read enable of banks 0 and 1 (``_35231_``, an ``inv_16``) was at 0.77 ns at slow in the extraction after ``final``, and got a ``buf_8`` in band A for banks 0 and 1 and one in band B for banks 2 and 3.
-We timed ``5_2_eco_final2.odb`` with the slow SPEF of its routing session (flow SDC, slow corner only, in a session of its own):
+``5_2_eco_final2.odb`` was then timed with the slow SPEF of its routing session (flow SDC, slow corner only, in a session of its own): the read enables of banks 0 and 1 were at 0.42 ns (1.07 ns in the recorded sign-off), the write enables at 0.56 to 0.59 ns, and bank 0's memory enable at 2.09 ns.
+That last one was the round's own hold buffer on ``g_bank[0].enable_q``: legalisation had put it 190 um south of the flop, below bank 0, so the flop's net ran round the SRAM.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM pin (slew limit 0.60 ns)
-     - Slew at slow (ns)
-   * - ``A_REN`` of banks 0 and 1
-     - 0.42 (1.07 in the recorded sign-off)
-   * - ``A_WEN`` of banks 0, 1 and 2
-     - 0.56 to 0.59
-   * - ``A_MEN`` of bank 0
-     - 2.09, a new miss of this round, not looked into
+   * - Round
+     - Cells added
+     - Resized
+     - Nets changed
+     - Setup after route (ns)
+     - Hold after route (ns)
+   * - final3
+     - 143
+     - 1
+     - 281
+     - -0.612
+     - +0.048
+   * - final4
+     - 9
+     - 3
+     - 23
+     - +0.092
+     - +0.043
+   * - final5
+     - 15
+     - 1
+     - 31
+     - +0.096
+     - +0.050
 
-The rounds ``final3`` to ``final5`` were still running when the work stopped, so the lane's sign-off on this commit is not known.
-Each final round now takes 15 to 25 minutes, against 5 to 8 before, because the new buffers' long nets need antenna diodes and a second detailed route.
+``final3`` added 132 hold buffers. Its routed nets left two ``buf_2`` stages (``place11097``, ``fanout15820``) with edges of 0.41 and 0.47 ns on the -0.612 ns path, and ``final4`` sized both up.
+The rounds took 8 to 25 minutes each.
+
+Sign-off after ``final5``
+-------------------------
+
+The lane was finished and signed off after ``final5`` (``make lane-abstract``, then ``signoff run signoff/bcl_lane.toml --record``).
+Slack passed at every corner and mode, and so did drc, lvs, antenna, routing, ir and the rest, except two items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sign-off after ``final5``
+   * - electrical
+     - slew at fast 0.390 ns on ``A_WEN`` of banks 0 and 1 (limit 0.38 ns); slow and typical pass
+   * - clocks
+     - leaf slew 170 ps at typical on 3 of 4,739 pins (limit 150 ps), worst ``u_bank_bus.capture_q[191]``
+
+Both have one cause.
+The band between banks 0 and 1 is 97% full around the enable pins (4 to 6 free sites within 30 um of ``g_bank[0].enable_q`` on each row), so a new ``buf_8`` (13 sites) found no gap within the ECO's 40 um search.
+Legalisation then placed it in the nearest gap of its own choosing, which lay south of bank 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cell (round)
+     - Meant for
+     - Placed at (um)
+   * - ``drive_015576``, ``buf_16``
+     - ``A_WEN`` of banks 0 and 1 (pins at y = 897 and 988)
+     - (450, 640)
+   * - ``drive_015962``, ``buf_8``
+     - beside ``g_bank[0].enable_q`` at (444, 915)
+     - (448, 618)
+   * - ``clock_group_615550``, ``buf_8``
+     - leaf of ``u_pulse.write_word[15]`` at (427, 958)
+     - (353, 690)
+
+The leaf of ``capture_q[191]`` is a tree buffer in the band at (767, 954) driving a sink at (887, 1363), past bank 1.
+Each of these nets runs round an SRAM.
+
+The ECO's placement of new cells now does two more things (``route_eco::free_spot``, ``open_gap``).
+It skips any gap whose box with the target touches an SRAM, and widens its search to 80 and 160 um.
+And, in the lane's route ECO only, when no gap lies within 40 um it opens one by sliding the cells of one of the nearest rows apart, none past a tap, an SRAM or the row's end, within 30, 60 or 120 um of the target.
+Unlocking the neighbours and letting legalisation do this instead was tried in a scratch session: the new ``buf_8`` stayed beside ``enable_q``, but seven neighbours moved by up to 81 um.
+On ``5_2_eco_final5.odb`` the new step placed four test buffers at their targets, with 17 to 39 cells slid by 46 to 102 um in all, and legalisation moved none of them.
+
+Two rounds were added: ``final6`` puts new leaf buffers beside slow leaves (as ``final`` does) and repairs as before, and ``final7`` repairs the hold that the new leaf buffers cost.
+In ``final6`` the ECO made 14 leaf groups, among them one beside ``capture_q[191]`` at (884, 1365); a ``buf_8`` for the write enables at (454, 937), between the two banks' pins; and one beside ``enable_q`` at (437, 907).
+Gaps were opened 9 times, with 2 to 39 cells slid by 2 to 91 um in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Resized
+     - Nets changed
+     - Setup after route (ns)
+     - Hold after route (ns)
+   * - final6
+     - 22
+     - 1
+     - 318
+     - +0.089
+     - -0.082
+   * - final7
+     - 85
+     - 0
+     - 311
+     - +0.084
+     - +0.045
+
+``final6``'s detailed route took 35 minutes: it kept 32 violations (17 shorts on Metal5) through three guide iterations, one of them 12 minutes long, and reached 0 in the stubborn-tile passes.
+``final7`` added 19 hold buffers among its new cells and opened 8 gaps (3 to 13 cells slid, 6 to 14 um in all).
+
+Sign-off after ``final7`` (``signoff run signoff/bcl_lane.toml --record``, commit d7ef4ed): SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func (ns)
+     - Hold, func (ns)
+     - Setup, shift (ns)
+   * - slow
+     - +0.190
+     - +0.121
+     - +25.04
+   * - typical
+     - +1.745
+     - +0.093
+     - +26.55
+   * - fast
+     - +2.562
+     - +0.032
+     - +27.37
+
+Electrical passes at every corner (19 of 19 items), and clocks pass (leaf slew and port-register spread).
 
 Not checked or still open
 -------------------------
 
-- The flow's extraction of ``5_2_eco_final3.odb`` at three corners still had the SRAM read enables of banks 0 and 1 at 0.76 ns and the write enable of bank 2 at 0.77 ns at slow (0.60 ns limit), and one clock pin over 170 ps at slow (``u_pulse.write_word[15]``, whose leaf buffer legalisation placed 290 um from it).
-  The later rounds resize and buffer the same two drivers each time, so the enables do not converge in this scheme.
-  The band between banks 0 and 1 has no free site near their pins.
-- Sign-off's figures of this lane are in the README and ``runs/signoff.csv``.
+- Cells are slid only in the lane's route ECO. The kit-update ECO moves no cell but new and resized ones, so where no gap lies within 160 um of a new cell's target, legalisation can still put it across an SRAM from there.
+- Each gap opened releases the wires of the slid cells' nets, so a round that opens many gaps routes more nets again (318 nets in ``final6``).
