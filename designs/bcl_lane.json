@@ -52,6 +52,7 @@
       "+case=pulse",
       "+case=config",
       "+case=cset",
+      "+case=reset",
       "+case=backpressure +seed=1",
       "+case=backpressure +seed=2",
       "+case=scoreboard +seed=3"

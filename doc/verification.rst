@@ -23,7 +23,7 @@ The model lives in ``model/`` and needs Python 3.11 with numpy for the unit test
    * - ``well_data.py``
      - Synthetic readout: dye pulses, background frames and Poisson gate counts of a truncated exponential.
    * - ``lane_case.py``, ``lane_stream.py``, ``lane_cases.py``
-     - Lane case writer, region-ordered feeding with centroid prefetch, and the six lane cases.
+     - Lane case writer, region-ordered feeding with centroid prefetch, and the seven lane cases.
    * - ``top_case.py``, ``top_cases.py``
      - Top case writer and the eleven top cases.
    * - ``gen_cases.py``
@@ -130,8 +130,8 @@ Lane cases
      - [7:0] P
      - ``lc_ready`` high with probability P/256 each cycle, always for 255.
    * - 0x8
-     - [15:0] cycles
-     - ``rst_n`` low for the given cycles (at least one), then wait for ``st_init_done``. Outputs counted so far stay counted.
+     - [16] clock stopped, [15:0] cycles
+     - ``rst_n`` low for the given cycles (at least one), then wait for ``st_init_done``. Outputs counted so far stay counted. With [16] set, ``clk`` stays low from the fall of ``rst_n`` until three quarters of a cycle after its rise, so no rising edge falls inside the reset.
 
 ``lane_NAME.calls`` holds the count and then each ``lc_data`` in order.
 ``lane_NAME.feat`` holds the count and then each record: [32] dim, [31:29] class, [28:24] region, [23:12] lifetime, [11:0] intensity.
@@ -192,7 +192,7 @@ The generator keeps every expected value independent of timing.
 * A lane centroid set is written only after an op 0x6, or once 32 well-frames have been accepted since the last well-frame that used the set's present contents.
 * A lane configuration copy is written only after an op 0x6, or once 32 well-frames have been accepted since the last well-frame of that parity.
 * At most one lane well-frame waits for an unloaded set before the ops that load it.
-* A lane reset follows an op 0x6 with ``lc_ready`` always high.
+* A lane reset follows an op 0x6 with ``lc_ready`` always high. One well-frame may come between them. The bench resets in the cycle after the lane takes it, while it is still in the port register, so the reset loses it and the model leaves it out.
 * At the top, centroid words of classes 0 to 4 are written only while the block is stopped, except in the last part of ``top_axi``. There the host writes words of a region while that region's update runs, and each such word is read back with op 0x4 bit 82. The read accepts the host's value, stored after the engine's write-back, or the engine's step of the host's value, for a write that reached the memory before the engine's read. No later frame uses these words. ``CTRL.adapt`` and ``ADAPT`` change only after an op 0x6, so no region close is pending.
 * Counters other than ``BEATS`` and ``FRAMES``, and the sums and centroid memories, are read after an op 0x6, or after a frame's first beat when they belong to the frame before a short frame.
 * ``BEATS`` counts beats as they enter the lanes, so a read in mid-frame follows 100 idle cycles.
@@ -239,6 +239,12 @@ R1 to R6, S4 and S5 name the rows of the Design review that a case covers.
      - 191
      - 18,176
      - Regions in shuffled order with 1 to 64 well-frames, centroids rotated per region, well-frames waiting for a set that is not loaded or tagged with another region, both sets tagged with one region but holding different centroids, ``cl_clear`` and reload. A reset with set 0 loaded follows, after which a region 0 well-frame waits for the load of set 0 and is classified with the new centroids.
+   * - ``lane_reset``
+     - ``+case=reset``
+     - 1,603
+     - 67
+     - 8,007
+     - 128 wells with pulses open at each reset. After an op 0x6 the lane takes one more well-frame and is reset in the next cycle, first with ``clk`` stopped and then with ``clk`` running. The well-frame must be lost both times, and the wells start again from the initial state word.
    * - ``lane_backpressure``
      - ``+case=backpressure``
      - 3,683
@@ -327,6 +333,124 @@ R1 to R6, S4 and S5 name the rows of the Design review that a case covers.
      - 991
      - 37,742
      - Four full frames of 8,192 wells at full rate with ``fit_tol`` 0 and ``call_ready`` always high. The bench prints ``FIGURE frames_per_s``.
+
+Mutants
+-------
+
+Sign-off's mutant check changes one bit of the RTL as Yosys reads it (an operator, condition, constant or register bit inverted or stuck, or a reset lost) and runs every bench run of the level against each change.
+A mutant is caught when a run fails or hangs.
+The lane must catch 26 of 30 mutants drawn over all modules and 14 of 20 more drawn in control logic.
+A mutant that survives gets a better test, unless no input can show it at the lane's ports. The RTL and the draw are never changed to remove one.
+
+The recorded sign-off caught 28 of 30 and 18 of 20.
+Each of the four survivors below was applied by hand to a copy of the RTL and run on the benches.
+Sign-off's own proof cuts the SRAMs out, so their pins count as outputs and their read data as free inputs. It therefore cannot show that mutants 1, 18 and 101 change nothing, and they stay survivors.
+
+.. list-table:: Lane survivors
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run caught it
+     - Outcome
+   * - 1 (all)
+     - ``bcl_lane_pulse.sv`` line 79: ``info[11]`` (``info.base[1]``) stuck at 0 where ``base_next`` keeps the stored base of a well that is out of a pulse and does not open one
+     - A stored word out of a pulse always has base 0
+     - Equivalent
+   * - 18 (all)
+     - ``bcl_lane_sweep.sv`` line 12: ``address_q[2]`` inverted
+     - The sweep still writes the initial word to every address, in another order
+     - Equivalent
+   * - 90 (control)
+     - ``bcl_lane_input.sv`` line 58: ``port_valid_q`` never reset
+     - Every bench reset followed an op 0x6, so ``port_valid_q`` was 0 already, and every reset held ``rst_n`` low over a rising edge of ``clk``, where ``port_valid_q`` loads 0 because ``wf_ready`` is in reset
+     - Caught by ``lane_reset``
+   * - 101 (control)
+     - ``bcl_sram_512x64.sv`` line 16: ``~write`` stuck at 1 on ``A_REN`` of bank 2
+     - A write then also updates the SRAM's output, but the lane uses that output only in the cycle after a read
+     - Equivalent
+
+With ``lane_reset`` among the runs, sign-off's bench, coverage and mutant checks give the figures below on the same draw (``signoff run signoff/bcl_lane.toml -j 2 --only lock,design,bench,coverage,mutants``).
+Mutants 1, 18 and 101 still count as survivors there, because sign-off cannot prove them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Lines, branches
+     - Bench runs
+   * - Recorded sign-off
+     - 28 of 30
+     - 18 of 20
+     - 100%, 100%
+     - 7
+   * - With ``lane_reset``
+     - 28 of 30, mutant 3 proved equivalent by sign-off and redrawn
+     - 19 of 20, mutant 105 set aside by sign-off's rule and redrawn
+     - 100% (508 of 508), 100% (186 of 186)
+     - 8, 1.6 s of simulation together
+
+Mutant 90, port register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_reset`` lets the lane take one well-frame and resets it in the next cycle with ``clk`` stopped.
+Without its reset, ``port_valid_q`` stays high through the reset, so the well-frame enters the queue at the first edge after it, waits for the sweep and the load of set 0, and is classified ahead of the case's own well-frames.
+On the mutated copy the run fails with ``ERROR at 27646.250 ns, cycle 3248: feature record 512 is 02002504d, expected 18003a003``, and the other seven runs pass. On the RTL as it is, all eight pass.
+
+Note that inside ``kinnow_bcl`` the lane's reset comes from the core reset synchroniser, which holds it low over at least two rising edges of ``clk``.
+Only the lane on its own ports sees a reset without a clock edge, for example at power-up with the clock stopped, as in the reset X check.
+
+Mutant 1, pulse base
+~~~~~~~~~~~~~~~~~~~~
+
+The state machine writes base 0 into every state word that is out of a pulse.
+The sweep writes the initial word (``in_pulse`` 0, base 0), the end of a pulse writes base 0, and a frame that is out of a pulse and does not open one writes back the stored base.
+Prepare, the fit ring and the lifetime stage carry ``in_pulse`` and ``base`` unchanged from the read word to ``info``, and the SRAMs hold nothing but initial words and write-back words.
+So ``info.base[1]`` is 0 whenever the mutated path is taken, and the mutant writes the same words as the RTL.
+
+We checked both steps with Yosys ``sat`` on ``bcl_lane_pulse`` alone: the original and the mutant side by side (``miter -equiv``), with the clock gates as wires so that every register loads in every cycle.
+A record enters the waiting register at step 1, and the output registers are compared at step 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record at step 1
+     - Result
+   * - Any
+     - Differ. ``sat`` finds a stored word out of a pulse with base 2, which the mutant writes back with base 0
+   * - In a pulse
+     - Equal in every output
+   * - Out of a pulse, base 0
+     - Equal in every output
+   * - Either of the last two, with ``write_word`` out of a pulse at step 3
+     - The original writes base 0
+
+Mutant 18, sweep address
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With bit 2 of ``address_q`` inverted at its output, the counter adds one to the inverted value, and the sweep visits 4, 1, 6, 3, 0, 5, 2, 7, 12, 9 and so on.
+Every even address has bit 2 flipped and every odd one is kept. This is a permutation of the 512 addresses that ends on 511 as before, and ``st_init_done`` rises in the same cycle.
+The bank bus reads ``sweep_address`` only while ``sweep_write`` is high, when it writes the initial word to all four banks at once, and no well-frame issues before ``st_init_done``.
+So after the sweep every word holds the initial word in both versions.
+
+``sat -tempinduct`` on the two versions of ``bcl_lane_sweep`` side by side, after ``async2sync`` and from the reset state, proves for every cycle that ``st_init_done`` and ``sweep_write`` are equal and that the mutant's address is the original's with bit 2 flipped on even addresses (induction of length 1).
+The same proof with plain equality of the two addresses fails in its base case.
+
+Mutant 101, read enable of bank 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's functional SRAM model writes the memory whatever ``A_REN`` is. With ``A_REN`` high during a write it also drives the written word on ``A_DOUT`` (write-through), which the mutant does for every write to bank 2.
+The bank bus captures every SRAM's output in every cycle, but a read word comes from the capture right after the read's own access and reaches ``read_word`` six cycles after the read request, the only cycle in which prepare uses it.
+A write-through word is captured only in cycles that no read uses.
+
+We proved this on the bank bus with ABC.
+The original and the mutated ``bcl_lane_bank_bus`` sit side by side on the same inputs, with the kit's functional SRAM models, memories mapped to flip-flops and the clock gates as wires (a gated pin register matters to an SRAM only in the cycle after its gate opened, when it holds the same value either way).
+A flag rises when the two ``read_word`` differ six cycles after a read request that the lane could make: no sweep write beside it and no reset since.
+Yosys merges the registers that are the same in both versions, the memories among them, which leaves 132,201 flip-flops.
+From a start of zeros ``bmc3`` finds no flag in 9 cycles, and ``ind -F 7`` proves the rest by induction.
+The same harness with ``A_REN`` of bank 2 stuck at 0 instead, so that bank 2 never returns a read, raises the flag in cycle 7.
 
 Unit tests
 ----------

@@ -19,6 +19,7 @@ class LaneCase:
         self.ops = []
         self.recent = []
         self.well_frames = 0
+        self.dropped = 0
         self.wait_count = 0
 
     # Hazard checks
@@ -64,7 +65,7 @@ class LaneCase:
         self.lane.cl_clear()
 
     def well_frame(self, index, cset, frame, counts):
-        self.ops.append(4 << 60 | (index & 0x7FF) << 42 | (cset & 1) << 41 | (frame & 0x1FF) << 32 | (counts & 0xFFFFFFFF))
+        self.ops.append(well_frame_op(index, cset, frame, counts))
         entry = {"frame": frame, "cset": cset & 1, "processed": False, "tag": None}
         self.recent.append(entry)
         if len(self.recent) > 4 * IN_FLIGHT:
@@ -97,11 +98,19 @@ class LaneCase:
     def ready_pattern(self, probability):
         self.ops.append(7 << 60 | (probability & 0xFF))
 
-    def reset(self, cycles):
-        """Resets the lane after an op 0x6, then waits for st_init_done; outputs so far stay counted."""
+    def reset(self, cycles, clock_stopped=False, dropped=None):
+        """Resets the lane after an op 0x6, then waits for st_init_done; outputs so far stay counted.
+
+        dropped is a well-frame (index, cset, frame, counts) sent just before the reset. The reset catches it
+        in the lane's port register, so the model never sees it.
+        """
         if self.recent:
             raise ValueError(f"{self.name}: reset without a wait before it")
-        self.ops.append(8 << 60 | (cycles & 0xFFFF))
+        if dropped is not None:
+            self.ops.append(well_frame_op(*dropped))
+            self.well_frames += 1
+            self.dropped += 1
+        self.ops.append(8 << 60 | int(clock_stopped) << 16 | (cycles & 0xFFFF))
         self.lane.reset_state()
 
     # Files
@@ -124,6 +133,7 @@ class LaneCase:
             "name": self.name,
             "ops": len(self.ops),
             "well_frames": self.well_frames,
+            "dropped": self.dropped,
             "calls": len(self.lane.calls),
             "features": len(self.lane.features),
             "unconverged": stats["unconverged"],
@@ -132,6 +142,10 @@ class LaneCase:
             "short_pulse": stats["short_pulse"],
             "waits": self.wait_count,
         }
+
+
+def well_frame_op(index, cset, frame, counts):
+    return 4 << 60 | (index & 0x7FF) << 42 | (cset & 1) << 41 | (frame & 0x1FF) << 32 | (counts & 0xFFFFFFFF)
 
 
 def write_lines(path, lines):

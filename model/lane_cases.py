@@ -446,6 +446,36 @@ def stale_class(counts, words):
     return Lane().process(9, 0, counts, [decode_centroid(word) for word in words]).best
 
 
+# lane_reset
+
+
+def lane_reset(folder):
+    case = LaneCase("lane_reset")
+    source = Source(707)
+    wells = list(range(0, 128))
+    labels = pulse_wells(source, wells, 12, start_probability=0.5)
+
+    def play(stream, first):
+        sequence = []
+        for frame in range(first, first + 4):
+            sequence.append((frame, [(index, source.frame_from_label(labels[index][frame])) for index in wells]))
+        stream.frames(sequence)
+
+    start(case)
+    stream = Stream(case, region_centroids)
+    play(stream, 0)
+
+    # A well-frame taken in the cycle before the reset is lost: first with clk stopped, so that no rising
+    # edge falls inside the reset, then with clk running
+    for step, clock_stopped in enumerate((True, False)):
+        case.wait()
+        case.reset(4, clock_stopped=clock_stopped, dropped=(5 + step, 0, 4 + 4 * step, source.dye_frame(1)))
+        start(case)
+        stream.restart()
+        play(stream, 4 + 4 * step)
+    return case.write(folder)
+
+
 # lane_backpressure
 
 
@@ -534,4 +564,4 @@ def lane_scoreboard(folder):
     return case.write(folder)
 
 
-LANE_CASES = [lane_fit, lane_pulse, lane_config, lane_cset, lane_backpressure, lane_scoreboard]
+LANE_CASES = [lane_fit, lane_pulse, lane_config, lane_cset, lane_reset, lane_backpressure, lane_scoreboard]

@@ -350,5 +350,35 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 after the first pass (stalled at 88 shorts on one repeater cluster for three iterations)
      - 3,908.64 x 1,954.26
      - ``kinnow_bcl/closure.rst``
+   * - Lane, route ECO rounds ``final3`` to ``final5`` and sign-off
+     - bcl_lane
+     - Final (sign-off: electrical and clocks missed)
+     - +0.228 (sign-off, slow)
+     - not taken
+     - +0.040 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 957.60 x 1,655.64
+     - ``bcl_lane/route_eco_final.rst``
+   * - Lane, route ECO rounds ``final6`` and ``final7`` (gaps opened by sliding cells), sign-off on d7ef4ed
+     - bcl_lane
+     - Final, SIGNOFF PASS
+     - +0.190 (sign-off, slow)
+     - not taken
+     - +0.032 (sign-off, fast)
+     - 0
+     - 0 (sign-off)
+     - 957.60 x 1,655.64
+     - ``bcl_lane/route_eco_final.rst``
+   * - Top, repeaters spread after global route (variant ``t9``, study)
+     - kinnow_bcl
+     - Global route
+     - -0.517 (sign-off's SDC, global route)
+     - -9.116
+     - +0.010
+     - 0
+     - not run
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/closure.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

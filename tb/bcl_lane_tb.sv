@@ -17,6 +17,7 @@ module bcl_lane_tb;
 
   // Clock and reset
   logic clk = 1'b0;
+  logic clock_stopped = 1'b0;
   logic rst_n = 1'b1;
   real period_ns = 8.5;
 
@@ -146,12 +147,14 @@ module bcl_lane_tb;
     end
   endtask
 
-  // Clock
+  // Clock, held low while stopped
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (!clock_stopped || clk) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -294,12 +297,24 @@ module bcl_lane_tb;
     end
   endtask
 
-  // Reset for the given cycles, then wait for the initial sweep
-  task automatic reset_and_sweep(input int cycles);
+  // Reset for the given cycles, then wait for the initial sweep. A stopped clock stays low from the fall of
+  // rst_n until three quarters of a period after its rise, so only the asynchronous resets act. The rise of
+  // rst_n and the restart sit between the clock process's steps, clear of races with it.
+  task automatic reset_and_sweep(input int cycles, input logic stopped);
     int waited;
-    rst_n = 1'b0;
-    repeat ((cycles < 1) ? 1 : cycles) next_cycle();
-    rst_n = 1'b1;
+    if (stopped) begin
+      clock_stopped = 1'b1;
+      rst_n = 1'b0;
+      #(((cycles < 1) ? 1 : cycles) * period_ns + period_ns / 4.0);
+      rst_n = 1'b1;
+      #(period_ns / 2.0);
+      clock_stopped = 1'b0;
+      next_cycle();
+    end else begin
+      rst_n = 1'b0;
+      repeat ((cycles < 1) ? 1 : cycles) next_cycle();
+      rst_n = 1'b1;
+    end
     monitoring = 1'b1;
     resets_applied++;
     waited = 0;
@@ -368,7 +383,7 @@ module bcl_lane_tb;
 
     // Reset, then the initial sweep
     next_cycle();
-    reset_and_sweep(8);
+    reset_and_sweep(8, 1'b0);
 
     // Play
     line = 0;
@@ -422,7 +437,7 @@ module bcl_lane_tb;
           ready_percent256 = int'(word[7:0]);
         end
         4'h8: begin
-          reset_and_sweep(int'(word[15:0]));
+          reset_and_sweep(int'(word[15:0]), word[16]);
         end
         default: begin
           report_error($sformatf("stimulus line %0d has op %h (no op 0 before it?)", line, word[63:60]));

@@ -37,7 +37,7 @@ The kit-update figures come from `make lane-kit-eco` and its sign-off run on com
 | Static IR drop | 3% per rail (lane 2%) | lane 0.182% (2.19 mV); top 0.133% (1.59 mV); sum at each lane's pins 0.183%, the top's share 0.00 mV because its drop is taken with every TopMetal2 strap as a source | lane sign-off, top sign-off of 6f8ca75, `make ir-sum` |
 | Power | on the workload | lane 56.04 mW at typical on the bench run `case=fit` | lane sign-off |
 | Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | lane sign-off; top function run of 1d16188 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20, top 26/30 and 20/20 | as above |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 (19/20 with the bench run `case=reset`; the other survivors are equivalent), top 26/30 and 20/20 | as above; `doc/verification.rst`, Mutants |
 | Scan | chains flushed on the final netlists | lane 4 chains, top 8 chains pass on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.98% of 36,286 cells in place, 248 added; SRAMs, 216 pins and outline unchanged. ECO sign-off: setup passes at every corner (10% more capacitance cost about 0.14 ns), frozen, equiv, lvs and ir pass; hold -0.017 ns at fast on 1 scan hop, leaf slew 360 ps on 3 pins, SRAM enable slew 1.39 ns at slow | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off |
 | Kit update, top | as the lane | not run (the top was not closed again on this RTL) | |
@@ -53,7 +53,7 @@ The design is not signed off.
 
 Closed:
 
-- Specification, interface and review table; reference model with 23 unit tests; 17 generated bench cases.
+- Specification, interface and review table; reference model with 23 unit tests; 18 generated bench cases.
 - RTL of both levels at full size, NUM_MULT = 3; benches, coverage and mutants pass at both levels.
 - Constraints of both levels in `func` and `shift`: sdc, constrained and exceptions pass.
 - Lane: routed, with a route ECO whose last rounds keep the routing and route only the nets they touch; sign-off passes 28 checks, slack at every corner and mode, clocks (leaf slew and port skew), drc, lvs, antenna, routing, ir and power among them.
