@@ -273,6 +273,7 @@ signoff:
 	$(call signoff_item,lane scan flush,$(MAKE) lane-scan-flush)
 	$(call signoff_item,top scan flush,$(MAKE) top-scan-flush)
 	$(call signoff_item,reset X check,$(MAKE) reset-x-check)
+	$(call signoff_item,lane mutant proofs,$(MAKE) mutant-proofs)
 	$(call signoff_item,flat timing,$(MAKE) flat-timing)
 	$(call signoff_item,IR-drop sum,$(MAKE) ir-sum)
 	@echo "Sign-off summary ($(SIGNOFF_SUMMARY)):"; cat $(SIGNOFF_SUMMARY); ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
@@ -339,6 +340,39 @@ reset-x-check:
 	python3 $(PROJECT_DIR)/scripts/reset_x_check.py --work $(CHECK_WORK)
 	$(call expect_failure,python3 $(PROJECT_DIR)/scripts/reset_x_check.py --level lane --break wf_ready \
 	  --work $(CHECK_WORK),$(CHECK_WORK)/reset_x_break.log,^FAIL bcl_lane wf_ready)
+
+# Mutant proofs
+#   make mutant-proofs   the lane's mutants 1, 18 and 101 change nothing the lane uses, and the sweep proof
+#                        on plain address equality and the bank bus with A_REN stuck at 0 fail as they must
+#                        (doc/verification.rst, Mutants)
+# Sources in tests/proofs, logs and AIGs under MUTANT_PROOFS.
+MUTANT_PROOFS ?= $(PROJECT_DIR)/build/mutant_proofs
+PROOF_THREADS ?= 2
+# $(call proof_yosys,VARIABLES): Yosys in the project folder, with VARIABLES in its environment
+proof_yosys = cd $(PROJECT_DIR) && env YOSYS_MAX_THREADS=$(PROOF_THREADS) $(1) yosys
+# $(call proof_step,NAME,COMMAND,LOG,EXIT,LINE): passes only if COMMAND exits with EXIT and prints LINE
+proof_step = $(2) > $(3) 2>&1; status=$$?; \
+  if [ $$status -eq $(4) ] && grep -q '$(5)' $(3); then echo "PASS $(1)"; \
+  else tail -n 20 $(3); echo "FAIL $(1) (exit $$status, log $(3))"; exit 1; fi
+# $(call bank_pair_aig,NAME,SRAM OF BANK 2,FOLDER): both bank buses as FOLDER/bank_pair.aig
+# Each AIG takes about 6 minutes and 3 GB to build on two threads, the whole target about 12 minutes.
+bank_pair_aig = mkdir -p $(3) && $(call proof_step,$(1),$(call proof_yosys,PROOF_SRAM=$(2) \
+  PROOF_AIG=$(3)/bank_pair.aig) -c tests/proofs/sram/build.tcl,$(3)/build.log,0,^End of script)
+# $(call bank_pair_abc,NAME,FOLDER,ABC COMMAND,LOG,LINE)
+bank_pair_abc = $(call proof_step,$(1),yosys-abc -c "read_aiger $(2)/bank_pair.aig; print_stats; strash; scleanup; $(3)",$(2)/$(4),0,$(5))
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)
+	$(call proof_step,mutant 1 pulse base equivalent,$(call proof_yosys) -s tests/proofs/pulse/prove.ys,$(MUTANT_PROOFS)/pulse.log,0,^End of script)
+	$(call proof_step,mutant 18 sweep address equivalent,$(call proof_yosys) -s tests/proofs/sweep/prove.ys,$(MUTANT_PROOFS)/sweep.log,0,^Induction step proven: SUCCESS)
+	$(call proof_step,sweep proof on plain address equality fails,$(call proof_yosys) -s tests/proofs/sweep/sanity.ys,$(MUTANT_PROOFS)/sweep_sanity.log,1,model found for base case: FAIL)
+	$(call bank_pair_aig,bank bus pair with mutant 101 built,tests/proofs/sram/sram_mutant.sv,$(MUTANT_PROOFS)/sram)
+	$(call bank_pair_abc,mutant 101 no flag in 9 cycles (bmc3),$(MUTANT_PROOFS)/sram,bmc3 -F 9 -v,bmc.log,^No output asserted in 9 frames)
+	$(call bank_pair_abc,mutant 101 induction step (ind -F 7),$(MUTANT_PROOFS)/sram,ind -F 7 -v,ind.log,^Networks are equivalent)
+	$(call bank_pair_aig,bank bus pair with A_REN of bank 2 stuck at 0 built,tests/proofs/sram/sram_sanity.sv,$(MUTANT_PROOFS)/sram_sanity)
+	$(call bank_pair_abc,A_REN of bank 2 stuck at 0 raises the flag in cycle 7,$(MUTANT_PROOFS)/sram_sanity,bmc3 -F 9 -v,bmc.log,was asserted in frame 7\.)
 
 # Hierarchy checks
 #   make flat-timing   both levels' netlists as one hierarchy in sta, each mode and corner a session

@@ -345,6 +345,8 @@ A mutant that survives gets a better test, unless no input can show it at the la
 The recorded sign-off caught 28 of 30 and 18 of 20.
 Each of the four survivors below was applied by hand to a copy of the RTL and run on the benches.
 Sign-off's own proof cuts the SRAMs out, so their pins count as outputs and their read data as free inputs. It therefore cannot show that mutants 1, 18 and 101 change nothing, and they stay survivors.
+Our own proofs of the three, described below, are run by ``make mutant-proofs`` from the sources in ``tests/proofs`` into ``build/mutant_proofs``.
+The target also runs the two cases below that must fail (the sweep proof on plain address equality and the bank bus harness with ``A_REN`` stuck at 0), and it takes about 12 minutes, most of it building the two bank bus AIGs.
 
 .. list-table:: Lane survivors
    :header-rows: 1
