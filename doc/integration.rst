@@ -248,8 +248,8 @@ The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane a
      - Run
    * - Inside each lane
      - 2%
-     - 0.182% (2.19 mV)
-     - Lane sign-off of commit cdfa227 (README, Targets and results)
+     - 0.19% (2.24 mV)
+     - Lane sign-off of commit d7ef4ed (README, Targets and results)
    * - Top, at the lanes' supply pins
      - 1%
      - 0.00 mV
@@ -269,12 +269,13 @@ It becomes a real figure once the bump or pad positions are given as sources, an
 What was checked
 ----------------
 
-* The lane of commit cdfa227 passes 28 sign-off checks, slack at every corner and mode, clocks, drc, lvs and ir among them, with its electrical check open on three SRAM enable pins (README, Targets and results).
-  Its kit-update ECO passes 27 checks, with hold, leaf slew and the same enables open.
+* The lane of commit d7ef4ed passes sign-off (SIGNOFF PASS, 29 checks, README, Targets and results).
+  Its kit-update ECO was last signed off on the lane of commit cdfa227 (27 checks, with hold, leaf slew and the SRAM enables open).
 * The top was routed and signed off only on the RTL of commit 6f8ca75 (SIGNOFF FAIL, 23 checks pass, ``runs/kinnow_bcl/route.rst``).
-  The present RTL's top was judged at global route only (``runs/kinnow_bcl/closure.rst``), its drc has never run to the end, and its lvs with the lanes inside waits for a lane that passes sign-off.
+  The present RTL's top was judged at global route only (``runs/kinnow_bcl/closure.rst``), and its drc has never run to the end.
 * Flat timing of both levels, the IR sum and the scan flush ran on the routed levels of commit 6f8ca75 (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks").
 * The hand-off targets were tried on the rebuilt lane's placed database (``HANDOFF_STAGE=3_place``): the LEF, a Liberty view at each corner with its own clock-to-output, the netlist, both SDC files and the pin order, checked against the database, were written.
   A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target.
   The SPEF, and the Liberty timed on it, ran end to end only on a copy of the placed lane with 200 hand-drawn Metal1 wires. In that trial run of ``make lane-handoff`` the three corners came out at 1.12, 1.0 and 0.88 times the nominal capacitance, and the ``eco`` copy at 1.10 times ``base``.
-* Not run yet: every hand-off view of a final database, at both levels and both variants, and the top's hand-off in any form, since no final top database of the present RTL exists. Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.
+* ``make lane-handoff`` ran on the signed-off lane (commit d7ef4ed) and wrote every lane view: GDS, LEF, a Liberty view and a SPEF at each corner (the Liberty views differ by corner, for example 1.243, 0.815 and 0.581 ns in the first delay table at slow, typical and fast), the netlist, both SDC files and the pin order.
+* Not run yet: the lane's ``eco`` views from the present lane, and the top's hand-off in any form, since no final top database of the present RTL exists. Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

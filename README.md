@@ -10,40 +10,40 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 
 ## Targets and results
 
-The lane's sign-off figures come from its recorded sign-off run on the RTL and scripts of commit cdfa227 (signoff 1.6d), after `make lane-eco` with the final rounds that keep the routing.
-The route ECO's electrical step has changed since (drive-16 drivers now get a buffer among each group of far loads), and the lane rebuilt on this commit's scripts had reached the round `final3` when the work stopped, so no sign-off figure of this commit exists yet; its flow figures are in `runs/bcl_lane/route_eco_final.rst`.
-The top's sign-off figures come from the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as do the flat timing and the IR sum, which read both levels' sign-off output of that time; the present top flow's figures up to detailed routing are in `runs/kinnow_bcl/closure.rst`.
-The kit-update figures come from `make lane-kit-eco` and its sign-off run on commit cdfa227.
+The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6d, after `make lane-abstract` with route ECO rounds up to `final7`) gives SIGNOFF PASS with 29 checks passed.
+The top is not: the present top flow was run from synthesis on the lane's views after its tree, and its detailed routing had not finished when these figures were taken, so the top's sign-off figures below are still those of the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as are the flat timing and the IR sum.
+The lane's kit-update figures come from `make lane-kit-eco` and its sign-off run on commit cdfa227 (the closed lane of that time).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placement | 8.5 ns (117.6 MHz) at slow, 1.08 V, 125 C; WNS no worse than -0.43 ns placed | Lane +0.672 ns; top -0.015 ns (earlier RTL, ideal clocks) | `runs/bcl_lane/place.rst`, `runs/kinnow_bcl/place.rst` |
-| Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.334 ns at slow, +1.800 typical, +2.597 fast; hold +0.118 slow, +0.095 typical, +0.030 fast; shift setup +25.1 ns | lane sign-off, `runs/bcl_lane/route_eco_final.rst` |
-| Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | 147 ps (`u_pulse.write_word[15]`); 0.428 ns at slow | lane sign-off |
-| Lane electrical | Liberty and SDC limits | 3 SRAM enable pins over: 1.07 ns at slow against 0.595 (was 1.27 ns); capacitance and fanout pass (409 fF before) | lane sign-off |
+| Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.190 ns at slow, +1.745 typical, +2.562 fast; hold +0.121 slow, +0.093 typical, +0.032 fast; shift setup +25.04 ns at slow | lane sign-off of d7ef4ed, `runs/bcl_lane/route_eco_final.rst` |
+| Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
+| Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
 | Top, routed | as the lane | Functional setup -1.266 ns at slow (36 clock-gate enables, RTL since changed), +1.519 typical, +1.962 fast; hold +0.057 slow, +0.037 typical, -0.008 fast (3); shift setup -10.0 ns and recovery -9.45 ns at slow on the `test_mode` reset bypass | top sign-off of 6f8ca75, `runs/kinnow_bcl/route.rst` |
-| Top, present flow | as above | Full flow of this commit through global route: 0 overflow, setup -0.19 ns and hold +0.05 ns (flow's estimate, both corners); detailed routing reached 0 violations after a stall on one cluster of repeaters, and its second pass after antenna repair was not finished (see Open) | `runs/kinnow_bcl/closure.rst` |
+| Top, present flow | as above | Global route: 0 overflow; with sign-off's SDC and the flow's estimate, functional setup -0.019 ns and hold +0.006 ns at slow, hold -0.044 ns at fast (7 endpoints), shift setup +1.186 ns and recovery +1.270 ns at slow; detailed routing not finished (see Open) | `make top-closure` on the global route of this flow, `runs/kinnow_bcl/closure.rst` |
 | Hierarchy, flat | both netlists and parasitics together | Functional setup -1.266 ns (slow), hold -0.053 ns (fast, inside the lanes); across the lane boundary setup +1.571 ns, hold +0.005 ns | `make flat-timing` on the 6f8ca75 runs |
 | Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.293 ns at fast; 0.604 ns at slow, because the lane's own port registers span 0.60 ns | `make flat-timing` on the 6f8ca75 runs |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
-| Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | `runs/bcl_lane/route.rst`, `runs/kinnow_bcl/route.rst` |
+| Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | `runs/bcl_lane/route_eco_final.rst`, `runs/kinnow_bcl/closure.rst` |
 | Sustained rate | 9,000 frames/s over 8,192 wells | 14,361 frames/s (8,192 cycles per frame) | top bench run `workload` |
-| Lane cells | 17,000 estimate, 34,000 ceiling | 22,740 synthesised (NUM_MULT = 3); 641,405 um2 of cells final | lane sign-off |
+| Lane cells | 17,000 estimate, 34,000 ceiling | 22,740 synthesised (NUM_MULT = 3); 644,936 um2 of cells final | lane sign-off of d7ef4ed |
 | Top's own cells | 12,000 estimate, 24,000 ceiling | 26,014 synthesised with scan twins; 35,700 final | `runs/kinnow_bcl/route.rst` |
 | Whole block | about 80,000 cells, 19 SRAMs | 179,611 cells in the flat hierarchy (6f8ca75 runs); 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` |
 | Outline | 2:1, long edge south; lane at most 1,650,000 um2, top at most 7,850,000 um2 | 3,908.64 x 1,954.26 um (7,638,441 um2); lane 957.60 x 1,655.64 um (1,585,440 um2) | both sign-off runs (goals) |
 | Lane utilization | 52% of free area at the start | 55.4% placed | `runs/bcl_lane/place.rst` |
 | Top utilization | 54% of free area at the start | 56.4% of the free area final (flow count) | `runs/kinnow_bcl/route.rst` |
-| Static IR drop | 3% per rail (lane 2%) | lane 0.182% (2.19 mV); top 0.133% (1.59 mV); sum at each lane's pins 0.183%, the top's share 0.00 mV because its drop is taken with every TopMetal2 strap as a source | lane sign-off, top sign-off of 6f8ca75, `make ir-sum` |
-| Power | on the workload | lane 56.04 mW at typical on the bench run `case=fit` | lane sign-off |
+| Static IR drop | 3% per rail (lane 2%) | lane 0.19% (2.24 mV); top 0.133% (1.59 mV); sum at each lane's pins 0.183%, the top's share 0.00 mV because its drop is taken with every TopMetal2 strap as a source | lane sign-off of d7ef4ed, top sign-off of 6f8ca75, `make ir-sum` on the 6f8ca75 runs |
+| Power | on the workload | lane 56.21 mW at typical on the bench run `case=fit` | lane sign-off of d7ef4ed |
 | Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | lane sign-off; top function run of 1d16188 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 (19/20 with the bench run `case=reset`; the other survivors are equivalent), top 26/30 and 20/20 | as above; `doc/verification.rst`, Mutants |
-| Scan | chains flushed on the final netlists | lane 4 chains, top 8 chains pass on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
-| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.98% of 36,286 cells in place, 248 added; SRAMs, 216 pins and outline unchanged. ECO sign-off: setup passes at every corner (10% more capacitance cost about 0.14 ns), frozen, equiv, lvs and ir pass; hold -0.017 ns at fast on 1 scan hop, leaf slew 360 ps on 3 pins, SRAM enable slew 1.39 ns at slow | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off |
-| Kit update, top | as the lane | not run (the top was not closed again on this RTL) | |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF OPEN: 28 checks pass, electrical open; lane ECO SIGNOFF OPEN: 27 checks pass, slack, clocks and electrical open; top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 in its sign-off, 19/20 with the bench run `case=reset` (58f9d50); the three other survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; `signoff run --only bench,gatesim,coverage,mutants` on 58f9d50; top function run of 1d16188 |
+| Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane, top 8 chains on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
+| Hand-off | views of each level and variant | lane, closed: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order | `make lane-handoff` on the d7ef4ed lane |
+| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.98% of 36,286 cells in place, 248 added; SRAMs, 216 pins and outline unchanged. ECO sign-off: setup passes at every corner (10% more capacitance cost about 0.14 ns), frozen, equiv, lvs and ir pass; hold -0.017 ns at fast on 1 scan hop, leaf slew 360 ps on 3 pins, SRAM enable slew 1.39 ns at slow | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off, all on cdfa227 |
+| Kit update, top | as the lane | not run (the top is not closed on this RTL) | |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF OPEN (cdfa227); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
 
-The design is not signed off.
+The design is not signed off: the top is not.
 
 ## RTL freeze
 
@@ -54,25 +54,24 @@ The design is not signed off.
 Closed:
 
 - Specification, interface and review table; reference model with 23 unit tests; 18 generated bench cases.
-- RTL of both levels at full size, NUM_MULT = 3; benches, coverage and mutants pass at both levels.
+- RTL of both levels at full size, NUM_MULT = 3; benches, coverage and mutants pass at both levels, and every lane mutant that survives is either caught by a bench run or proved equivalent.
 - Constraints of both levels in `func` and `shift`: sdc, constrained and exceptions pass.
-- Lane: routed, with a route ECO whose last rounds keep the routing and route only the nets they touch; sign-off passes 28 checks, slack at every corner and mode, clocks (leaf slew and port skew), drc, lvs, antenna, routing, ir and power among them.
+- Lane: SIGNOFF PASS. Its route ECO keeps every wire that a round does not touch; new cells go into gaps that the ECO opens beside their loads by sliding one row's cells, so none is placed across an SRAM from its target (`runs/bcl_lane/route_eco_final.rst`).
+- Lane hand-off views from the signed-off database (`make lane-handoff`).
 - The cause of the router's DRT-1010 faults in earlier ECOs: `extract_parasitics` rewrites the wire encoding of every routed net in its session, so the ECO extracts only in sessions that write no database (`runs/bcl_lane/route_eco_final.rst`).
 - Layer RC fitted to sign-off's extraction of both routed levels (`make layer-rc`, `runs/layer_rc.txt`); the global-route estimate of the 50 longest nets went from 0.74 to 1.03 of extracted on the lane and from 0.45 to 0.97 on the top.
 - Late kit update: the banned list is read from the installed Liberty (6 cells, none used at either level), the extraction rules and layer RC get +10% on Metal1 to Metal5 by script, and both levels have an ECO stage and an ECO sign-off configuration with a `[frozen]` table; the ECO check fails on its broken copy (`make eco-check-fails`).
-- Top, judged at global route (`runs/kinnow_bcl/closure.rst`): registered clock-gate enables, `test_mode` free in the flow's SDC and buffer trees on the three resets, a driver below each lane pin of nets into several lanes, scan-hop hold buffers.
+- Top, judged at global route (`runs/kinnow_bcl/closure.rst`): registered clock-gate enables, `test_mode` free in the flow's SDC and buffer trees on the three resets, a driver below each lane pin of nets into several lanes, scan-hop hold buffers, SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC.
 
 Open (each sign-off item is a row of `signoff/pending`):
 
-- Lane electrical: the SRAM read enables of banks 0 and 1 and the write enable of bank 2 reach 1.07 ns of slew at slow (0.595 limit) in the recorded sign-off. The four banks' write registers are merged into one flop by synthesis (`runs/bcl_lane/bank_write_register.rst`: keeping them apart in the RTL made the lane unroutable, so that change was withdrawn). The route ECO now puts a buffer among each group of far loads of a drive-16 driver; in the rebuilt lane the read enables came down from 0.77 to 0.42 ns at slow in the flow's extraction after round `final2`, but bank 0's memory enable rose to 2.09 ns there, and the rounds after it were not finished.
-- Top: the present flow now passes global route (SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC). Detailed routing stalled for about an hour on 88 shorts among 46 `buf_16` repeaters that repair_design put at one x on the lane configuration nets, whose per-lane port registers synthesis merges. The top was not finished or signed off on this RTL, and its rows in `signoff/pending` are those of the 6f8ca75 run.
+- Top: not routed to the end on this RTL. Detailed routing spends most of its time on one cluster of 46 `buf_16` repeaters that repair_design put at one x (about 1,500 um) on the lane configuration nets, because synthesis merges the four lanes' port registers; each pass stalls there for about an hour on one thread. Spreading the repeaters after global route cost 0.5 ns of setup on the divider beside them and was dropped (`runs/kinnow_bcl/closure.rst`). The top's rows in `signoff/pending` are those of the 6f8ca75 run.
 - Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
-- Top lvs and levels follow a lane SIGNOFF PASS on the top's GDS.
+- Top lvs and levels: the lane is now signed off, so these follow the top's next run.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the kit-update ECO's estimates only.
-- Lane kit-update ECO: its sign-off fails hold by 0.017 ns at fast on one scan hop, leaf slew (360 ps on 3 pins, leaf buffers that legalisation placed over 300 um from their sinks) and the SRAM enables' slew (1.39 ns); each is a pending row.
-- Kit update of the top and the release are not built. The hand-off view targets exist (`make handoff`) but were run only on the placed lane; SPEF and Liberty from a routed database are untested.
-- The lane views that the top's sign-off reads are now timed on each corner's scaled SPEF (`make lane-abstract`); this was not yet run on a final lane.
+- Kit update of the top, the top's hand-off views and the release are not built.
 - R10 at slow (lane port registers span 0.60 ns in the 6f8ca75 flat timing); R12 passes by number only, since no bump or pad positions are given as sources.
+- Hold buffers and tie cells by chain order (lane 4,023 hold buffers and 5,326 tie cells in the 6f8ca75 run): not started.
 
 ## Layout of the repository
 
@@ -103,7 +102,7 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `python3 model/gen_cases.py` | Writes every case file in `tests/cases` |
 | `make lane-place`, `make lane-reports` | The lane through placement, and its reports and picture |
 | `make lane-cts`, `make lane-route` | The lane's clock tree (SRAM clocks early), global and detailed routing |
-| `make lane-eco`, `make lane-final` | The route ECO (rounds `clock` and `timing`, each routing the whole lane again, then rounds `final` to `final5`, which route only the nets they touch), fill, final report and GDS |
+| `make lane-eco`, `make lane-final` | The route ECO (rounds `clock` and `timing`, each routing the whole lane again, then rounds `final` to `final7`, which route only the nets they touch), fill, final report and GDS |
 | `make lane-final-noeco` | The routed lane without the ECO, finished in the flow variant `noeco` (a study) |
 | `make lane-abstract`, `make lane-abstract-cts`, `make lane-route-image` | The lane's LEF and one Liberty view a corner, from the final lane or from the lane after its tree; the final lane's picture |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the lane's views after its tree, `make lane-abstract-cts`), and the final lane's GDS; detailed routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
@@ -114,6 +113,7 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `scripts/commit_dates.sh` | Sets each unchanged tracked file to its last commit's date, so that a fresh checkout over an existing `build/` rebuilds only the stages whose sources changed |
 | `make lane-handoff`, `make top-handoff`, `make handoff` | Hand-off views of each level and flow variant (`base`, `eco`) into `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, the lane's pin order (`doc/integration.rst`) |
 | `make lane-scan-flush`, `make top-scan-flush`, `make reset-x-check` | Netlist checks of the project's own, each with a broken copy that must fail |
+| `make mutant-proofs` | Proofs that lane mutants 1, 18 and 101 change nothing the lane uses, with two cases that must fail (about 12 minutes on two threads) |
 | `make flat-timing`, `make ir-sum`, `make top-check` | Hierarchy checks: flat timing of both levels, the two levels' IR drops summed, the top's floorplan targets |
 | `signoff run signoff/bcl_lane.toml [-D variant=NAME]`, `signoff run signoff/kinnow_bcl.toml [-D variant=NAME -D lane=NAME]` | Sign-off of each level (flow variants: `base` by default) |
 | `signoff run signoff/bcl_lane_eco.toml --out build/signoff/bcl_lane_eco`, `signoff run signoff/kinnow_bcl_eco.toml` | Sign-off of each level's kit-update ECO, against its closed database (`[frozen]`) |
