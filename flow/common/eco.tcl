@@ -1047,12 +1047,14 @@ proc ::route_eco::release_all_wires { } {
 
 # Antenna repair after the ECO's routing: the route stage's own repair runs before the ECO, and the
 # first lane ECO left 33 nets over the ratio (sign-off antenna check)
+# Antenna repair on the routed database, one diode pass before each detailed route. With five
+# passes (GRT-0121) the lane's kit ECO went from 0 router violations to 4,529 and stalled at 75.
 proc ::route_eco::antennas { drc_report } {
   for { set index 0 } { $index < 3 } { incr index } {
     if { ![check_antennas] } {
       return
     }
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
   }
   if { [check_antennas] } {

@@ -196,3 +196,30 @@ A step that spreads such repeaters along x after global route (variant ``t9``: s
 The loss is on ``u_update``'s divider paths (``u_multiplier.product[19]`` to ``mean_lifetime_q[3]``), whose logic lies in the same square (x 1,630 to 1,750 um, y 190 to 235 um).
 No moved repeater is on them, but each stage is 10 to 50 ps slower, 0.59 ns in all: legalisation moved the divider's cells by up to 18 um, and its nets' routed load rose (``place10147`` from 0.07 to 0.11 pF).
 The flow keeps the unspread repeaters and pays the detailed route's stall.
+
+Detailed routing again
+----------------------
+
+The same global route was routed again in detail (``make top-route``, eight threads), with nothing changed before it.
+The first pass repeated the earlier run: 0 violations after its 13th iteration, with the 8th to the 10th spent on the same cluster.
+Antenna repair then found 59 violations, and the second pass began at 6,003 violations and reached 33 by its 8th iteration, 47 minutes in.
+Its 9th iteration ran on one thread for over 45 minutes without a new count, and the run was still there when these figures were taken.
+
+The second pass's report after its 5th iteration (``5_route_drc.rpt-5.rpt``) places its 166 violations in two squares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (um)
+     - Violations
+     - Nets among them
+   * - x 1,450 to 1,550, y 200 to 250
+     - 122
+     - configuration nets' repeaters (``net12108``, ``net12311``), the divider's logic
+   * - x 2,000 to 2,050, y 250 to 300
+     - 44
+     - ``reset_tree_90``, ``lane_driver_457``, ``lane_driver_469``
+
+Both squares lie in the top's logic strip under the lanes (y below 306 um), the first under lane 1 between it and the sums store's SRAM (y 0 to 119 um), the second under lane 2. There the configuration nets' repeaters, the lane drivers and the reset tree's buffers meet the divider.
+The next try is to thin that strip before detailed routing, by a placement density limit there or padding on the drive-16 repeaters, and to judge it at global route as the spread was judged above; keeping the four lanes' port registers apart in synthesis would remove the long nets themselves.
+
