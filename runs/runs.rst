@@ -380,5 +380,15 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not run
      - 3,908.64 x 1,954.26
      - ``kinnow_bcl/closure.rst``
+   * - Top, full present flow, detailed route again
+     - kinnow_bcl
+     - Detailed route, stopped (second pass after antenna repair)
+     - -0.019 (sign-off's SDC, global route)
+     - -0.019
+     - +0.006 at slow, -0.044 at fast (sign-off's SDC, global route)
+     - 0
+     - 33, unchanged through a 66-minute iteration
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/closure.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

@@ -203,7 +203,7 @@ Detailed routing again
 The same global route was routed again in detail (``make top-route``, eight threads), with nothing changed before it.
 The first pass repeated the earlier run: 0 violations after its 13th iteration, with the 8th to the 10th spent on the same cluster.
 Antenna repair then found 59 violations, and the second pass began at 6,003 violations and reached 33 by its 8th iteration, 47 minutes in.
-Its 9th iteration ran on one thread for over 45 minutes without a new count, and the run was still there when these figures were taken.
+Its 9th iteration ran on one thread for 66 minutes and ended at the same 33, so the run was stopped in its 10th.
 
 The second pass's report after its 5th iteration (``5_route_drc.rpt-5.rpt``) places its 166 violations in two squares:
 

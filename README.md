@@ -11,7 +11,7 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 ## Targets and results
 
 The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6d, after `make lane-abstract` with route ECO rounds up to `final7`) gives SIGNOFF PASS with 29 checks passed.
-The top is not: the present top flow was run from synthesis on the lane's views after its tree, and its detailed routing had not finished when these figures were taken, so the top's sign-off figures below are still those of the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as are the flat timing and the IR sum.
+The top is not: the present top flow was run from synthesis on the lane's views after its tree, and its detailed routing was stopped when it did not converge, so the top's sign-off figures below are still those of the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as are the flat timing and the IR sum.
 The lane's kit-update figures come from `make lane-kit-eco` and its sign-off run on commit cdfa227 (the closed lane of that time).
 
 | Target | Specification | Measured | Run |
@@ -21,7 +21,7 @@ The lane's kit-update figures come from `make lane-kit-eco` and its sign-off run
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
 | Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
 | Top, routed | as the lane | Functional setup -1.266 ns at slow (36 clock-gate enables, RTL since changed), +1.519 typical, +1.962 fast; hold +0.057 slow, +0.037 typical, -0.008 fast (3); shift setup -10.0 ns and recovery -9.45 ns at slow on the `test_mode` reset bypass | top sign-off of 6f8ca75, `runs/kinnow_bcl/route.rst` |
-| Top, present flow | as above | Global route: 0 overflow; with sign-off's SDC and the flow's estimate, functional setup -0.019 ns and hold +0.006 ns at slow, hold -0.044 ns at fast (7 endpoints), shift setup +1.186 ns and recovery +1.270 ns at slow; detailed routing not finished (see Open) | `make top-closure` on the global route of this flow, `runs/kinnow_bcl/closure.rst` |
+| Top, present flow | as above | Global route: 0 overflow; with sign-off's SDC and the flow's estimate, functional setup -0.019 ns and hold +0.006 ns at slow, hold -0.044 ns at fast (7 endpoints), shift setup +1.186 ns and recovery +1.270 ns at slow; detailed routing stopped in its second pass, at 33 violations for over an hour (see Open) | `make top-closure` on the global route of this flow, `runs/kinnow_bcl/closure.rst` |
 | Hierarchy, flat | both netlists and parasitics together | Functional setup -1.266 ns (slow), hold -0.053 ns (fast, inside the lanes); across the lane boundary setup +1.571 ns, hold +0.005 ns | `make flat-timing` on the 6f8ca75 runs |
 | Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.293 ns at fast; 0.604 ns at slow, because the lane's own port registers span 0.60 ns | `make flat-timing` on the 6f8ca75 runs |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
@@ -65,7 +65,7 @@ Closed:
 
 Open (each sign-off item is a row of `signoff/pending`):
 
-- Top: not routed to the end on this RTL. Detailed routing spends most of its time on one cluster of 46 `buf_16` repeaters that repair_design put at one x (about 1,500 um) on the lane configuration nets, because synthesis merges the four lanes' port registers; each pass stalls there for about an hour on one thread. Spreading the repeaters after global route cost 0.5 ns of setup on the divider beside them and was dropped (`runs/kinnow_bcl/closure.rst`). The top's rows in `signoff/pending` are those of the 6f8ca75 run.
+- Top: not routed to the end on this RTL. Detailed routing spends most of its time on one cluster of 46 `buf_16` repeaters that repair_design put at one x (about 1,500 um) on the lane configuration nets, because synthesis merges the four lanes' port registers; each pass stalls there for an hour or more on one thread, and the second pass after antenna repair stayed at 33 violations, so the run was stopped. Spreading the repeaters after global route cost 0.5 ns of setup on the divider beside them and was dropped (`runs/kinnow_bcl/closure.rst`). The top's rows in `signoff/pending` are those of the 6f8ca75 run.
 - Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
 - Top lvs and levels: the lane is now signed off, so these follow the top's next run.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the kit-update ECO's estimates only.
