@@ -85,3 +85,62 @@ Sign-off
 
 Each miss is a pending row of ``bcl_lane_eco``; the recorded run (``--record``) is SIGNOFF OPEN with 27 checks passed, drc among them, and setup +0.068 ns at slow.
 The top's ECO was not run, since the top was not closed again on the present RTL.
+
+On the signed-off lane
+----------------------
+
+``make lane-kit-eco`` was run again on the lane that passed sign-off (``base/6_final.odb`` of commit d7ef4ed).
+On that lane the 10% more capacitance cost 0.24 ns of setup in the flow's view (+0.084 ns after route ECO round ``final7``, -0.158 ns with the updated rules), against 0.14 ns on the cdfa227 lane.
+The ECO's placement of new cells now skips gaps across an SRAM from their target and searches up to 160 um; it slides no cell, unlike the lane's route ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Resized
+     - Nets rerouted
+     - Setup after route (ns)
+     - Hold after route (ns)
+   * - closed lane, updated rules
+     -
+     -
+     -
+     - -0.158
+     - +0.026
+   * - 1
+     - 69
+     - 9
+     - 158
+     - +0.019
+     - +0.022
+   * - 2
+     - 15
+     - 3
+     - 38
+     - +0.045
+     - +0.049
+   * - 3
+     - 8
+     - 0
+     - 16
+     - +0.063
+     - +0.051
+
+The first try of round 2 stalled in detailed routing: the route of its 38 nets reached 0 violations, then antenna repair with five diode passes (the tool warns, GRT-0121, that one pass should be made on a detailed route) left 4,529 violations, and the router stayed at 75 for 55 minutes.
+It was stopped, the ECO's antenna step now makes one pass before each detailed route, and rounds 2 and 3 were run again from round 1's database; round 1 itself was routed with the five passes.
+In the new round 2 the route after 5 diodes began at 784 violations and reached 0 in 5 minutes.
+
+``make lane-eco-check`` against the signed-off lane::
+
+    PASS banned instances: 0 (6 masters banned)
+    PASS standard cells in place: 36662 of 36672 (99.97%, at least 95%); 2 resized in place, 10 moved, 0 removed, 108 added
+    PASS macros unchanged: 4 in the closed database
+    PASS pins unchanged: 216
+    PASS outline unchanged
+
+A first sign-off of the quick items (``--only frozen,electrical,slack,clocks,routing,antenna,parasitics,corners``) passed slack (setup +0.063 ns, hold +0.040 ns), clocks, frozen, routing and antenna.
+Electrical had one pin over: ``A_DOUT[3]`` of bank 1 drives 68.06 fF at slow (limit 64 fF).
+Its capture register ``u_bank_bus.capture_q[67]`` sits in the side channel at (66, 1045) um, 123 um from the pin at (131, 988) um, because the band between banks 0 and 1 is full; the ECO buffers no SRAM read output, so that the read path keeps its register at the pins.
+This is the pending row of ``bcl_lane_eco``; the rows for hold and leaf slew were removed.
+

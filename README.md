@@ -12,7 +12,7 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 
 The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6d, after `make lane-abstract` with route ECO rounds up to `final7`) gives SIGNOFF PASS with 29 checks passed.
 The top is not: the present top flow was run from synthesis on the lane's views after its tree, and its detailed routing was stopped when it did not converge, so the top's sign-off figures below are still those of the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as are the flat timing and the IR sum.
-The lane's kit-update figures come from `make lane-kit-eco` and its sign-off run on commit cdfa227 (the closed lane of that time).
+The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 770daab.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,9 +39,9 @@ The lane's kit-update figures come from `make lane-kit-eco` and its sign-off run
 | Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 in its sign-off, 19/20 with the bench run `case=reset` (58f9d50); the three other survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; `signoff run --only bench,gatesim,coverage,mutants` on 58f9d50; top function run of 1d16188 |
 | Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane, top 8 chains on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
 | Hand-off | views of each level and variant | lane, closed: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order | `make lane-handoff` on the d7ef4ed lane |
-| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.98% of 36,286 cells in place, 248 added; SRAMs, 216 pins and outline unchanged. ECO sign-off: setup passes at every corner (10% more capacitance cost about 0.14 ns), frozen, equiv, lvs and ir pass; hold -0.017 ns at fast on 1 scan hop, leaf slew 360 ps on 3 pins, SRAM enable slew 1.39 ns at slow | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off, all on cdfa227 |
+| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 108 added; SRAMs, 216 pins and outline unchanged. ECO sign-off: setup +0.063 ns at slow (10% more capacitance cost 0.24 ns in the flow's view) and hold +0.040 ns, clocks, frozen, equiv, routing and antenna pass; capacitance 68.06 fF on one SRAM read output (64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
 | Kit update, top | as the lane | not run (the top is not closed on this RTL) | |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF OPEN (cdfa227); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF OPEN, electrical open (770daab); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
 
 The design is not signed off: the top is not.
 
@@ -69,6 +69,7 @@ Open (each sign-off item is a row of `signoff/pending`):
 - Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
 - Top lvs and levels: the lane is now signed off, so these follow the top's next run.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the kit-update ECO's estimates only.
+- Lane kit-update ECO: capacitance 68.06 fF at slow on `A_DOUT[3]` of bank 1 (64 fF limit), whose capture register legalisation put 123 um from the pin in the side channel; the ECO buffers no SRAM read output. Its lane `eco` hand-off views were not written.
 - Kit update of the top, the top's hand-off views and the release are not built.
 - R10 at slow (lane port registers span 0.60 ns in the 6f8ca75 flat timing); R12 passes by number only, since no bump or pad positions are given as sources.
 - Hold buffers and tie cells by chain order (lane 4,023 hold buffers and 5,326 tie cells in the 6f8ca75 run): not started.
