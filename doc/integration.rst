@@ -270,7 +270,7 @@ What was checked
 ----------------
 
 * The lane of commit d7ef4ed passes sign-off (SIGNOFF PASS, 29 checks, README, Targets and results).
-  Its kit-update ECO was last signed off on the lane of commit cdfa227 (27 checks, with hold, leaf slew and the SRAM enables open).
+  Its kit-update ECO passes 29 sign-off checks on that lane (commit 770daab), with electrical open on one SRAM read output (68.06 fF at slow, 64 fF limit).
 * The top was routed and signed off only on the RTL of commit 6f8ca75 (SIGNOFF FAIL, 23 checks pass, ``runs/kinnow_bcl/route.rst``).
   The present RTL's top was judged at global route only (``runs/kinnow_bcl/closure.rst``), and its drc has never run to the end.
 * Flat timing of both levels, the IR sum and the scan flush ran on the routed levels of commit 6f8ca75 (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks").

@@ -390,5 +390,15 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 33, unchanged through a 66-minute iteration
      - 3,908.64 x 1,954.26
      - ``kinnow_bcl/closure.rst``
+   * - Lane kit-update ECO on the signed-off lane (three rounds), sign-off on 770daab
+     - bcl_lane
+     - Final, SIGNOFF OPEN (electrical, one SRAM read output)
+     - +0.063 (sign-off, slow, updated rules)
+     - not taken
+     - +0.040 (sign-off, fast, updated rules)
+     - 0
+     - 0 (sign-off)
+     - 957.60 x 1,655.64
+     - ``bcl_lane/kit_eco.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

@@ -144,3 +144,5 @@ Electrical had one pin over: ``A_DOUT[3]`` of bank 1 drives 68.06 fF at slow (li
 Its capture register ``u_bank_bus.capture_q[67]`` sits in the side channel at (66, 1045) um, 123 um from the pin at (131, 988) um, because the band between banks 0 and 1 is full; the ECO buffers no SRAM read output, so that the read path keeps its register at the pins.
 This is the pending row of ``bcl_lane_eco``; the rows for hold and leaf slew were removed.
 
+The recorded sign-off (``signoff run signoff/bcl_lane_eco.toml --record``, commit 770daab) is SIGNOFF OPEN with 29 checks passed, drc (1,988 s), lvs, ir and frozen among them, and electrical open on that one pin.
+

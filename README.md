@@ -39,9 +39,9 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 in its sign-off, 19/20 with the bench run `case=reset` (58f9d50); the three other survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; `signoff run --only bench,gatesim,coverage,mutants` on 58f9d50; top function run of 1d16188 |
 | Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane, top 8 chains on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
 | Hand-off | views of each level and variant | lane, closed: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order | `make lane-handoff` on the d7ef4ed lane |
-| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 108 added; SRAMs, 216 pins and outline unchanged. ECO sign-off: setup +0.063 ns at slow (10% more capacitance cost 0.24 ns in the flow's view) and hold +0.040 ns, clocks, frozen, equiv, routing and antenna pass; capacitance 68.06 fF on one SRAM read output (64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
+| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 108 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF OPEN, 29 checks pass: setup +0.063 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns, clocks, frozen, equiv, drc, lvs and ir among them; electrical open on one SRAM read output (68.06 fF, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
 | Kit update, top | as the lane | not run (the top is not closed on this RTL) | |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF OPEN, electrical open (770daab); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF OPEN, 29 checks pass, electrical open (770daab); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
 
 The design is not signed off: the top is not.
 
