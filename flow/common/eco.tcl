@@ -18,6 +18,8 @@ namespace eval ::route_eco {
   # Whether free_spot may slide neighbouring cells along their row to open a gap (route ECO only:
   # the kit ECO moves no cell but new and resized ones)
   variable make_room 0
+  # Buffer an SRAM read output over its limit (kit ECO only)
+  variable buffer_macro_outputs 0
 }
 
 # Extracted parasitics, one SPEF a corner, each read for its own corner
@@ -467,11 +469,22 @@ proc ::route_eco::electrical_fix { corner ratio } {
     lassign $entry driver net reason
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    # An SRAM's read data keeps its register at the pins, with no buffer between
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set groups {}
     if { [[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
-      continue
-    }
-    if { [regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind drive] } {
+      # An SRAM read output: one buffer at the pin for all its loads. The read data's register
+      # stands at the pins unless legalisation found no room there (bank 1's A_DOUT[3], 123 um
+      # to its register, 68 fF against 64 with the updated rules); its path has 2 ns to spare.
+      if { !$::route_eco::buffer_macro_outputs } {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found pin_x pin_y
+      if { !$found } {
+        continue
+      }
+      set groups [list [list [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }] \
+        [get_pins -of_objects $net -filter "direction == input"]]]
+    } elseif { [regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind drive] } {
       if { $drive < 16 } {
         replace_cell $cell sg13g2_${kind}_16
         incr resized
@@ -500,15 +513,14 @@ proc ::route_eco::electrical_fix { corner ratio } {
     } else {
       set loads [get_pins -of_objects $net -filter "direction == input"]
     }
-    set box [[sta::sta_to_db_inst $cell] getBBox]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     # A weak driver gets one buffer beside it for all its loads. The far loads of a drive-16
     # buffer or inverter get a buffer among each group of them instead, so that the long wire ends
     # at one input: a buffer beside it left the lane's SRAM enables at 1.07 ns of slew, since the
     # driver had been legalised 290 um from the pins.
-    if { [regexp {^sg13g2_(buf|inv)_16$} $master] } {
+    if { $groups == {} && [regexp {^sg13g2_(buf|inv)_16$} $master] } {
       set groups [::route_eco::load_groups $loads 150.0]
-    } else {
+    } elseif { $groups == {} } {
+      set box [[sta::sta_to_db_inst $cell] getBBox]
       set groups [list [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] $loads]]
     }
     foreach group $groups {

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_SDC)
 source [file join $::env(FLOW_COMMON) eco.tcl]
+set ::route_eco::buffer_macro_outputs 1
 if { [info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) != "" } {
   source $::env(ECO_GRT_TCL)
 }
