@@ -1,6 +1,7 @@
 # Top-level die from the outline plan
 # The lanes set the width of the die and most of its height. The strip below them is at least
 # 280 um and tall enough for the top's cells, with their scan twins, to fill 54% of it.
+source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 source [file join $::env(FLOW_COMMON) scan.tcl]
 
