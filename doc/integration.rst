@@ -270,7 +270,7 @@ What was checked
 ----------------
 
 * The lane of commit d7ef4ed passes sign-off (SIGNOFF PASS, 29 checks, README, Targets and results).
-  Its kit-update ECO passes 29 sign-off checks on that lane (commit 770daab), with electrical open on one SRAM read output (68.06 fF at slow, 64 fF limit).
+  Its kit-update ECO on that lane passes sign-off too (SIGNOFF PASS, 30 checks, commit 33a81f4); one SRAM read output over its capacitance limit with the updated rules got a buffer.
 * The top was routed and signed off only on the RTL of commit 6f8ca75 (SIGNOFF FAIL, 23 checks pass, ``runs/kinnow_bcl/route.rst``).
   The present RTL's top was judged at global route only (``runs/kinnow_bcl/closure.rst``), and its drc has never run to the end.
 * Flat timing of both levels, the IR sum and the scan flush ran on the routed levels of commit 6f8ca75 (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks").
@@ -278,4 +278,5 @@ What was checked
   A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target.
   The SPEF, and the Liberty timed on it, ran end to end only on a copy of the placed lane with 200 hand-drawn Metal1 wires. In that trial run of ``make lane-handoff`` the three corners came out at 1.12, 1.0 and 0.88 times the nominal capacitance, and the ``eco`` copy at 1.10 times ``base``.
 * ``make lane-handoff`` ran on the signed-off lane (commit d7ef4ed) and wrote every lane view: GDS, LEF, a Liberty view and a SPEF at each corner (the Liberty views differ by corner, for example 1.243, 0.815 and 0.581 ns in the first delay table at slow, typical and fast), the netlist, both SDC files and the pin order.
-* Not run yet: the lane's ``eco`` views from the present lane, and the top's hand-off in any form, since no final top database of the present RTL exists. Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.
+* ``make lane-handoff FLOW_VARIANT=eco`` wrote the same views of the lane's kit-update ECO (commit 6ad94c2's ECO), its SPEF from the updated rules.
+* Not run yet: the top's hand-off in any form, since no final top database of the present RTL exists. Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

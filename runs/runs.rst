@@ -400,5 +400,25 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 (sign-off)
      - 957.60 x 1,655.64
      - ``bcl_lane/kit_eco.rst``
+   * - Top, each lane with its own port registers (variant ``t10``)
+     - kinnow_bcl
+     - Global route; detailed route started
+     - +0.097 (sign-off's SDC, global route)
+     - 0
+     - +0.120 at slow, +0.014 at fast (sign-off's SDC, global route)
+     - 0
+     - not ended
+     - 3,908.64 x 1,954.26
+     - ``kinnow_bcl/closure.rst``
+   * - Lane kit-update ECO, round 3 again with a buffer at one SRAM read output, sign-off on 33a81f4
+     - bcl_lane
+     - Final, SIGNOFF PASS (30 checks)
+     - +0.053 (sign-off, slow, updated rules)
+     - not taken
+     - +0.040 (sign-off, worst of three corners, updated rules)
+     - 0
+     - 0 (sign-off)
+     - 957.60 x 1,655.64
+     - ``bcl_lane/kit_eco.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

@@ -11,18 +11,18 @@ bcl_lane,setup_slack_ns,0.190074
 bcl_lane,synth_cells,22740
 bcl_lane,timed_endpoints,20278
 bcl_lane,wire_length_um,1.78206e+06
-bcl_lane_eco,cell_area_um2,646342
+bcl_lane_eco,cell_area_um2,646365
 bcl_lane_eco,core_area_um2,1.57029e+06
 bcl_lane_eco,die_area_um2,1.58544e+06
 bcl_lane_eco,excepted_endpoints,0
 bcl_lane_eco,exceptions,4
-bcl_lane_eco,hold_slack_ns,0.039577
+bcl_lane_eco,hold_slack_ns,0.039573
 bcl_lane_eco,period_ns,8.5
-bcl_lane_eco,power_mw,56.9704
-bcl_lane_eco,setup_slack_ns,0.063212
+bcl_lane_eco,power_mw,56.9698
+bcl_lane_eco,setup_slack_ns,0.052673
 bcl_lane_eco,synth_cells,22740
 bcl_lane_eco,timed_endpoints,20278
-bcl_lane_eco,wire_length_um,1.79208e+06
+bcl_lane_eco,wire_length_um,1.79206e+06
 kinnow_bcl,bench_cycles,8192
 kinnow_bcl,bench_frames_per_s,14361.2
 kinnow_bcl,cell_area_um2,599830

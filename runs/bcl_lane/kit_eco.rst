@@ -146,3 +146,19 @@ This is the pending row of ``bcl_lane_eco``; the rows for hold and leaf slew wer
 
 The recorded sign-off (``signoff run signoff/bcl_lane_eco.toml --record``, commit 770daab) is SIGNOFF OPEN with 29 checks passed, drc (1,988 s), lvs, ir and frozen among them, and electrical open on that one pin.
 
+
+SRAM read output buffered
+-------------------------
+
+The kit ECO now gives an SRAM read output over 90% of its capacitance limit one ``buf_8`` for all its loads, placed at the nearest free place to the pin (``electrical_fix`` in ``flow/common/eco.tcl``, enabled only in the kit ECO; the lane's route ECO still leaves SRAM outputs alone).
+The read path into ``capture_q[67]`` had 2.12 ns of setup at slow in the 770daab sign-off, so the buffer's delay costs nothing there.
+``make lane-kit-eco`` kept rounds 1 and 2 and ran round 3 again (29 minutes):
+
+- Round 3 added 9 cells on 18 nets; the buffer ``drive_0`` stands at (19.7, 982.8) um. The band beside the pin is full, so it went to the side channel, 111 um from the pin and nearer the register; the ECO moves no existing cell to make room.
+- The flow's extracted figures after the round: setup +0.053 ns, hold +0.049 ns.
+- ``make lane-eco-check``: 36,662 of 36,672 cells in place (99.97%), 2 resized in place, 10 moved, 109 added; SRAMs, 216 pins and the outline unchanged.
+
+In the sign-off below, the SRAM outputs' worst capacitance at slow is 54.11 fF (bank 0, ``A_DOUT[1]``, 64 fF limit), and the worst setup is +0.053 ns at slow (``u_prepare.held_counts_q[8]`` to ``photons_q[8]``).
+
+The recorded sign-off (``signoff run signoff/bcl_lane_eco.toml --record -j 4 --out build/signoff/bcl_lane_eco``, commit 33a81f4, which drops the pending row) is SIGNOFF PASS with 30 checks, electrical 19 of 19 and drc (2,665 s) among them; setup +0.053 ns at slow, hold +0.040 ns; 45 minutes in all.
+The first run of the same items, with the row still in place, failed electrical only because nothing failed under it.

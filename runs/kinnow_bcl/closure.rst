@@ -223,3 +223,46 @@ The second pass's report after its 5th iteration (``5_route_drc.rpt-5.rpt``) pla
 Both squares lie in the top's logic strip under the lanes (y below 306 um), the first under lane 1 between it and the sums store's SRAM (y 0 to 119 um), the second under lane 2. There the configuration nets' repeaters, the lane drivers and the reset tree's buffers meet the divider.
 The next try is to thin that strip before detailed routing, by a placement density limit there or padding on the drive-16 repeaters, and to judge it at global route as the spread was judged above; keeping the four lanes' port registers apart in synthesis would remove the long nets themselves.
 
+
+Lane port registers kept apart
+------------------------------
+
+Synthesis merges the four lane slices' equal registers: 110 registers of centroid load and configuration (``cl_*``, ``cfg_*``) each drove the same pin of all four lanes, which is what put the drive-16 repeaters of those nets into one square.
+``flow/kinnow_bcl/port_registers.tcl``, sourced at the start of the floorplan hook, gives every lane its own copy again, named after its slice (``g_port[k].u_port.*``), with the same inputs and only that lane's pins on its output: 250 copies.
+The broadcast now runs on the registers' inputs, one cycle earlier, and each lane's copy is placed between the source and its lane.
+
+The variant ``t10`` was run from synthesis to global route (``make top-grt FLOW_VARIANT=t10 TOP_NUM_CORES=4 NUM_CORES=4``, 72 minutes) and judged by ``make top-closure FLOW_VARIANT=t10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - ``base``
+     - ``t10`` (own port registers)
+   * - Drive-16 buffers after placement
+     - 171
+     - 45
+   * - Lane drivers (``fanout_trees.tcl``)
+     - 364 on 110 nets
+     - 0 (no net reaches two lanes)
+   * - Overflow; wire length
+     - 0; 3,364,747 um
+     - 0; 3,316,644 um
+   * - Func setup, slow (sign-off's SDC)
+     - -0.019 ns, 1 endpoint
+     - +0.097 ns
+   * - Func hold, slow; fast
+     - +0.006 ns; -0.044 ns, 7 endpoints
+     - +0.120 ns; +0.014 ns
+   * - Shift setup; register resets in shift (slow)
+     - +1.186 ns; +1.270 ns
+     - +1.110 ns; +1.139 ns
+   * - Func setup with 1.7 times the wire capacitance
+     - -2.107 ns, 351 endpoints
+     - -2.190 ns, 403 endpoints
+   * - Electrical as repair_design sees it
+     - 0 pins over
+     - 0 pins over
+
+The pictures ``closure_grt_strip_west.png`` and ``closure_grt_strip_east.png`` (``make top-grt-images FLOW_VARIANT=t10``) show the strip's congestion map after this change.
+In the west half the densest square now lies at about x 1,300 to 1,450 um, just west of the earlier cluster; which cells fill it was not read.

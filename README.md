@@ -11,8 +11,8 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 ## Targets and results
 
 The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6d, after `make lane-abstract` with route ECO rounds up to `final7`) gives SIGNOFF PASS with 29 checks passed.
-The top is not: the present top flow was run from synthesis on the lane's views after its tree, and its detailed routing was stopped when it did not converge, so the top's sign-off figures below are still those of the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as are the flat timing and the IR sum.
-The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 770daab.
+The top is not: its present flow (commit e1d45be, each lane with its own port registers) was run from synthesis to global route on the lane's views after its tree, and its detailed routing had not ended when these figures were written, so the top's sign-off figures below are still those of the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as are the flat timing and the IR sum.
+The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
 | Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
 | Top, routed | as the lane | Functional setup -1.266 ns at slow (36 clock-gate enables, RTL since changed), +1.519 typical, +1.962 fast; hold +0.057 slow, +0.037 typical, -0.008 fast (3); shift setup -10.0 ns and recovery -9.45 ns at slow on the `test_mode` reset bypass | top sign-off of 6f8ca75, `runs/kinnow_bcl/route.rst` |
-| Top, present flow | as above | Global route: 0 overflow; with sign-off's SDC and the flow's estimate, functional setup -0.019 ns and hold +0.006 ns at slow, hold -0.044 ns at fast (7 endpoints), shift setup +1.186 ns and recovery +1.270 ns at slow; detailed routing stopped in its second pass, at 33 violations for over an hour (see Open) | `make top-closure` on the global route of this flow, `runs/kinnow_bcl/closure.rst` |
+| Top, present flow | as above | Global route: 0 overflow; with sign-off's SDC and the flow's estimate, functional setup +0.097 ns and hold +0.120 ns at slow, hold +0.014 ns at fast, shift setup +1.110 ns and recovery +1.139 ns at slow; detailed routing not ended (see Open) | `make top-closure FLOW_VARIANT=t10` on the global route of e1d45be's flow, `runs/kinnow_bcl/closure.rst` |
 | Hierarchy, flat | both netlists and parasitics together | Functional setup -1.266 ns (slow), hold -0.053 ns (fast, inside the lanes); across the lane boundary setup +1.571 ns, hold +0.005 ns | `make flat-timing` on the 6f8ca75 runs |
 | Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.293 ns at fast; 0.604 ns at slow, because the lane's own port registers span 0.60 ns | `make flat-timing` on the 6f8ca75 runs |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
@@ -38,10 +38,10 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | lane sign-off; top function run of 1d16188 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 in its sign-off, 19/20 with the bench run `case=reset` (58f9d50); the three other survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; `signoff run --only bench,gatesim,coverage,mutants` on 58f9d50; top function run of 1d16188 |
 | Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane, top 8 chains on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
-| Hand-off | views of each level and variant | lane, closed: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order | `make lane-handoff` on the d7ef4ed lane |
-| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 108 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF OPEN, 29 checks pass: setup +0.063 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns, clocks, frozen, equiv, drc, lvs and ir among them; electrical open on one SRAM read output (68.06 fF, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
+| Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top not written | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO |
+| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 109 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.053 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns; electrical passes with one buffer at bank 1's `A_DOUT[3]` (68.06 fF before it, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off on 33a81f4, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
 | Kit update, top | as the lane | not run (the top is not closed on this RTL) | |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF OPEN, 29 checks pass, electrical open (770daab); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
 
 The design is not signed off: the top is not.
 
@@ -61,15 +61,14 @@ Closed:
 - The cause of the router's DRT-1010 faults in earlier ECOs: `extract_parasitics` rewrites the wire encoding of every routed net in its session, so the ECO extracts only in sessions that write no database (`runs/bcl_lane/route_eco_final.rst`).
 - Layer RC fitted to sign-off's extraction of both routed levels (`make layer-rc`, `runs/layer_rc.txt`); the global-route estimate of the 50 longest nets went from 0.74 to 1.03 of extracted on the lane and from 0.45 to 0.97 on the top.
 - Late kit update: the banned list is read from the installed Liberty (6 cells, none used at either level), the extraction rules and layer RC get +10% on Metal1 to Metal5 by script, and both levels have an ECO stage and an ECO sign-off configuration with a `[frozen]` table; the ECO check fails on its broken copy (`make eco-check-fails`).
-- Top, judged at global route (`runs/kinnow_bcl/closure.rst`): registered clock-gate enables, `test_mode` free in the flow's SDC and buffer trees on the three resets, a driver below each lane pin of nets into several lanes, scan-hop hold buffers, SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC.
+- Top, judged at global route (`runs/kinnow_bcl/closure.rst`): registered clock-gate enables, `test_mode` free in the flow's SDC and buffer trees on the three resets, scan-hop hold buffers, SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC, and each lane's own port registers (synthesis had merged 110 of them across the four lanes; the floorplan hook copies them back, 250 copies), which removed the nets into several lanes and the repeater cluster that stalled detailed routing.
 
 Open (each sign-off item is a row of `signoff/pending`):
 
-- Top: not routed to the end on this RTL. Detailed routing spends most of its time on one cluster of 46 `buf_16` repeaters that repair_design put at one x (about 1,500 um) on the lane configuration nets, because synthesis merges the four lanes' port registers; each pass stalls there for an hour or more on one thread, and the second pass after antenna repair stayed at 33 violations, so the run was stopped. Spreading the repeaters after global route cost 0.5 ns of setup on the divider beside them and was dropped (`runs/kinnow_bcl/closure.rst`). The top's rows in `signoff/pending` are those of the 6f8ca75 run.
+- Top: not routed to the end on this RTL. The earlier flow's detailed routing stalled on a cluster of 46 `buf_16` repeaters on the lane configuration nets, which synthesis's merged port registers had made; the present flow gives each lane its own registers, and its detailed route (`make top-route FLOW_VARIANT=t10`, eight threads) had not ended when these figures were written. The top's rows in `signoff/pending` are those of the 6f8ca75 run.
 - Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
 - Top lvs and levels: the lane is now signed off, so these follow the top's next run.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the kit-update ECO's estimates only.
-- Lane kit-update ECO: capacitance 68.06 fF at slow on `A_DOUT[3]` of bank 1 (64 fF limit), whose capture register legalisation put 123 um from the pin in the side channel; the ECO buffers no SRAM read output. Its lane `eco` hand-off views were not written.
 - Kit update of the top, the top's hand-off views and the release are not built.
 - R10 at slow (lane port registers span 0.60 ns in the 6f8ca75 flat timing); R12 passes by number only, since no bump or pad positions are given as sources.
 - Hold buffers and tie cells by chain order (lane 4,023 hold buffers and 5,326 tie cells in the 6f8ca75 run): not started.
