@@ -402,7 +402,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - ``bcl_lane/kit_eco.rst``
    * - Top, each lane with its own port registers (variant ``t10``)
      - kinnow_bcl
-     - Global route; detailed route started
+     - Detailed route: first pass 0 violations in 42 minutes; second pass (after 107 diodes) not ended
      - +0.097 (sign-off's SDC, global route)
      - 0
      - +0.120 at slow, +0.014 at fast (sign-off's SDC, global route)

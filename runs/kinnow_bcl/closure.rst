@@ -266,3 +266,32 @@ The variant ``t10`` was run from synthesis to global route (``make top-grt FLOW_
 
 The pictures ``closure_grt_strip_west.png`` and ``closure_grt_strip_east.png`` (``make top-grt-images FLOW_VARIANT=t10``) show the strip's congestion map after this change.
 In the west half the densest square now lies at about x 1,300 to 1,450 um, just west of the earlier cluster; which cells fill it was not read.
+
+Detailed routing of ``t10`` (``make top-route FLOW_VARIANT=t10``, eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``base``
+     - ``t10``
+   * - First: violations after iterations 0, 1, 2, 3
+     - 17,710; 6,559; 5,847; 569
+     - 15,517; 5,149; 4,928; 374
+   * - First: iterations 4 to 8
+     - 268 to 88, 2.5 to 17 minutes each
+     - 153 to 53, under a minute each (8th: 3 minutes)
+   * - First: end
+     - 0 after 13 iterations, about 2 hours
+     - 0 after 12 iterations, about 42 minutes
+   * - Antenna repair
+     - 59 violations
+     - 107 diodes inserted
+   * - Second: violations after iterations 0 to 3
+     - 6,003 at the start; 33 by the 8th, then a 66-minute 9th
+     - 3,869; 596; 423; 43
+   * - Second: end
+     - stopped
+     - not ended when this was written (4th iteration over 8 minutes at 43)
+
+The first pass's worst place after its 5th iteration (``5_route_drc.rpt-5.rpt``, 149 violations) was no longer the strip under lanes 1 and 2 but lane 3's pin group (x 2,950 to 3,000 um, y 300 to 350 um, 123 violations, shorts on lane 3's ``cl_data`` and ``ft_lifetime`` nets and two scan hops); it cleared in the 10th iteration.

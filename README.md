@@ -21,7 +21,7 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
 | Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
 | Top, routed | as the lane | Functional setup -1.266 ns at slow (36 clock-gate enables, RTL since changed), +1.519 typical, +1.962 fast; hold +0.057 slow, +0.037 typical, -0.008 fast (3); shift setup -10.0 ns and recovery -9.45 ns at slow on the `test_mode` reset bypass | top sign-off of 6f8ca75, `runs/kinnow_bcl/route.rst` |
-| Top, present flow | as above | Global route: 0 overflow; with sign-off's SDC and the flow's estimate, functional setup +0.097 ns and hold +0.120 ns at slow, hold +0.014 ns at fast, shift setup +1.110 ns and recovery +1.139 ns at slow; detailed routing not ended (see Open) | `make top-closure FLOW_VARIANT=t10` on the global route of e1d45be's flow, `runs/kinnow_bcl/closure.rst` |
+| Top, present flow | as above | Global route: 0 overflow; with sign-off's SDC and the flow's estimate, functional setup +0.097 ns and hold +0.120 ns at slow, hold +0.014 ns at fast, shift setup +1.110 ns and recovery +1.139 ns at slow; detailed routing: first pass 0 violations, second pass not ended (see Open) | `make top-closure FLOW_VARIANT=t10` on the global route of e1d45be's flow, `runs/kinnow_bcl/closure.rst` |
 | Hierarchy, flat | both netlists and parasitics together | Functional setup -1.266 ns (slow), hold -0.053 ns (fast, inside the lanes); across the lane boundary setup +1.571 ns, hold +0.005 ns | `make flat-timing` on the 6f8ca75 runs |
 | Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.293 ns at fast; 0.604 ns at slow, because the lane's own port registers span 0.60 ns | `make flat-timing` on the 6f8ca75 runs |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
@@ -65,7 +65,7 @@ Closed:
 
 Open (each sign-off item is a row of `signoff/pending`):
 
-- Top: not routed to the end on this RTL. The earlier flow's detailed routing stalled on a cluster of 46 `buf_16` repeaters on the lane configuration nets, which synthesis's merged port registers had made; the present flow gives each lane its own registers, and its detailed route (`make top-route FLOW_VARIANT=t10`, eight threads) had not ended when these figures were written. The top's rows in `signoff/pending` are those of the 6f8ca75 run.
+- Top: not routed to the end on this RTL. The earlier flow's detailed routing stalled on a cluster of 46 `buf_16` repeaters on the lane configuration nets, which synthesis's merged port registers had made; the present flow gives each lane its own registers, and its detailed route (`make top-route FLOW_VARIANT=t10`, eight threads) reached 0 violations in its first pass in 42 minutes (against about 2 hours), and after 107 antenna diodes its second pass was at 43 violations after three iterations when these figures were written; the run was not finished. The top's rows in `signoff/pending` are those of the 6f8ca75 run.
 - Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
 - Top lvs and levels: the lane is now signed off, so these follow the top's next run.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the kit-update ECO's estimates only.
