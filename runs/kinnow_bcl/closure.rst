@@ -292,6 +292,6 @@ Detailed routing of ``t10`` (``make top-route FLOW_VARIANT=t10``, eight threads)
      - 3,869; 596; 423; 43
    * - Second: end
      - stopped
-     - not ended when this was written (4th iteration over 8 minutes at 43)
+     - not ended when this was written (4th iteration over 14 minutes at 43, which is how the base run's stall began)
 
 The first pass's worst place after its 5th iteration (``5_route_drc.rpt-5.rpt``, 149 violations) was no longer the strip under lanes 1 and 2 but lane 3's pin group (x 2,950 to 3,000 um, y 300 to 350 um, 123 violations, shorts on lane 3's ``cl_data`` and ``ft_lifetime`` nets and two scan hops); it cleared in the 10th iteration.
