@@ -91,3 +91,5 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 # There, every scan input with less hold than this gets a buffer of its own: HOLD_SLACK_MARGIN and
 # the 0.09 ns that a scan hop lost between global-route parasitics and sign-off's extraction at fast
 export GRT_HOLD_MARGIN = 0.17
+# Before detailed routing: antenna repair on the global routes with a 30% margin
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
