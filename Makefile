@@ -228,7 +228,42 @@ lane-kit-eco-views:
 TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(ECO_VARIANT)
 .PHONY: top-kit-eco
 top-kit-eco: kit-update-files
-	$(call kit_eco,$(TOP) LANE_ABSTRACT_DIR=$(LANE_ECO_RESULTS) LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds,$(TOP_ECO_RESULTS),$(PROJECT_DIR)/flow/kinnow_bcl/pre_global_route_capacity.tcl)
+	$(call kit_eco,$(TOP) LANE_ABSTRACT_DIR=$(LANE_ECO_RESULTS) LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds LANE_FINAL_LEF=$(LANE_ECO_RESULTS)/bcl_lane.lef,$(TOP_ECO_RESULTS),$(PROJECT_DIR)/flow/kinnow_bcl/pre_global_route_capacity.tcl)
+
+# Top route ECO (flow variant base): the misses that extraction shows on the routed top are repaired
+# with the kit's own rules and the fitted layer RC (flow/kinnow_bcl/route_eco_repair.tcl), and only
+# the nets that a round touches are routed again (kit_eco_route.tcl); the flow's final report and
+# GDS follow. 6_1_fill.eco marks the present 6_1_fill.odb as the ECO's; a round whose database is
+# missing runs again, and so does every round after it.
+TOP_ECO_ROUNDS = 1 2 3
+TOP_BASE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/base
+# The ECO times the lanes by the final lane's views, as sign-off does
+TOP_ROUTE_ECO = $(TOP) NUM_CORES=$(TOP_ROUTE_CORES) LANE_ABSTRACT_DIR=$(WORK_HOME)/results/$(PLATFORM)/bcl_lane/base \
+  KIT_LAYER_RC=$(LAYER_RC_OUT) ECO_CLOCK_SLEW=0.17 ECO_LEAF_RADIUS=80 ECO_ELECTRICAL=0.9 ECO_LABEL="Top route ECO"
+.PHONY: top-route-eco
+top-route-eco:
+	R=$(TOP_BASE_RESULTS); \
+	if [ -f $$R/6_1_fill.eco ] && [ ! $$R/6_1_fill.odb -nt $$R/6_1_fill.eco ]; then \
+	  echo "6_1_fill.odb is the route ECO's; rounds whose database is missing run again"; \
+	else cp -p $$R/6_1_fill.odb $$R/6_eco_pre.odb && cp -p $$R/6_1_fill.sdc $$R/6_eco_pre.sdc && \
+	  rm -f $$R/6_eco_[0-9]* $$R/6_eco_pre_*.spef; fi; \
+	input=6_eco_pre; last=$(lastword $(TOP_ECO_ROUNDS)); redo=0; \
+	if [ ! -f $$R/6_eco_pre_slow.spef ]; then \
+	  $(TOP_ROUTE_ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_pre_extract \
+	    ECO_IN=6_eco_pre.odb ECO_SDC=6_eco_pre.sdc ECO_SPEF_STEM=6_eco_pre run || exit 1; fi; \
+	for round in $(TOP_ECO_ROUNDS); do \
+	  if [ $$redo = 0 ] && [ -f $$R/6_eco_$${round}.odb ] && [ $$round != $$last ]; then input=6_eco_$${round}; continue; fi; \
+	  redo=1; \
+	  $(TOP_ROUTE_ECO) ECO_ROUND=$$round RUN_SCRIPT=$(PROJECT_DIR)/flow/kinnow_bcl/route_eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_$${round}_repaired ECO_IN=$$input.odb ECO_SDC=6_eco_pre.sdc ECO_SPEF_STEM=$$input \
+	    ECO_OUT=6_eco_$${round}_repaired.odb run || exit 1; \
+	  $(TOP_ROUTE_ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_route.tcl RUN_LOG_NAME_STEM=6_eco_$${round} \
+	    ECO_IN=6_eco_$${round}_repaired.odb ECO_SDC=6_eco_pre.sdc \
+	    ECO_FILL=$$([ $$round = $$last ] && echo 1 || echo 0) ECO_OUT=6_eco_$${round}.odb run || exit 1; \
+	  input=6_eco_$${round}; \
+	done; \
+	cp $$R/$$input.odb $$R/6_1_fill.odb && cp $$R/6_eco_pre.sdc $$R/6_1_fill.sdc && touch $$R/6_1_fill.eco
+	$(TOP) do-6_report do-gds
 
 # Top level: flow/kinnow_bcl/top.mk may define its own top-* targets, which take precedence;
 # any other top-STAGE runs that ORFS stage on the top's configuration.
@@ -259,7 +294,7 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_item,lane flow to final views,$(MAKE) lane-abstract-cts lane-abstract lane-route-image)
 	$(call signoff_item,lane sign-off,$(call signoff_level,bcl_lane,$(SIGNOFF_LANE_JOBS)))
-	$(call signoff_item,top flow to GDS,$(MAKE) top-route top-final top-route-images)
+	$(call signoff_item,top flow to GDS,$(MAKE) top-route top-final top-route-eco top-route-images)
 	$(call signoff_item,top sign-off,$(call signoff_level,kinnow_bcl,$(SIGNOFF_TOP_JOBS)))
 	$(call signoff_item,lane kit-update ECO,$(MAKE) lane-kit-eco lane-kit-eco-views)
 	$(call signoff_item,lane ECO sign-off,$(call signoff_level,bcl_lane_eco,$(SIGNOFF_LANE_JOBS)))

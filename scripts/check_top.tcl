@@ -15,6 +15,10 @@ namespace eval ::top_check {
   # Kinnow-BCL partition hand-off sheet, Targets: 54% of the top's free area, signals up to Metal5
   # (Metal2 to Metal5 in the specification, section Floorplan)
   variable utilization_limit 54.0
+  # TOP_UTILIZATION_LIMIT may tighten it, never loosen it
+  if { [info exists ::env(TOP_UTILIZATION_LIMIT)] } {
+    set utilization_limit [expr { min($utilization_limit, $::env(TOP_UTILIZATION_LIMIT)) }]
+  }
   variable routing_layers {Metal2 Metal5}
   # Port sides: Kinnow-BCL specification, section Floorplan
   variable sides {
@@ -280,7 +284,7 @@ proc ::top_check::strip_free_area { plan } {
   return [expr { [dict get $plan width] * ([dict get $plan strip] - $outline::pin_edge_halo) - $memories }]
 }
 
-# The floorplan's measure: cells without buffers, over the strip's free area, at most 54%.
+# The floorplan's measure: cells without buffers, over the free area, at most 54%.
 # Buffers (synthesis, repair, tree, hold) are reported beside it.
 proc ::top_check::utilization { plan } {
   variable utilization_limit
@@ -312,20 +316,21 @@ proc ::top_check::utilization { plan } {
     set box [$row getBBox]
     set row_area [expr { $row_area + double([$box dx]) * [$box dy] / $dbu / $dbu }]
   }
+  # Free area as the hand-off sheet counts it: core less lanes, SRAMs and halos, the channels
+  # and margins beside the lanes included although they hold no rows
   set free [strip_free_area $plan]
-  set percent [expr { 100.0 * $logic / $free }]
-  result [expr { $percent <= $utilization_limit }] [format \
-    "utilization %.1f%% of the strip's free area %.0f um2 (at most %.0f%%): cells %.0f um2 without buffers, %.0f of them ties" \
-    $percent $free $utilization_limit $logic $ties]
-  set all [expr { $logic + $buffers + $diodes }]
-  say [format "INFO with %.0f um2 of buffers and %.0f um2 of antenna diodes %.1f%% of the strip's free area, %.1f%% of the rows (%.0f um2)" \
-    $buffers $diodes [expr { 100.0 * $all / $free }] [expr { 100.0 * $all / $row_area }] $row_area]
-  # The hand-off sheet's free area also counts the channels and margins beside the lanes
   set whole [expr { [dict get $plan width] * [dict get $plan height] \
     - 4 * [dict get $plan lane_width] * ([dict get $plan lane_height] + $outline::pin_edge_halo) \
     - ([dict get $plan width] * ([dict get $plan strip] - $outline::pin_edge_halo) - $free) }]
-  say [format "INFO cells without buffers %.1f%% of the whole free area (core less lanes, SRAMs and halos, %.0f um2)" \
-    [expr { 100.0 * $logic / $whole }] $whole]
+  set percent [expr { 100.0 * $logic / $whole }]
+  result [expr { $percent <= $utilization_limit }] [format \
+    "utilization %.1f%% of the free area %.0f um2 (at most %.0f%%): cells %.0f um2 without buffers, %.0f of them ties" \
+    $percent $whole $utilization_limit $logic $ties]
+  say [format "INFO cells without buffers %.1f%% of the strip's free area (rows' reach less halos, %.0f um2)" \
+    [expr { 100.0 * $logic / $free }] $free]
+  set all [expr { $logic + $buffers + $diodes }]
+  say [format "INFO with %.0f um2 of buffers and %.0f um2 of antenna diodes %.1f%% of the strip's free area, %.1f%% of the rows (%.0f um2)" \
+    $buffers $diodes [expr { 100.0 * $all / $free }] [expr { 100.0 * $all / $row_area }] $row_area]
 }
 
 # Ports by prefix on their edges and layers, the readout group at the centre of the south edge

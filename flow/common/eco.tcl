@@ -20,6 +20,8 @@ namespace eval ::route_eco {
   variable make_room 0
   # Buffer an SRAM read output over its limit (kit ECO only)
   variable buffer_macro_outputs 0
+  # Timing repair resizes within a cell's footprint only
+  variable match_footprint 1
 }
 
 # Extracted parasitics, one SPEF a corner, each read for its own corner
@@ -215,8 +217,9 @@ proc ::route_eco::repair { } {
   set_dont_use $::env(ECO_DONT_USE)
   # Slew, capacitance and fanout at the extracted loads: the flow skips repair at global route
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set footprint [expr { $::route_eco::match_footprint ? "-match_cell_footprint" : "" }]
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -repair_tns 100 -match_cell_footprint -verbose
+    -repair_tns 100 {*}$footprint -verbose
 }
 
 # Buffers that drive more loads than the kit's fanout limit (the tree builder left two clock buffers

@@ -93,3 +93,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export GRT_HOLD_MARGIN = 0.17
 # Before detailed routing: antenna repair on the global routes with a 30% margin
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
+
+# Final report: the lanes onto the final lane's LEF, which sign-off reads
+export LANE_FINAL_LEF ?= $(WORK_HOME)/results/$(PLATFORM)/bcl_lane/base/bcl_lane.lef
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_lane_view.tcl
