@@ -228,7 +228,8 @@ lane-kit-eco-views:
 TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(ECO_VARIANT)
 .PHONY: top-kit-eco
 top-kit-eco: kit-update-files
-	$(call kit_eco,$(TOP) LANE_ABSTRACT_DIR=$(LANE_ECO_RESULTS) LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds LANE_FINAL_LEF=$(LANE_ECO_RESULTS)/bcl_lane.lef,$(TOP_ECO_RESULTS),$(PROJECT_DIR)/flow/kinnow_bcl/pre_global_route_capacity.tcl)
+	$(call kit_eco,$(TOP) LANE_ABSTRACT_DIR=$(LANE_ECO_RESULTS) LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds LANE_FINAL_LEF=$(LANE_ECO_RESULTS)/bcl_lane.lef \
+	  ECO_CASE_ZERO="scan_en test_mode" ECO_SLOW_STAGES=1,$(TOP_ECO_RESULTS),$(PROJECT_DIR)/flow/kinnow_bcl/pre_global_route_capacity.tcl)
 
 # Top route ECO (flow variant base): the misses that extraction shows on the routed top are repaired
 # with the kit's own rules and the fitted layer RC (flow/kinnow_bcl/route_eco_repair.tcl), and only

@@ -77,7 +77,7 @@ Plan review
      - High
      - The top's tree drives each lane's clock pin early by the lane's insertion delay per corner, so boundary registers on both sides are within 0.3 ns.
      - Flat timing of both levels with the arrival spread of boundary registers and the hold-buffer count.
-     - Open at slow: flat timing of the routed levels (``make flat-timing``) puts the boundary registers within 0.293 ns at fast and 0.604 ns at slow, because the lane's own port registers span 0.60 ns at slow; across the boundary setup +1.571 ns and hold +0.005 ns; 2,727 hold buffers at the top and 4,023 in each lane, no delay cell
+     - Open: flat timing of the routed top of 4d8f63e with the signed-off lane (``make flat-timing``) puts the boundary registers within 0.334 ns at fast and 0.669 ns at slow, because the lane's own port registers span that much (the top's span at most 0.18 ns); in the functional mode across the boundary setup +1.918 ns at slow and hold +0.090 ns at fast; 2,637 hold buffers at the top and 4,566 in each lane, no delay cell
    * - R11
      - A 50 um band holds 24,800 um2 of capture registers, ties and hold cells in 31,400 um2 (79%) between two facing rows of 350 pins.
      - Medium

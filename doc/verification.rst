@@ -589,7 +589,7 @@ It writes ``top_check.txt`` into the top's flow report folder.
    * - Rows and cells
      - Rows only in the strip and clear of every macro halo; on a placed database every cell as well
    * - Utilization
-     - Cells without buffers and antenna diodes, tie cells included, at most 54% of the strip's free area, which is the strip less the SRAMs and their halos (hand-off sheet, Targets). The share of the whole free area (core less lanes, SRAMs and halos) and the figure with buffers are printed beside it
+     - Cells without buffers and antenna diodes, tie cells included, at most 54% of the free area as the hand-off sheet defines it: die core less lanes, SRAMs and halos, so the channels and margins beside the lanes count although they hold no rows (hand-off sheet, Targets). ``TOP_UTILIZATION_LIMIT`` may tighten the limit, never loosen it. The share of the strip's free area (the strip less the SRAMs and their halos, where all rows are) and the figure with buffers are printed beside it. Until 4d8f63e the limit applied to the strip's free area, which is stricter than the sheet's definition; by that measure the top is over the limit (see the runs below)
    * - Ports
      - Every signal port placed, ``rd_*`` and ``clk`` on the south edge on Metal2 with the group centred, AXI, reset and test ports on the west edge and ``call_*`` and ``link_clk`` on the east edge, both on Metal3 beside the strip (specification, Floorplan)
    * - Routing layers
@@ -623,6 +623,13 @@ The IR sum ran on a hand-made pair of sign-off folders (``report.json`` with an 
      - Exit 1. Every lane linked, no loaded net without parasitics. ``func`` slow: setup -1.266 ns (the top's clock-gate enables), hold +0.066 ns, across a lane boundary setup +1.571 ns and hold +0.193 ns, spread 0.604 ns in each lane (fail). ``func`` fast: hold -0.053 ns inside the lanes, boundary hold +0.005 ns, spread 0.293 ns (pass). ``shift`` slow: setup -9.984 ns through the reset bypass. Hold buffers 2,727 at the top and 4,023 in each lane, no delay cell
    * - Top check on the top's ``3_place.odb``
      - Exit 1. 69 checks pass. Utilization fails at 56.3% of the strip's free area (829,601 um2) with 467,143 um2 of cells, of which 20,067 um2 are tie cells, and 48.7% of the whole free area. The floorplan sizes the strip before the tie cells are added, most of them (2,171) on the ``RESET_B`` pins of scan flops without a reset
+
+   * - Flat timing, routed top of 4d8f63e (sign-off output of its run) with the signed-off lane of d7ef4ed, all four sessions (``make flat-timing``, 184,046 cells)
+     - Exit 1. Every lane linked, no loaded net without parasitics. ``func`` slow: setup +0.144 ns, hold +0.121 ns, across a lane boundary setup +1.918 ns and hold +0.427 ns, spread 0.669 ns in each lane (fail). ``func`` fast: hold +0.047 ns, boundary hold +0.090 ns, spread 0.334 ns (fail). ``shift`` slow: setup -2.110 ns, -808.5 ns in all, from ``rst_n`` to the lanes' registers' ``RESET_B`` (``u_bank_bus`` first), which the top's sign-off does not see because the lane's view has no path from its reset pin to its registers; ``shift`` fast passes. Hold buffers 2,637 at the top and 4,566 in each lane, no delay cell
+   * - Top check on the routed top of 4d8f63e (after the route ECO)
+     - Exit 0. Every check passes; utilization 47.5% of the sheet's free area (1,048,275 um2) with 497,989 um2 of cells, of which 22,368 um2 are tie cells; 56.5% of the strip's free area (880,782 um2), over 54% by that stricter measure. With ``TOP_UTILIZATION_LIMIT=40`` the same database fails (``FAIL utilization 47.5% of the free area 1048275 um2 (at most 40%)``, exit 1)
+   * - Top scan flush on the routed top of 4d8f63e (``make top-scan-flush``)
+     - Exit 0. Chains 4 to 7 shift 2,116, 2,116, 180 and 152 flops with the lanes' chains as models; the broken copy fails on chain 4
 
 Each check was seen to fail on a bad input.
 

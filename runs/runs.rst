@@ -420,5 +420,25 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 (sign-off)
      - 957.60 x 1,655.64
      - ``bcl_lane/kit_eco.rst``
+   * - Top, antenna repair with a margin before detailed routing (``t11``, renamed ``base``), sign-off on eb0d57f
+     - kinnow_bcl
+     - Final, SIGNOFF FAIL (26 passed; slack, electrical, clocks, lane LEF)
+     - -0.196 (sign-off, slow)
+     - -0.300 (sign-off)
+     - +0.006 (sign-off, worst of three corners)
+     - 0
+     - 0 after three passes, 1 h 18 min on eight threads; sign-off drc 0
+     - 3,931.20 x 1,965.60
+     - ``kinnow_bcl/route_eco.rst``
+   * - Top route ECO, three rounds on the routed top, sign-off on 4d8f63e
+     - kinnow_bcl
+     - Final, see the README
+     - +0.14 (ECO extraction, slow)
+     - 0
+     - +0.077 (ECO extraction, flow corners)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - ``kinnow_bcl/route_eco.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

@@ -24,6 +24,11 @@ if { [llength $banned] == 0 } {
 set ::clock_tree_built 1
 source $::env(SDC_FLOW_FILE)
 set_propagated_clock [all_clocks]
+# Ports held at 0 as in sign-off's functional mode (ECO_CASE_ZERO, top only): with scan_en free,
+# its tree into the scan enables is the worst path and stops timing repair
+if { [info exists ::env(ECO_CASE_ZERO)] && $::env(ECO_CASE_ZERO) != "" } {
+  set_case_analysis 0 [get_ports $::env(ECO_CASE_ZERO)]
+}
 route_eco::read_extracted [file rootname $::env(ECO_SPEF_STEM)]
 route_eco::slack "Kit ECO repair on $::env(ECO_IN) (updated rules)"
 
@@ -55,6 +60,11 @@ if { $::env(ECO_ROUND) == 1 } {
   route_eco::group_clock_leaves $::env(ECO_CLOCK_SLEW) $::env(ECO_LEAF_RADIUS) sg13g2_buf_8
 }
 route_eco::electrical_fix slow $::env(ECO_ELECTRICAL)
+# A slow edge on a near-critical path: a stronger cell or a buffer beside it (ECO_SLOW_STAGES, top
+# only; its route ECO found repair_timing's estimate 0.3 ns too kind on such nets)
+if { [info exists ::env(ECO_SLOW_STAGES)] && $::env(ECO_SLOW_STAGES) } {
+  route_eco::upsize_slow_stages 0.1 0.5
+}
 route_eco::repair
 route_eco::unlock_resized
 route_eco::settle_new
