@@ -440,5 +440,15 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 3,931.20 x 1,965.60
      - ``kinnow_bcl/route_eco.rst``
+   * - Top kit-update ECO (three rounds) on the top of 4d8f63e
+     - kinnow_bcl
+     - Final; ECO sign-off not run in full
+     - +0.055 (ECO extraction, slow, updated rules)
+     - 0
+     - +0.079 (ECO extraction, flow corners)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - ``kinnow_bcl/kit_eco.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

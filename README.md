@@ -11,7 +11,7 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 ## Targets and results
 
 The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6d, after `make lane-abstract` with route ECO rounds up to `final7`) gives SIGNOFF PASS with 29 checks passed.
-The top is not: its present flow (commit e1d45be, each lane with its own port registers) was run from synthesis to global route on the lane's views after its tree, and its detailed routing had not ended when these figures were written, so the top's sign-off figures below are still those of the recorded top run on commit 6f8ca75 (the RTL before the registered clock-gate enables), as are the flat timing and the IR sum.
+The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); the run of 4d8f63e, after the route ECO, had passed every check but drc and levels, which were still running, when these figures were written. Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
 | Target | Specification | Measured | Run |
@@ -20,30 +20,31 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.190 ns at slow, +1.745 typical, +2.562 fast; hold +0.121 slow, +0.093 typical, +0.032 fast; shift setup +25.04 ns at slow | lane sign-off of d7ef4ed, `runs/bcl_lane/route_eco_final.rst` |
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
 | Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
-| Top, routed | as the lane | Functional setup -1.266 ns at slow (36 clock-gate enables, RTL since changed), +1.519 typical, +1.962 fast; hold +0.057 slow, +0.037 typical, -0.008 fast (3); shift setup -10.0 ns and recovery -9.45 ns at slow on the `test_mode` reset bypass | top sign-off of 6f8ca75, `runs/kinnow_bcl/route.rst` |
-| Top, present flow | as above | Global route: 0 overflow; with sign-off's SDC and the flow's estimate, functional setup +0.097 ns and hold +0.120 ns at slow, hold +0.014 ns at fast, shift setup +1.110 ns and recovery +1.139 ns at slow; detailed routing: first pass 0 violations, second pass not ended (see Open) | `make top-closure FLOW_VARIANT=t10` on the global route of e1d45be's flow, `runs/kinnow_bcl/closure.rst` |
-| Hierarchy, flat | both netlists and parasitics together | Functional setup -1.266 ns (slow), hold -0.053 ns (fast, inside the lanes); across the lane boundary setup +1.571 ns, hold +0.005 ns | `make flat-timing` on the 6f8ca75 runs |
-| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.293 ns at fast; 0.604 ns at slow, because the lane's own port registers span 0.60 ns | `make flat-timing` on the 6f8ca75 runs |
+| Top, routed | as the lane | Functional setup +0.144 ns at slow, +1.448 typical, +1.923 fast; hold +0.203 slow, +0.146 typical, +0.073 fast; shift setup +0.570 ns at slow; electrical and clocks pass (drc and levels still running) | top sign-off of 4d8f63e, `runs/kinnow_bcl/route_eco.rst` |
+| Top, before the route ECO | as above | Functional setup -0.196 ns at slow (8 endpoints in the update engine), 2 port registers at 306.4 and 305.3 fF (300 fF limit), one clock pin at 172.42 ps at typical (150 ps limit); hold +0.006 ns worst; drc 0 markers (8,085 s), lvs pass | top sign-off of eb0d57f, `runs/kinnow_bcl/route_eco.rst` |
+| Detailed routing, top | 0 violations | 0 after three passes (93 and 3 antenna diodes between them), 1 h 18 min on eight threads; antenna repair with a 30% margin on the global routes first | `make top-route` on 97ad04c's flow, `runs/kinnow_bcl/route_eco.rst` |
+| Hierarchy, flat | both netlists and parasitics together | Functional setup +0.144 ns (slow), hold +0.047 ns (fast); across the lane boundary setup +1.918 ns, hold +0.090 ns. Shift mode at slow: setup -2.110 ns from `rst_n` to the lanes' registers' `RESET_B`, which neither level's sign-off times (see Open) | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane |
+| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.334 ns at fast, 0.669 ns at slow: the lane's own port registers span that much, the top's at most 0.18 ns | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
 | Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | `runs/bcl_lane/route_eco_final.rst`, `runs/kinnow_bcl/closure.rst` |
 | Sustained rate | 9,000 frames/s over 8,192 wells | 14,361 frames/s (8,192 cycles per frame) | top bench run `workload` |
 | Lane cells | 17,000 estimate, 34,000 ceiling | 22,740 synthesised (NUM_MULT = 3); 644,936 um2 of cells final | lane sign-off of d7ef4ed |
-| Top's own cells | 12,000 estimate, 24,000 ceiling | 26,014 synthesised with scan twins; 35,700 final | `runs/kinnow_bcl/route.rst` |
-| Whole block | about 80,000 cells, 19 SRAMs | 179,611 cells in the flat hierarchy (6f8ca75 runs); 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` |
-| Outline | 2:1, long edge south; lane at most 1,650,000 um2, top at most 7,850,000 um2 | 3,908.64 x 1,954.26 um (7,638,441 um2); lane 957.60 x 1,655.64 um (1,585,440 um2) | both sign-off runs (goals) |
+| Top's own cells | 12,000 estimate, 24,000 ceiling | 25,942 synthesised with scan twins; 37,335 final (991 antenna diodes, 7,521 repair buffers, 1,157 clock buffers) | top sign-off of 4d8f63e; the flow's final report |
+| Whole block | about 80,000 cells, 19 SRAMs | 184,046 cells in the flat hierarchy; 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` on the 4d8f63e top |
+| Outline | 2:1, long edge south; lane at most 1,650,000 um2, top at most 7,850,000 um2 | 3,931.20 x 1,965.60 um (7,727,167 um2); lane 957.60 x 1,655.64 um (1,585,440 um2) | both sign-off runs (goals) |
 | Lane utilization | 52% of free area at the start | 55.4% placed | `runs/bcl_lane/place.rst` |
-| Top utilization | 54% of free area at the start | 56.4% of the free area final (flow count) | `runs/kinnow_bcl/route.rst` |
+| Top utilization | 54% of free area at the start | 47.5% of the free area (core less lanes, SRAMs and halos) with the final cells; 56.5% of the strip's free area, where all rows are | `make top-check` on the 4d8f63e top |
 | Static IR drop | 3% per rail (lane 2%) | lane 0.19% (2.24 mV); top 0.133% (1.59 mV); sum at each lane's pins 0.183%, the top's share 0.00 mV because its drop is taken with every TopMetal2 strap as a source | lane sign-off of d7ef4ed, top sign-off of 6f8ca75, `make ir-sum` on the 6f8ca75 runs |
 | Power | on the workload | lane 56.21 mW at typical on the bench run `case=fit` | lane sign-off of d7ef4ed |
 | Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | lane sign-off; top function run of 1d16188 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 in its sign-off, 19/20 with the bench run `case=reset` (58f9d50); the three other survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; `signoff run --only bench,gatesim,coverage,mutants` on 58f9d50; top function run of 1d16188 |
-| Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane, top 8 chains on the 6f8ca75 netlists; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
-| Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top not written | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO |
+| Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane; top chains 4 to 7 (2,116, 2,116, 180 and 152 flops) on the 4d8f63e top with the lanes' chains; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
+| Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top, closed: the same views but the pin order | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO, `make top-handoff` on the 4d8f63e top |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 109 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.053 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns; electrical passes with one buffer at bank 1's `A_DOUT[3]` (68.06 fF before it, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off on 33a81f4, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
-| Kit update, top | as the lane | not run (the top is not closed on this RTL) | |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF FAIL in its recorded run of 6f8ca75 | `runs/signoff.csv`, `signoff/pending` |
+| Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO, +0.055 ns after (the ECO's extraction, slow); ECO sign-off not run in full | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top (`runs/kinnow_bcl/kit_eco.rst`) |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF FAIL in its recorded run of eb0d57f (26 passed), run of 4d8f63e not ended; top ECO not run | `runs/signoff.csv`, `signoff/pending` |
 
-The design is not signed off: the top is not.
+The design is not signed off: the top's sign-off run of the routed and repaired top had not ended, and the top's kit-update ECO has no sign-off run.
 
 ## RTL freeze
 
@@ -62,16 +63,20 @@ Closed:
 - Layer RC fitted to sign-off's extraction of both routed levels (`make layer-rc`, `runs/layer_rc.txt`); the global-route estimate of the 50 longest nets went from 0.74 to 1.03 of extracted on the lane and from 0.45 to 0.97 on the top.
 - Late kit update: the banned list is read from the installed Liberty (6 cells, none used at either level), the extraction rules and layer RC get +10% on Metal1 to Metal5 by script, and both levels have an ECO stage and an ECO sign-off configuration with a `[frozen]` table; the ECO check fails on its broken copy (`make eco-check-fails`).
 - Top, judged at global route (`runs/kinnow_bcl/closure.rst`): registered clock-gate enables, `test_mode` free in the flow's SDC and buffer trees on the three resets, scan-hop hold buffers, SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC, and each lane's own port registers (synthesis had merged 110 of them across the four lanes; the floorplan hook copies them back, 250 copies), which removed the nets into several lanes and the repeater cluster that stalled detailed routing.
+- Top routed to the end (`runs/kinnow_bcl/route_eco.rst`): antenna repair with a 30% margin on the global routes before detailed routing; 0 router violations and 0 antenna violations after three passes. Its first sign-off (eb0d57f) passed drc (0 markers of 862 rules, 8,085 s), lvs, levels and ir.
+- Top route ECO (`make top-route-eco`): three rounds on the routed top with the kit's rules; its extraction matched sign-off's worst setup (-0.196 ns); a buffer beside each `o21ai_1` with a slow edge on a near-critical path took functional setup to +0.14 ns in the ECO's extraction, and the two capacitance pins and the slow clock pin were mended. The final report puts the lanes on the final lane LEF, which sign-off compares.
+- Top hand-off views of the closed top (`make top-handoff`).
 
 Open (each sign-off item is a row of `signoff/pending`):
 
-- Top: not routed to the end on this RTL. The earlier flow's detailed routing stalled on a cluster of 46 `buf_16` repeaters on the lane configuration nets, which synthesis's merged port registers had made; the present flow gives each lane its own registers, and its detailed route (`make top-route FLOW_VARIANT=t10`, eight threads) reached 0 violations in its first pass in 42 minutes (against about 2 hours), and after 107 antenna diodes its second pass was at 43 violations after three iterations when these figures were written; the run was not finished. The top's rows in `signoff/pending` are those of the 6f8ca75 run.
-- Top drc: never run to the end. The 6f8ca75 run's decks took up to 14.9 GB each (back end 2,775 s, front end 2,934 s); one was killed for memory at -j 12 beside other runs.
-- Top lvs and levels: the lane is now signed off, so these follow the top's next run.
-- The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the kit-update ECO's estimates only.
-- Kit update of the top, the top's hand-off views and the release are not built.
-- R10 at slow (lane port registers span 0.60 ns in the 6f8ca75 flat timing); R12 passes by number only, since no bump or pad positions are given as sources.
-- Hold buffers and tie cells by chain order (lane 4,023 hold buffers and 5,326 tie cells in the 6f8ca75 run): not started.
+- Top sign-off of 4d8f63e: drc and levels had not ended when these figures were written (the drc of the run before took 8,085 s), so the top is not yet signed off.
+- R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Closing it needs the lane's tree to balance its port registers, a change to the signed-off lane.
+- Flat timing in the shift mode at slow: setup -2.110 ns (-808.5 ns in all) from `rst_n` through the reset bypasses into the lanes' registers' `RESET_B`. The lane's Liberty view has no path from its reset pin to its registers, so neither level's sign-off times it.
+- Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off has not run, so the kit update of the top is not signed off. Release 1.0 is not built.
+- Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
+- The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
+- R12 passes by number only, since no bump or pad positions are given as sources.
+- Hold buffers and tie cells by chain order (lane 4,566 hold buffers, top 2,637): not started.
 
 ## Layout of the repository
 
