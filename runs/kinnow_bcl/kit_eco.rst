@@ -46,3 +46,5 @@ Not run
 -------
 
 The top's ECO sign-off (``signoff run signoff/kinnow_bcl_eco.toml``) has not run in full, so the kit update of the top is not signed off.
+A partial run, ``signoff run signoff/kinnow_bcl_eco.toml --only lock,design,placement,antenna,parasitics,electrical,slack,corners,clocks,macros,frozen,grid -j 4`` on 263a0f1 (its own output folder), gave SIGNOFF PARTIAL with those 12 checks passed: with the updated rules functional setup +0.055 ns at slow, +1.390 typical, +1.888 fast; hold +0.221 slow, +0.152 typical, +0.076 fast; shift setup +0.349 ns at slow; electrical, clocks and the ``[frozen]`` table pass.
+drc, lvs, the benches, equivalence, ir and levels were not run on the ECO'd top.

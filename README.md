@@ -41,8 +41,8 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane; top chains 4 to 7 (2,116, 2,116, 180 and 152 flops) on the 4d8f63e top with the lanes' chains; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
 | Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top, closed: the same views but the pin order | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO, `make top-handoff` on the 4d8f63e top |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 109 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.053 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns; electrical passes with one buffer at bank 1's `A_DOUT[3]` (68.06 fF before it, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off on 33a81f4, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
-| Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO, +0.055 ns after (the ECO's extraction, slow); ECO sign-off not run in full | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top (`runs/kinnow_bcl/kit_eco.rst`) |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF FAIL in its recorded run of eb0d57f (26 passed), run of 4d8f63e not ended; top ECO not run | `runs/signoff.csv`, `signoff/pending` |
+| Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO (the ECO's extraction). ECO sign-off, partial (12 checks, no drc, lvs or benches): SIGNOFF PARTIAL, all 12 pass; setup +0.055 ns at slow, hold +0.076 ns at fast, electrical, clocks and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top, `signoff run signoff/kinnow_bcl_eco.toml --only ...` on 263a0f1 (`runs/kinnow_bcl/kit_eco.rst`) |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF FAIL in its recorded run of eb0d57f (26 passed), run of 4d8f63e not ended; top ECO partial run only (12 checks pass) | `runs/signoff.csv`, `signoff/pending` |
 
 The design is not signed off: the top's sign-off run of the routed and repaired top had not ended, and the top's kit-update ECO has no sign-off run.
 
@@ -72,7 +72,7 @@ Open (each sign-off item is a row of `signoff/pending`):
 - Top sign-off of 4d8f63e: drc and levels had not ended when these figures were written (the drc of the run before took 8,085 s), so the top is not yet signed off.
 - R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Closing it needs the lane's tree to balance its port registers, a change to the signed-off lane.
 - Flat timing in the shift mode at slow: setup -2.110 ns (-808.5 ns in all) from `rst_n` through the reset bypasses into the lanes' registers' `RESET_B`. The lane's Liberty view has no path from its reset pin to its registers, so neither level's sign-off times it.
-- Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off has not run, so the kit update of the top is not signed off. Release 1.0 is not built.
+- Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
 - R12 passes by number only, since no bump or pad positions are given as sources.
