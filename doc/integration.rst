@@ -252,18 +252,18 @@ The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane a
      - Lane sign-off of commit d7ef4ed (README, Targets and results)
    * - Top, at the lanes' supply pins
      - 1%
-     - 0.00 mV
-     - ``make ir-sum`` on the sign-off runs of commit 6f8ca75
+     - 0.053% (0.64 mV VDD, 0.63 mV VSS)
+     - ``make ir-sum`` on the sign-off runs of commits d7ef4ed (lane) and 4d8f63e (top)
    * - Top, its own cells
      - 3%
-     - 0.133% (1.59 mV)
-     - Top sign-off of commit 6f8ca75 (``runs/kinnow_bcl/route.rst``)
+     - 0.098% (1.18 mV)
+     - Top sign-off of commit 4d8f63e (``runs/kinnow_bcl/route_eco.rst``)
    * - Sum at each lane's pins
      - 3%
-     - 0.183%
-     - ``make ir-sum`` on the sign-off runs of commit 6f8ca75
+     - 0.240%
+     - ``make ir-sum`` on the same runs
 
-The top's share reads zero because sign-off feeds the top's grid at every TopMetal2 strap.
+Sign-off feeds the top's grid at every TopMetal2 strap, so the top's share is small.
 It becomes a real figure once the bump or pad positions are given as sources, and until then R12 passes by number only.
 
 What was checked
@@ -271,12 +271,12 @@ What was checked
 
 * The lane of commit d7ef4ed passes sign-off (SIGNOFF PASS, 29 checks, README, Targets and results).
   Its kit-update ECO on that lane passes sign-off too (SIGNOFF PASS, 30 checks, commit 33a81f4); one SRAM read output over its capacitance limit with the updated rules got a buffer.
-* The top was routed and signed off only on the RTL of commit 6f8ca75 (SIGNOFF FAIL, 23 checks pass, ``runs/kinnow_bcl/route.rst``).
-  The present RTL's top was judged at global route only (``runs/kinnow_bcl/closure.rst``), and its drc has never run to the end.
-* Flat timing of both levels, the IR sum and the scan flush ran on the routed levels of commit 6f8ca75 (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks").
+* The top of commit 4d8f63e, routed and repaired by its route ECO, passes sign-off (SIGNOFF PASS, 30 checks, ``runs/kinnow_bcl/route_eco.rst``) on the lane of commit d7ef4ed.
+  Its kit-update ECO ran (``runs/kinnow_bcl/kit_eco.rst``) and passed 12 checks of a partial sign-off run; drc, lvs, benches, equivalence, ir and levels were not run on it.
+* Flat timing of both levels, the IR sum and the scan flush ran on the top of commit 4d8f63e and the lane of commit d7ef4ed (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks"). Flat timing fails on R10 (0.669 ns at slow) and on the shift-mode reset path into the lanes (-2.110 ns at slow).
 * The hand-off targets were tried on the rebuilt lane's placed database (``HANDOFF_STAGE=3_place``): the LEF, a Liberty view at each corner with its own clock-to-output, the netlist, both SDC files and the pin order, checked against the database, were written.
   A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target.
   The SPEF, and the Liberty timed on it, ran end to end only on a copy of the placed lane with 200 hand-drawn Metal1 wires. In that trial run of ``make lane-handoff`` the three corners came out at 1.12, 1.0 and 0.88 times the nominal capacitance, and the ``eco`` copy at 1.10 times ``base``.
 * ``make lane-handoff`` ran on the signed-off lane (commit d7ef4ed) and wrote every lane view: GDS, LEF, a Liberty view and a SPEF at each corner (the Liberty views differ by corner, for example 1.243, 0.815 and 0.581 ns in the first delay table at slow, typical and fast), the netlist, both SDC files and the pin order.
 * ``make lane-handoff FLOW_VARIANT=eco`` wrote the same views of the lane's kit-update ECO (commit 6ad94c2's ECO), its SPEF from the updated rules.
-* Not run yet: the top's hand-off in any form, since no final top database of the present RTL exists. Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.
+* ``make top-handoff`` wrote the closed top's views (commit 4d8f63e's top): GDS, LEF, a Liberty view and a SPEF at each corner, the netlist and both SDC files. The top's ECO views were not written. Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

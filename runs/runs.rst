@@ -432,10 +432,10 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - ``kinnow_bcl/route_eco.rst``
    * - Top route ECO, three rounds on the routed top, sign-off on 4d8f63e
      - kinnow_bcl
-     - Final, see the README
-     - +0.14 (ECO extraction, slow)
+     - Final, SIGNOFF PASS (30 checks)
+     - +0.144 (sign-off, slow)
      - 0
-     - +0.077 (ECO extraction, flow corners)
+     - +0.073 (sign-off, worst of three corners)
      - 0
      - 0
      - 3,931.20 x 1,965.60

@@ -25,16 +25,16 @@ bcl_lane_eco,timed_endpoints,20278
 bcl_lane_eco,wire_length_um,1.79206e+06
 kinnow_bcl,bench_cycles,8192
 kinnow_bcl,bench_frames_per_s,14361.2
-kinnow_bcl,cell_area_um2,626866
+kinnow_bcl,cell_area_um2,629379
 kinnow_bcl,core_area_um2,7.72717e+06
 kinnow_bcl,die_area_um2,7.72717e+06
 kinnow_bcl,excepted_endpoints,4301
 kinnow_bcl,exceptions,14
-kinnow_bcl,hold_slack_ns,0.00573
+kinnow_bcl,hold_slack_ns,0.073006
 kinnow_bcl,max_delays_ns,8.5
 kinnow_bcl,period_ns,8.5
-kinnow_bcl,power_mw,265.333
-kinnow_bcl,setup_slack_ns,-0.196248
+kinnow_bcl,power_mw,265.357
+kinnow_bcl,setup_slack_ns,0.144118
 kinnow_bcl,synth_cells,25942
 kinnow_bcl,timed_endpoints,23937
-kinnow_bcl,wire_length_um,2.69881e+06
+kinnow_bcl,wire_length_um,2.71041e+06

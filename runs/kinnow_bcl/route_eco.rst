@@ -101,4 +101,45 @@ The ECO's own extraction gave -0.196 ns on the same path as sign-off.
 The estimate of a repaired net (placement and the fitted layer RC) was up to 0.3 ns better than its extraction after routing, because repair_timing's own buffering of the long ``o21ai_1`` net failed (RSZ-0075) and its resizes changed nets whose estimate left out the 353 um detour; the buffer beside the driver is what held once routed.
 Round 3 is set apart in the script (from round 3: cross-footprint sizing, margin 0.1 ns, slow-stage buffers), so that ``make top-route-eco`` from a clean build runs the same three rounds.
 
+Sign-off of the repaired top
+----------------------------
+
+``signoff run signoff/kinnow_bcl.toml --record -j 6`` on 4d8f63e: SIGNOFF PASS, 30 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eb0d57f (before the ECO)
+     - 4d8f63e (after)
+   * - Functional setup, slow / typical / fast
+     - -0.196 ns / pass / pass
+     - +0.144 / +1.448 / +1.923 ns
+   * - Hold, slow / typical / fast
+     - worst +0.006 ns
+     - +0.203 / +0.146 / +0.073 ns
+   * - Shift setup, slow
+     - pass
+     - +0.570 ns
+   * - Capacitance over the limit
+     - 2 pins
+     - 0
+   * - Clock slew over 150 ps at typical
+     - 1 pin
+     - 0
+   * - Lane LEF
+     - 6 differences
+     - 0
+   * - drc, lvs
+     - pass (8,085 s)
+     - pass (9,696 s)
+   * - IR drop, VDD / VSS
+     - 0.098% / 0.079%
+     - 0.098% / 0.079%
+   * - Cell area, wire length
+     - 
+     - 629,380 um2, 2,710,400 um
+
+The ``maximum`` rule deck reports four Metal4 area markers (M4.d, 0.2 x 0.57 um) 2.79 um inside each lane above its pin ``lc_data[4]``, in both runs. Sign-off leaves them out as inside the lane's black box, and the lane's own sign-off has no such marker; the shape was not traced further.
+
 The final report then puts the four lanes on the final lane LEF (``flow/kinnow_bcl/final_lane_view.tcl``, ``LANE_FINAL_LEF``); pins are the same, and only the obstructions' extent changes. The merged GDS holds the final lane's layout either way.

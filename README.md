@@ -11,7 +11,7 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 ## Targets and results
 
 The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6d, after `make lane-abstract` with route ECO rounds up to `final7`) gives SIGNOFF PASS with 29 checks passed.
-The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); the run of 4d8f63e, after the route ECO, had passed every check but drc and levels, which were still running, when these figures were written. Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
+The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
 | Target | Specification | Measured | Run |
@@ -20,7 +20,7 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.190 ns at slow, +1.745 typical, +2.562 fast; hold +0.121 slow, +0.093 typical, +0.032 fast; shift setup +25.04 ns at slow | lane sign-off of d7ef4ed, `runs/bcl_lane/route_eco_final.rst` |
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
 | Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
-| Top, routed | as the lane | Functional setup +0.144 ns at slow, +1.448 typical, +1.923 fast; hold +0.203 slow, +0.146 typical, +0.073 fast; shift setup +0.570 ns at slow; electrical and clocks pass (drc and levels still running) | top sign-off of 4d8f63e, `runs/kinnow_bcl/route_eco.rst` |
+| Top, routed | as the lane | Functional setup +0.144 ns at slow, +1.448 typical, +1.923 fast; hold +0.203 slow, +0.146 typical, +0.073 fast; shift setup +0.570 ns at slow; electrical, clocks, drc (0 markers of 862 rules), lvs and levels pass | top sign-off of 4d8f63e, `runs/kinnow_bcl/route_eco.rst` |
 | Top, before the route ECO | as above | Functional setup -0.196 ns at slow (8 endpoints in the update engine), 2 port registers at 306.4 and 305.3 fF (300 fF limit), one clock pin at 172.42 ps at typical (150 ps limit); hold +0.006 ns worst; drc 0 markers (8,085 s), lvs pass | top sign-off of eb0d57f, `runs/kinnow_bcl/route_eco.rst` |
 | Detailed routing, top | 0 violations | 0 after three passes (93 and 3 antenna diodes between them), 1 h 18 min on eight threads; antenna repair with a 30% margin on the global routes first | `make top-route` on 97ad04c's flow, `runs/kinnow_bcl/route_eco.rst` |
 | Hierarchy, flat | both netlists and parasitics together | Functional setup +0.144 ns (slow), hold +0.047 ns (fast); across the lane boundary setup +1.918 ns, hold +0.090 ns. Shift mode at slow: setup -2.110 ns from `rst_n` to the lanes' registers' `RESET_B`, which neither level's sign-off times (see Open) | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane |
@@ -34,17 +34,17 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Outline | 2:1, long edge south; lane at most 1,650,000 um2, top at most 7,850,000 um2 | 3,931.20 x 1,965.60 um (7,727,167 um2); lane 957.60 x 1,655.64 um (1,585,440 um2) | both sign-off runs (goals) |
 | Lane utilization | 52% of free area at the start | 55.4% placed | `runs/bcl_lane/place.rst` |
 | Top utilization | 54% of free area at the start | 47.5% of the free area (core less lanes, SRAMs and halos) with the final cells; 56.5% of the strip's free area, where all rows are | `make top-check` on the 4d8f63e top |
-| Static IR drop | 3% per rail (lane 2%) | lane 0.19% (2.24 mV); top 0.133% (1.59 mV); sum at each lane's pins 0.183%, the top's share 0.00 mV because its drop is taken with every TopMetal2 strap as a source | lane sign-off of d7ef4ed, top sign-off of 6f8ca75, `make ir-sum` on the 6f8ca75 runs |
-| Power | on the workload | lane 56.21 mW at typical on the bench run `case=fit` | lane sign-off of d7ef4ed |
+| Static IR drop | 3% per rail (lane 2%) | lane 0.19% (2.24 mV); top 0.098% (1.18 mV); sum at each lane's pins 0.240% (top 0.64 mV, lane 2.24 mV), with every TopMetal2 strap of the top as a source | lane sign-off of d7ef4ed, top sign-off of 4d8f63e, `make ir-sum` on those runs |
+| Power | on the workload | lane 56.21 mW at typical on the bench run `case=fit`; whole block 265.4 mW at typical on `case=workload` | lane sign-off of d7ef4ed, top sign-off of 4d8f63e |
 | Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | lane sign-off; top function run of 1d16188 |
 | Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 in its sign-off, 19/20 with the bench run `case=reset` (58f9d50); the three other survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; `signoff run --only bench,gatesim,coverage,mutants` on 58f9d50; top function run of 1d16188 |
 | Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane; top chains 4 to 7 (2,116, 2,116, 180 and 152 flops) on the 4d8f63e top with the lanes' chains; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
 | Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top, closed: the same views but the pin order | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO, `make top-handoff` on the 4d8f63e top |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 109 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.053 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns; electrical passes with one buffer at bank 1's `A_DOUT[3]` (68.06 fF before it, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off on 33a81f4, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
 | Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO (the ECO's extraction). ECO sign-off, partial (12 checks, no drc, lvs or benches): SIGNOFF PARTIAL, all 12 pass; setup +0.055 ns at slow, hold +0.076 ns at fast, electrical, clocks and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top, `signoff run signoff/kinnow_bcl_eco.toml --only ...` on 263a0f1 (`runs/kinnow_bcl/kit_eco.rst`) |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF FAIL in its recorded run of eb0d57f (26 passed), run of 4d8f63e not ended; top ECO partial run only (12 checks pass) | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass) | `runs/signoff.csv`, `signoff/pending` |
 
-The design is not signed off: the top's sign-off run of the routed and repaired top had not ended, and the top's kit-update ECO has no sign-off run.
+Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e). The top's kit-update ECO is not: it has only a partial sign-off run. Release 1.0 is not built.
 
 ## RTL freeze
 
@@ -65,11 +65,11 @@ Closed:
 - Top, judged at global route (`runs/kinnow_bcl/closure.rst`): registered clock-gate enables, `test_mode` free in the flow's SDC and buffer trees on the three resets, scan-hop hold buffers, SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC, and each lane's own port registers (synthesis had merged 110 of them across the four lanes; the floorplan hook copies them back, 250 copies), which removed the nets into several lanes and the repeater cluster that stalled detailed routing.
 - Top routed to the end (`runs/kinnow_bcl/route_eco.rst`): antenna repair with a 30% margin on the global routes before detailed routing; 0 router violations and 0 antenna violations after three passes. Its first sign-off (eb0d57f) passed drc (0 markers of 862 rules, 8,085 s), lvs, levels and ir.
 - Top route ECO (`make top-route-eco`): three rounds on the routed top with the kit's rules; its extraction matched sign-off's worst setup (-0.196 ns); a buffer beside each `o21ai_1` with a slow edge on a near-critical path took functional setup to +0.14 ns in the ECO's extraction, and the two capacitance pins and the slow clock pin were mended. The final report puts the lanes on the final lane LEF, which sign-off compares.
+- Top: SIGNOFF PASS, 30 checks, recorded run on 4d8f63e (`runs/signoff.csv`).
 - Top hand-off views of the closed top (`make top-handoff`).
 
-Open (each sign-off item is a row of `signoff/pending`):
+Open (`signoff/pending` has no row: both closed levels pass):
 
-- Top sign-off of 4d8f63e: drc and levels had not ended when these figures were written (the drc of the run before took 8,085 s), so the top is not yet signed off.
 - R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Closing it needs the lane's tree to balance its port registers, a change to the signed-off lane.
 - Flat timing in the shift mode at slow: setup -2.110 ns (-808.5 ns in all) from `rst_n` through the reset bypasses into the lanes' registers' `RESET_B`. The lane's Liberty view has no path from its reset pin to its registers, so neither level's sign-off times it.
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. Release 1.0 is not built.
@@ -111,6 +111,7 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `make lane-final-noeco` | The routed lane without the ECO, finished in the flow variant `noeco` (a study) |
 | `make lane-abstract`, `make lane-abstract-cts`, `make lane-route-image` | The lane's LEF and one Liberty view a corner, from the final lane or from the lane after its tree; the final lane's picture |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the lane's views after its tree, `make lane-abstract-cts`), and the final lane's GDS; detailed routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
+| `make top-route-eco` | The top's route ECO on the routed top: three rounds of repair with the kit's rules and incremental routing, then the final report and GDS |
 | `make signoff` | Every result from committed files, in order: the lane to its views and its recorded sign-off, the top to GDS and its recorded sign-off (alone on the machine), both kit-update ECOs with their sign-off and checks, then the project's checks; prints one verdict an item (`build/signoff_summary.txt`) |
 | `make kit-update-files`, `make lane-kit-eco`, `make top-kit-eco` | The late kit update: banned list, changed extraction rules and layer RC into `build/kit_update`, and each level's ECO in the flow variant `eco` |
 | `make lane-eco-check`, `make top-eco-check`, `make eco-check-fails` | The ECO targets that sign-off does not measure (ban, placement kept, SRAMs, pins, outline), and the check's run on a broken copy |
