@@ -55,9 +55,11 @@ set_output_delay {*}$link_outside -min 0.0 $link_outputs
 # Reset: rst_n is asynchronous to every clock, and test_mode passes it straight to the registers.
 # A test program must hold it inactive through every shift, because an asserted reset clears the
 # chains, and may change it only while the clocks are stopped; so it has no removal or hold check
-# against a shift edge. Its release to every register is bounded to one core period, as in the
-# functional mode, counted from the port.
-set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+# against a shift edge. Its release to every register, the lanes' included, is bounded to one core
+# period counted from the port. The launch is the clock's edge at the port, not the mean register
+# arrival: -ignore_clock_latency drops the capture side's latency, and a launch at the mean arrival
+# would charge the tree's 4.5 ns (slow) against the bound once more.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
