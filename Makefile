@@ -275,44 +275,96 @@ TOP = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG)
 top-%:
 	$(TOP) $*
 
-# Sign-off from committed files, in order: the lane's views after its tree, the lane to its final
-# views (route ECO included) and picture, the lane's sign-off, the top to GDS (built on the views
-# after the lane's tree, with the final lane's GDS) and its pictures, the top's sign-off
-# with nothing else running (its DRC decks take over 10 GB each), then the project's own checks.
-# A check that fails does not stop the later ones; each item's verdict goes to SIGNOFF_SUMMARY,
-# which is printed at the end, and the target fails if any item failed.
+# Sign-off from committed files: every level to its views and GDS, the recorded sign-off of each
+# level and of each kit-update ECO, the ECO checks and the project's own checks, one item each.
+# An item writes its verdict and the commit to build/signoff/items/ITEM; an item that passed on
+# this commit is not run again, so a run that was cut off resumes at its first unfinished item.
+# A failed item does not stop the others; its dependants run and fail on what is missing.
+# Items run two at a time (make -j2 signoff): the top starts on the lane's views after its tree
+# while the lane is routed. The two top sign-offs run one after the other, since their DRC decks
+# are the largest runs on the machine. The target prints one verdict an item and fails if any failed.
 SIGNOFF_SUMMARY = $(PROJECT_DIR)/build/signoff_summary.txt
+SIGNOFF_ITEMS = $(SIGNOFF_OUT)/items
+SIGNOFF_COMMIT := $(shell git -C $(PROJECT_DIR) rev-parse HEAD 2>/dev/null || echo none)
 SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 6
-# $(call signoff_item,NAME,COMMAND): runs COMMAND and adds its verdict to the summary
-signoff_item = if $(2); then echo "PASS $(1)" >> $(SIGNOFF_SUMMARY); else echo "FAIL $(1)" >> $(SIGNOFF_SUMMARY); fi
+# A flow item runs its targets without the jobserver, so that ORFS runs its steps one at a time
+SUBMAKE = $(MAKE) -j1 --no-print-directory
+# $(call signoff_item,ITEM,TITLE,COMMAND)
+define signoff_item
+	@mkdir -p $(SIGNOFF_ITEMS)
+	@if grep -qx 'PASS $(SIGNOFF_COMMIT) $(2)' $(SIGNOFF_ITEMS)/$(1) 2>/dev/null; then \
+	  echo "$(2): passed on $(SIGNOFF_COMMIT), not run again"; \
+	else echo "$(2): started $$(date -u +%FT%TZ)"; start=$$(date +%s); \
+	  if $(3); then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $(SIGNOFF_COMMIT) $(2)" > $(SIGNOFF_ITEMS)/$(1); \
+	  echo "$(2): $$verdict after $$(( $$(date +%s) - start )) s"; fi
+endef
 # $(call signoff_level,CONFIG,JOBS): a recorded run of one level; only SIGNOFF PASS passes
-signoff_level = signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
-  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$(1).log
+signoff_level = { signoff run signoff/$(1).toml --record -j $(2) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+  tail -n 3 $(SIGNOFF_OUT)/$(1).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$(1).log; }
 
-.PHONY: signoff results
-signoff:
-	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
-	$(call signoff_item,lane flow to final views,$(MAKE) lane-abstract-cts lane-abstract lane-route-image)
-	$(call signoff_item,lane sign-off,$(call signoff_level,bcl_lane,$(SIGNOFF_LANE_JOBS)))
-	$(call signoff_item,top flow to GDS,$(MAKE) top-route top-final top-route-eco top-route-images)
-	$(call signoff_item,top sign-off,$(call signoff_level,kinnow_bcl,$(SIGNOFF_TOP_JOBS)))
-	$(call signoff_item,lane kit-update ECO,$(MAKE) lane-kit-eco lane-kit-eco-views)
-	$(call signoff_item,lane ECO sign-off,$(call signoff_level,bcl_lane_eco,$(SIGNOFF_LANE_JOBS)))
-	$(call signoff_item,lane ECO placement kept and ban,$(MAKE) lane-eco-check)
-	$(call signoff_item,top kit-update ECO,$(MAKE) top-kit-eco)
-	$(call signoff_item,top ECO sign-off,$(call signoff_level,kinnow_bcl_eco,$(SIGNOFF_TOP_JOBS)))
-	$(call signoff_item,top ECO placement kept and ban,$(MAKE) top-eco-check)
-	$(call signoff_item,ECO check fails on a broken copy,$(MAKE) eco-check-fails)
-	$(call signoff_item,lane floorplan and scan targets,$(MAKE) lane-check LANE_CHECK_ODB=6_final.odb)
-	$(call signoff_item,top floorplan and scan targets,$(MAKE) top-check)
-	$(call signoff_item,lane scan flush,$(MAKE) lane-scan-flush)
-	$(call signoff_item,top scan flush,$(MAKE) top-scan-flush)
-	$(call signoff_item,reset X check,$(MAKE) reset-x-check)
-	$(call signoff_item,lane mutant proofs,$(MAKE) mutant-proofs)
-	$(call signoff_item,flat timing,$(MAKE) flat-timing)
-	$(call signoff_item,IR-drop sum,$(MAKE) ir-sum)
-	@echo "Sign-off summary ($(SIGNOFF_SUMMARY)):"; cat $(SIGNOFF_SUMMARY); ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+SIGNOFF_FLOW_ITEMS = lane-cts top-route lane-flow top-flow lane-kit-eco top-kit-eco
+SIGNOFF_LEVEL_ITEMS = top-signoff lane-eco-signoff top-eco-signoff lane-signoff
+SIGNOFF_CHECK_ITEMS = lane-eco-check top-eco-check eco-check-fails lane-check top-check lane-scan-flush \
+  top-scan-flush reset-x-check mutant-proofs flat-timing ir-sum
+SIGNOFF_ALL = $(SIGNOFF_FLOW_ITEMS) $(SIGNOFF_LEVEL_ITEMS) $(SIGNOFF_CHECK_ITEMS)
+
+.PHONY: signoff results $(addprefix so-,$(SIGNOFF_ALL))
+signoff: $(addprefix so-,$(SIGNOFF_ALL))
+	@for item in $(SIGNOFF_ALL); do \
+	  if [ -f $(SIGNOFF_ITEMS)/$$item ]; then cut -d' ' -f1,3- $(SIGNOFF_ITEMS)/$$item; else echo "FAIL $$item (no verdict)"; fi; \
+	done > $(SIGNOFF_SUMMARY)
+	@echo "Sign-off summary of $(SIGNOFF_COMMIT) ($(SIGNOFF_SUMMARY)):"; cat $(SIGNOFF_SUMMARY); ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# Flow
+so-lane-cts:
+	$(call signoff_item,lane-cts,lane flow to views after the tree,$(SUBMAKE) lane-abstract-cts)
+so-top-route: so-lane-cts
+	$(call signoff_item,top-route,top flow to detailed route,$(SUBMAKE) top-route)
+so-lane-flow: so-lane-cts
+	$(call signoff_item,lane-flow,lane flow to final views,$(SUBMAKE) lane-abstract lane-route-image)
+so-top-flow: so-top-route so-lane-flow
+	$(call signoff_item,top-flow,top flow to GDS,$(SUBMAKE) top-final top-route-eco top-route-images)
+so-lane-kit-eco: so-lane-flow
+	$(call signoff_item,lane-kit-eco,lane kit-update ECO,$(SUBMAKE) lane-kit-eco lane-kit-eco-views)
+so-top-kit-eco: so-top-flow so-lane-kit-eco
+	$(call signoff_item,top-kit-eco,top kit-update ECO,$(SUBMAKE) top-kit-eco)
+
+# Recorded sign-off runs
+so-lane-signoff: so-lane-flow
+	$(call signoff_item,lane-signoff,lane sign-off,$(call signoff_level,bcl_lane,$(SIGNOFF_LANE_JOBS)))
+so-top-signoff: so-top-flow
+	$(call signoff_item,top-signoff,top sign-off,$(call signoff_level,kinnow_bcl,$(SIGNOFF_TOP_JOBS)))
+so-lane-eco-signoff: so-lane-kit-eco
+	$(call signoff_item,lane-eco-signoff,lane ECO sign-off,$(call signoff_level,bcl_lane_eco,$(SIGNOFF_LANE_JOBS)))
+# The top's ECO sign-off reads the lane ECO's sign-off report
+so-top-eco-signoff: so-top-kit-eco so-lane-eco-signoff so-top-signoff
+	$(call signoff_item,top-eco-signoff,top ECO sign-off,$(call signoff_level,kinnow_bcl_eco,$(SIGNOFF_TOP_JOBS)))
+
+# Project checks
+so-lane-eco-check: so-lane-kit-eco
+	$(call signoff_item,lane-eco-check,lane ECO placement kept and ban,$(SUBMAKE) lane-eco-check)
+so-top-eco-check: so-top-kit-eco
+	$(call signoff_item,top-eco-check,top ECO placement kept and ban,$(SUBMAKE) top-eco-check)
+so-eco-check-fails: so-lane-flow
+	$(call signoff_item,eco-check-fails,ECO check fails on a broken copy,$(SUBMAKE) eco-check-fails)
+so-lane-check: so-lane-flow
+	$(call signoff_item,lane-check,lane floorplan and scan targets,$(SUBMAKE) lane-check LANE_CHECK_ODB=6_final.odb)
+so-top-check: so-top-flow
+	$(call signoff_item,top-check,top floorplan and scan targets,$(SUBMAKE) top-check)
+so-lane-scan-flush: so-lane-flow
+	$(call signoff_item,lane-scan-flush,lane scan flush,$(SUBMAKE) lane-scan-flush)
+so-top-scan-flush: so-top-flow
+	$(call signoff_item,top-scan-flush,top scan flush,$(SUBMAKE) top-scan-flush)
+so-reset-x-check: so-top-route
+	$(call signoff_item,reset-x-check,reset X check,$(SUBMAKE) reset-x-check)
+so-mutant-proofs:
+	$(call signoff_item,mutant-proofs,lane mutant proofs,$(SUBMAKE) mutant-proofs)
+so-flat-timing: so-top-signoff so-lane-signoff
+	$(call signoff_item,flat-timing,flat timing,$(SUBMAKE) flat-timing)
+so-ir-sum: so-top-signoff so-lane-signoff
+	$(call signoff_item,ir-sum,IR-drop sum,$(SUBMAKE) ir-sum)
 
 results: signoff
 

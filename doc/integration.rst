@@ -115,7 +115,7 @@ Each level has one SDC for each mode, and the hand-off gives them as committed.
      - ``scan_en`` and ``test_mode`` held at 0; the scan ports get a quarter of their clock's period
    * - ``kinnow_bcl``, ``shift``
      - All three at 40 ns, each created on its own port, in phase
-     - 10 ns in and out against each port's own clock; ``rst_n`` as in ``func``
+     - 10 ns in and out against each port's own clock; ``rst_n`` reaches every register, the lanes' included, within 8.5 ns of ``clk``'s edge at the port
      - ``scan_en`` and ``test_mode`` held at 1
    * - ``bcl_lane``, ``func``
      - ``clk`` 8.5 ns
@@ -273,7 +273,7 @@ What was checked
   Its kit-update ECO on that lane passes sign-off too (SIGNOFF PASS, 30 checks, commit 33a81f4); one SRAM read output over its capacitance limit with the updated rules got a buffer.
 * The top of commit 4d8f63e, routed and repaired by its route ECO, passes sign-off (SIGNOFF PASS, 30 checks, ``runs/kinnow_bcl/route_eco.rst``) on the lane of commit d7ef4ed.
   Its kit-update ECO ran (``runs/kinnow_bcl/kit_eco.rst``) and passed 12 checks of a partial sign-off run; drc, lvs, benches, equivalence, ir and levels were not run on it.
-* Flat timing of both levels, the IR sum and the scan flush ran on the top of commit 4d8f63e and the lane of commit d7ef4ed (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks"). Flat timing fails on R10 (0.669 ns at slow) and on the shift-mode reset path into the lanes (-2.110 ns at slow).
+* Flat timing of both levels, the IR sum and the scan flush ran on the top of commit 4d8f63e and the lane of commit d7ef4ed (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks"). Flat timing fails on R10 (0.669 ns at slow). In the shift mode it passes with the shift SDC of commit 359dd23 (+2.416 ns at slow); with the earlier SDC, which launched ``rst_n`` at the mean register arrival and so counted the tree's insertion delay twice, it failed by 2.110 ns on the reset path into the lanes.
 * The hand-off targets were tried on the rebuilt lane's placed database (``HANDOFF_STAGE=3_place``): the LEF, a Liberty view at each corner with its own clock-to-output, the netlist, both SDC files and the pin order, checked against the database, were written.
   A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target.
   The SPEF, and the Liberty timed on it, ran end to end only on a copy of the placed lane with 200 hand-drawn Metal1 wires. In that trial run of ``make lane-handoff`` the three corners came out at 1.12, 1.0 and 0.88 times the nominal capacitance, and the ``eco`` copy at 1.10 times ``base``.

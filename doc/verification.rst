@@ -626,6 +626,8 @@ The IR sum ran on a hand-made pair of sign-off folders (``report.json`` with an 
 
    * - Flat timing, routed top of 4d8f63e (sign-off output of its run) with the signed-off lane of d7ef4ed, all four sessions (``make flat-timing``, 184,046 cells)
      - Exit 1. Every lane linked, no loaded net without parasitics. ``func`` slow: setup +0.144 ns, hold +0.121 ns, across a lane boundary setup +1.918 ns and hold +0.427 ns, spread 0.669 ns in each lane (fail). ``func`` fast: hold +0.047 ns, boundary hold +0.090 ns, spread 0.334 ns (fail). ``shift`` slow: setup -2.110 ns, -808.5 ns in all, from ``rst_n`` to the lanes' registers' ``RESET_B`` (``u_bank_bus`` first), which the top's sign-off does not see because the lane's view has no path from its reset pin to its registers; ``shift`` fast passes. Hold buffers 2,637 at the top and 4,566 in each lane, no delay cell
+   * - The same, with the shift SDC of commit 359dd23 (``rst_n`` launched at ``clk``'s edge at the port)
+     - Exit 1. ``func`` as above. ``shift`` slow: setup +2.416 ns; ``shift`` fast: setup +5.938 ns. The spread fails as above (0.669 ns slow, 0.334 ns fast)
    * - Top check on the routed top of 4d8f63e (after the route ECO)
      - Exit 0. Every check passes; utilization 47.5% of the sheet's free area (1,048,275 um2) with 497,989 um2 of cells, of which 22,368 um2 are tie cells; 56.5% of the strip's free area (880,782 um2), over 54% by that stricter measure. With ``TOP_UTILIZATION_LIMIT=40`` the same database fails (``FAIL utilization 47.5% of the free area 1048275 um2 (at most 40%)``, exit 1)
    * - Top scan flush on the routed top of 4d8f63e (``make top-scan-flush``)

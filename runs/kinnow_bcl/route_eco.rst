@@ -143,3 +143,29 @@ Sign-off of the repaired top
 The ``maximum`` rule deck reports four Metal4 area markers (M4.d, 0.2 x 0.57 um) 2.79 um inside each lane above its pin ``lc_data[4]``, in both runs. Sign-off leaves them out as inside the lane's black box, and the lane's own sign-off has no such marker; the shape was not traced further.
 
 The final report then puts the four lanes on the final lane LEF (``flow/kinnow_bcl/final_lane_view.tcl``, ``LANE_FINAL_LEF``); pins are the same, and only the obstructions' extent changes. The merged GDS holds the final lane's layout either way.
+
+Shift SDC, ``rst_n`` (commit 359dd23)
+-------------------------------------
+
+Flat timing of the signed-off top in the shift mode failed by 2.110 ns at slow from ``rst_n`` through the ``test_mode`` reset bypass into the lanes' ``RESET_B``.
+The shift SDC launched ``rst_n`` at the mean register arrival (``at_mean_arrival``, 4.527 ns at slow), while its ``set_max_delay 8.5 -ignore_clock_latency`` drops the capture side's latency, so the tree's insertion delay was charged against the 8.5 ns bound a second time.
+The worst path was 4.527 ns launch, 3.08 ns across the top, 2.14 ns in the lane (a ``buf_2`` into 0.5 pF, 1.58 ns slew) and 0.873 ns recovery.
+``rst_n`` is now launched at ``clk``'s edge at the port; the bound, the hold exception and the functional SDC are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow unless named)
+     - Shift SDC before
+     - Shift SDC of 359dd23
+   * - Top shift recovery (sign-off, ``--only sdc,constrained,exceptions,slack``)
+     - +0.570 ns
+     - +5.130 ns (typical +6.325, fast +6.998)
+   * - Top shift setup (same run)
+     - 
+     - +5.143 ns, ``rst_n`` to ``u_adapt.u_addend_gate.u_icg/GATE``
+   * - Flat timing, shift, slow / fast (``make flat-timing``)
+     - -2.110 ns / pass
+     - +2.416 ns / +5.938 ns
+
+Both runs read the top of commit 4d8f63e and the lane of commit d7ef4ed; sdc, constrained, exceptions and slack pass (4 of 4). The partial run's note names ``rst_n`` as timed by ``set_max_delay`` alone, with no port budget.

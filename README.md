@@ -20,10 +20,11 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.190 ns at slow, +1.745 typical, +2.562 fast; hold +0.121 slow, +0.093 typical, +0.032 fast; shift setup +25.04 ns at slow | lane sign-off of d7ef4ed, `runs/bcl_lane/route_eco_final.rst` |
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
 | Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
-| Top, routed | as the lane | Functional setup +0.144 ns at slow, +1.448 typical, +1.923 fast; hold +0.203 slow, +0.146 typical, +0.073 fast; shift setup +0.570 ns at slow; electrical, clocks, drc (0 markers of 862 rules), lvs and levels pass | top sign-off of 4d8f63e, `runs/kinnow_bcl/route_eco.rst` |
+| Top shift SDC of 359dd23 | as the lane | Shift recovery +5.130 ns at slow (+6.325 typical, +6.998 fast), shift setup +5.143 ns at slow; sdc, constrained, exceptions and slack pass (SIGNOFF PARTIAL, 4 of 4) | `signoff run signoff/kinnow_bcl.toml --only sdc,constrained,exceptions,slack` on 359dd23 with the 4d8f63e top (`runs/kinnow_bcl/route_eco.rst`) |
+| Top, routed | as the lane | Functional setup +0.144 ns at slow, +1.448 typical, +1.923 fast; hold +0.203 slow, +0.146 typical, +0.073 fast; shift +0.570 ns at slow (recovery, the shift SDC before 359dd23); electrical, clocks, drc (0 markers of 862 rules), lvs and levels pass | top sign-off of 4d8f63e, `runs/kinnow_bcl/route_eco.rst` |
 | Top, before the route ECO | as above | Functional setup -0.196 ns at slow (8 endpoints in the update engine), 2 port registers at 306.4 and 305.3 fF (300 fF limit), one clock pin at 172.42 ps at typical (150 ps limit); hold +0.006 ns worst; drc 0 markers (8,085 s), lvs pass | top sign-off of eb0d57f, `runs/kinnow_bcl/route_eco.rst` |
 | Detailed routing, top | 0 violations | 0 after three passes (93 and 3 antenna diodes between them), 1 h 18 min on eight threads; antenna repair with a 30% margin on the global routes first | `make top-route` on 97ad04c's flow, `runs/kinnow_bcl/route_eco.rst` |
-| Hierarchy, flat | both netlists and parasitics together | Functional setup +0.144 ns (slow), hold +0.047 ns (fast); across the lane boundary setup +1.918 ns, hold +0.090 ns. Shift mode at slow: setup -2.110 ns from `rst_n` to the lanes' registers' `RESET_B`, which neither level's sign-off times (see Open) | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane |
+| Hierarchy, flat | both netlists and parasitics together | Functional setup +0.144 ns (slow), hold +0.047 ns (fast); across the lane boundary setup +1.918 ns, hold +0.090 ns. Shift mode with the shift SDC of 359dd23: setup +2.416 ns at slow, +5.938 ns at fast (with the earlier SDC -2.110 ns at slow from `rst_n` to the lanes' registers' `RESET_B`, the tree's insertion delay counted twice) | `make flat-timing` on 359dd23 with the 4d8f63e top and the d7ef4ed lane |
 | Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.334 ns at fast, 0.669 ns at slow: the lane's own port registers span that much, the top's at most 0.18 ns | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
 | Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | `runs/bcl_lane/route_eco_final.rst`, `runs/kinnow_bcl/closure.rst` |
@@ -67,11 +68,11 @@ Closed:
 - Top route ECO (`make top-route-eco`): three rounds on the routed top with the kit's rules; its extraction matched sign-off's worst setup (-0.196 ns); a buffer beside each `o21ai_1` with a slow edge on a near-critical path took functional setup to +0.14 ns in the ECO's extraction, and the two capacitance pins and the slow clock pin were mended. The final report puts the lanes on the final lane LEF, which sign-off compares.
 - Top: SIGNOFF PASS, 30 checks, recorded run on 4d8f63e (`runs/signoff.csv`).
 - Top hand-off views of the closed top (`make top-handoff`).
+- Shift mode of the top: the shift SDC counts `rst_n`'s release from the clock's edge at the port, as its 8.5 ns bound with `-ignore_clock_latency` intends; flat timing in shift passes (+2.416 ns at slow; -2.110 ns before, from `rst_n` into the lanes' `RESET_B`). The lane's Liberty view has no path from its reset pin to its registers, so only flat timing sees that path.
 
 Open (`signoff/pending` has no row: both closed levels pass):
 
 - R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Closing it needs the lane's tree to balance its port registers, a change to the signed-off lane.
-- Flat timing in the shift mode at slow: setup -2.110 ns (-808.5 ns in all) from `rst_n` through the reset bypasses into the lanes' registers' `RESET_B`. The lane's Liberty view has no path from its reset pin to its registers, so neither level's sign-off times it.
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
@@ -112,7 +113,7 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `make lane-abstract`, `make lane-abstract-cts`, `make lane-route-image` | The lane's LEF and one Liberty view a corner, from the final lane or from the lane after its tree; the final lane's picture |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the lane's views after its tree, `make lane-abstract-cts`), and the final lane's GDS; detailed routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
 | `make top-route-eco` | The top's route ECO on the routed top: three rounds of repair with the kit's rules and incremental routing, then the final report and GDS |
-| `make signoff` | Every result from committed files, in order: the lane to its views and its recorded sign-off, the top to GDS and its recorded sign-off (alone on the machine), both kit-update ECOs with their sign-off and checks, then the project's checks; prints one verdict an item (`build/signoff_summary.txt`) |
+| `make -j2 signoff` | Every result from committed files: each level to its views and GDS, the recorded sign-off of both levels and both kit-update ECOs, the ECO checks and the project's checks, one item each, two at a time (the two top sign-offs one after the other); an item that passed on the same commit is not run again, so a cut-off run resumes; prints one verdict an item (`build/signoff_summary.txt`) |
 | `make kit-update-files`, `make lane-kit-eco`, `make top-kit-eco` | The late kit update: banned list, changed extraction rules and layer RC into `build/kit_update`, and each level's ECO in the flow variant `eco` |
 | `make lane-eco-check`, `make top-eco-check`, `make eco-check-fails` | The ECO targets that sign-off does not measure (ban, placement kept, SRAMs, pins, outline), and the check's run on a broken copy |
 | `make layer-rc` | Layer RC fitted to both levels' sign-off extraction (`flow/common/layer_rc.tcl`, `runs/layer_rc.txt`) |
