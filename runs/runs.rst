@@ -370,6 +370,26 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 (sign-off)
      - 957.60 x 1,655.64
      - ``bcl_lane/route_eco_final.rst``
+   * - Lane, R10 trial 1: port-register leaf buffers fed from their branch (scratch variant of the d7ef4ed lane, study)
+     - bcl_lane
+     - ECO round routed; rejected (flat spread 0.740 ns at slow)
+     - +0.196 (flow, slow)
+     - not taken
+     - -0.341 (flow, fast)
+     - not taken
+     - not taken
+     - 957.60 x 1,655.64
+     - ``bcl_lane/r10_study.rst``
+   * - Lane, R10 trial 2: the same fed from the nearest net of the domain (study)
+     - bcl_lane
+     - Cut off in detailed routing by the machine's shutdown
+     - not measured
+     - not taken
+     - not measured
+     - not taken
+     - not taken
+     - 957.60 x 1,655.64
+     - ``bcl_lane/r10_study.rst``
    * - Top, repeaters spread after global route (variant ``t9``, study)
      - kinnow_bcl
      - Global route

@@ -10,7 +10,7 @@ Routing that keeps wires
 ------------------------
 
 The first attempt in ``route.rst`` failed because the router read 1,578 untouched nets back with diagonal segments (DRT-1010).
-We found the cause: ``extract_parasitics`` rewrites the wire encoding of every routed net in the session that runs it.
+The cause: ``extract_parasitics`` rewrites the wire encoding of every routed net in the session that runs it.
 On ``5_2_eco_timing.odb``, extraction alone changed the decoded wire of all 35,312 routed nets.
 A repair session that extracted and then wrote its database handed those rewritten wires to the router, and the first ``final`` trial stopped on 16 of them::
 

@@ -72,7 +72,7 @@ Closed:
 
 Open (`signoff/pending` has no row: both closed levels pass):
 
-- R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Closing it needs the lane's tree to balance its port registers, a change to the signed-off lane.
+- R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Cause: the late registers hang from the north half of the lane's H-tree; two route ECO trials with leaf buffers did not close it (the first made the spread 0.740 ns, the second was cut off), so closing it needs the lane's tree to balance its port registers, a change to the signed-off lane (`runs/bcl_lane/r10_study.rst`).
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
