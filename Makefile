@@ -279,7 +279,8 @@ top-%:
 # level and of each kit-update ECO, the ECO checks and the project's own checks, one item each.
 # An item writes its verdict and the commit to build/signoff/items/ITEM; an item that passed on
 # this commit is not run again, so a run that was cut off resumes at its first unfinished item.
-# A failed item does not stop the others; its dependants run and fail on what is missing.
+# A failed item does not stop the others, but an item whose inputs' items did not pass is not run
+# and fails (a recorded sign-off run on missing inputs would add its figures to runs/signoff.csv).
 # Items run two at a time (make -j2 signoff): the top starts on the lane's views after its tree
 # while the lane is routed. The two top sign-offs run one after the other, since their DRC decks
 # are the largest runs on the machine. The target prints one verdict an item and fails if any failed.
@@ -295,6 +296,10 @@ define signoff_item
 	@mkdir -p $(SIGNOFF_ITEMS)
 	@if grep -qx 'PASS $(SIGNOFF_COMMIT) $(2)' $(SIGNOFF_ITEMS)/$(1) 2>/dev/null; then \
 	  echo "$(2): passed on $(SIGNOFF_COMMIT), not run again"; \
+	elif failed=$$(for item in $(patsubst so-%,%,$^); do \
+	    grep -qx 'PASS $(SIGNOFF_COMMIT) .*' $(SIGNOFF_ITEMS)/$$item 2>/dev/null || echo $$item; done); [ -n "$$failed" ]; then \
+	  echo "FAIL $(SIGNOFF_COMMIT) $(2) (not run: "$$failed" did not pass)" > $(SIGNOFF_ITEMS)/$(1); \
+	  echo "$(2): not run, since "$$failed" did not pass"; \
 	else echo "$(2): started $$(date -u +%FT%TZ)"; start=$$(date +%s); \
 	  if $(3); then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $(SIGNOFF_COMMIT) $(2)" > $(SIGNOFF_ITEMS)/$(1); \

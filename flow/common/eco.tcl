@@ -795,6 +795,10 @@ proc ::route_eco::open_gap { x y width self reach } {
       foreach cell [lsort -integer -decreasing -index 0 $left] {
         lassign $cell cell_low cell_high inst
         set new_low [expr { min($cell_low, $edge - ($cell_high - $cell_low)) }]
+        # On the site grid, since a cell that the repair added may not be on it yet
+        if { $new_low != $cell_low } {
+          set new_low [expr { [$box xMin] + (($new_low - [$box xMin]) / $site_width) * $site_width }]
+        }
         if { $new_low < $low } {
           set cost 1e18
           break
@@ -807,6 +811,9 @@ proc ::route_eco::open_gap { x y width self reach } {
       foreach cell [lsort -integer -increasing -index 0 $right] {
         lassign $cell cell_low cell_high inst
         set new_low [expr { max($cell_low, $edge) }]
+        if { $new_low != $cell_low } {
+          set new_low [expr { [$box xMin] + (($new_low - [$box xMin] + $site_width - 1) / $site_width) * $site_width }]
+        }
         if { $new_low + $cell_high - $cell_low > $high } {
           set cost 1e18
           break
