@@ -69,7 +69,8 @@ lane-final-noeco: lane-route
 # eco_route.tcl) from the router's 5_2_route.odb, kept as 5_2_route_pre_eco.odb; the last round's
 # database becomes 5_2_route.odb, and the flow then fills and finishes it. 5_2_route.eco marks the
 # ECO as done for the present 5_2_route.odb; a round whose database is missing runs again, and so
-# does every round after it.
+# does every round after it. An ECO cut off before its end resumes so too, while 5_2_route.odb is
+# still the router's.
 # The first two rounds each route the whole lane again (about 25 minutes on eight threads): clock
 # edits the tree (fanout, late gates, slow leaves), timing repairs slew, capacitance, setup and hold
 # on the routed and extracted tree. The round final repeats the repair on the extracted lane and
@@ -80,6 +81,8 @@ lane_eco_session = $(LANE) RUN_SCRIPT=$(PROJECT_DIR)/flow/bcl_lane/$(1).tcl RUN_
 lane-eco: lane-route
 	if [ -f $(LANE_RESULTS)/5_2_route.eco ] && [ ! $(LANE_RESULTS)/5_2_route.odb -nt $(LANE_RESULTS)/5_2_route.eco ]; then \
 	  echo "5_2_route.odb is the route ECO's; rounds whose database is missing run again"; \
+	elif cmp -s $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_pre_eco.odb; then \
+	  echo "The route ECO was cut off on this 5_2_route.odb; rounds whose database is missing run again"; \
 	else \
 	  cp $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_route_pre_eco.odb; \
 	  rm -f $(LANE_RESULTS)/5_2_eco_*; \
