@@ -53,3 +53,40 @@ The rebuilt lane is therefore not the lane of d7ef4ed: its rounds from ``timing`
 Run 2, commit c32d1e4
 ---------------------
 
+The lane's flow to its views after the tree and the top's flow to detailed route were kept (make finds them up to date); the mutant proofs (295 s) and the reset X check (40 s) pass.
+The lane's route ECO ran from its round ``clock`` again. Figures are the flow's own (``FLW-0970``, ``FLW-0971``: slow and fast corners, extracted after each round's route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added, resized
+     - Nets changed
+     - Gaps opened
+     - Setup after route (ns), recorded / rebuilt
+     - Hold after route (ns), recorded / rebuilt
+   * - clock
+     - 39, 0
+     - 150
+     - 1
+     - -0.205 / -0.109
+     - -0.277 / -0.285
+   * - timing
+     - 2,153, 14 (recorded 1,921, 15)
+     - 5,268
+     - 152
+     - -0.393 / -0.230
+     - -0.002 / -0.031
+   * - final
+     - 174, 13 (recorded 155, 12)
+     - 738
+     - 14
+     - +0.185 / +0.183
+     - -0.067 / -0.181
+
+The round ``final``'s route took 32 minutes (5 to 8 minutes a final round in the recorded run), since the gaps that it opened released the nets of every slid cell.
+The run was stopped in the round ``final2`` to let the route ECO resume where it was cut off (commit 38f922c): before, a cut-off ECO started again from the round ``clock``.
+
+Run 3, commit 38f922c
+---------------------
+

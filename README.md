@@ -14,6 +14,8 @@ The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6
 The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
+The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions. `make -j2 signoff` from an empty build folder rebuilt the lane and the top to detailed route as recorded, then stopped in the lane's route ECO (commit b6ea9b1; fixed in c32d1e4). The rebuilt lane's route ECO rounds from `timing` on differ from the signed-off lane's, so the rebuilt design is not yet signed off; its run on commit 38f922c was cut off in the round `final2` and resumes there (`runs/rebuild.rst`).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placement | 8.5 ns (117.6 MHz) at slow, 1.08 V, 125 C; WNS no worse than -0.43 ns placed | Lane +0.672 ns; top -0.015 ns (earlier RTL, ideal clocks) | `runs/bcl_lane/place.rst`, `runs/kinnow_bcl/place.rst` |
@@ -45,7 +47,7 @@ The lane's kit-update figures come from `make lane-kit-eco` on the signed-off la
 | Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO (the ECO's extraction). ECO sign-off, partial (12 checks, no drc, lvs or benches): SIGNOFF PARTIAL, all 12 pass; setup +0.055 ns at slow, hold +0.076 ns at fast, electrical, clocks and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top, `signoff run signoff/kinnow_bcl_eco.toml --only ...` on 263a0f1 (`runs/kinnow_bcl/kit_eco.rst`) |
 | Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass) | `runs/signoff.csv`, `signoff/pending` |
 
-Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e). The top's kit-update ECO is not: it has only a partial sign-off run. Release 1.0 is not built.
+Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e), but the present flow does not rebuild those databases, and the design it builds has no sign-off yet. The top's kit-update ECO is not signed off: it has only a partial sign-off run. Release 1.0 is not built.
 
 ## RTL freeze
 
@@ -72,6 +74,7 @@ Closed:
 
 Open (`signoff/pending` has no row: both closed levels pass):
 
+- Rebuild from committed files (`runs/rebuild.rst`): the signed-off lane of d7ef4ed was built by route ECO rounds of three code versions (rounds kept while the code changed), and the committed flow stopped in its round `timing` on a cell slid off the site grid (DPL-0033). With that fixed, the rebuilt lane's rounds differ from the signed-off lane's (after the round `final`: setup +0.183 ns, hold -0.181 ns in the flow's extraction, against +0.185 and -0.067 recorded). The whole chain, lane route ECO to both levels' sign-off and both kit-update ECOs, has to run again on the rebuilt lane with `make -j2 signoff`.
 - R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Cause: the late registers hang from the north half of the lane's H-tree; two route ECO trials with leaf buffers did not close it (the first made the spread 0.740 ns, the second was cut off), so closing it needs the lane's tree to balance its port registers, a change to the signed-off lane (`runs/bcl_lane/r10_study.rst`).
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
