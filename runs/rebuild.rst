@@ -90,3 +90,8 @@ The run was stopped in the round ``final2`` to let the route ECO resume where it
 Run 3, commit 38f922c
 ---------------------
 
+The route ECO resumed at the round ``final2`` (make printed that the ECO had been cut off on the router's ``5_2_route.odb``).
+``final2`` added 219 cells, resized 1 and opened 39 gaps, 1,284 nets changed; before its route the flow's estimate was setup +0.126 ns, hold +0.050 ns.
+Its route reached 0 violations in the first pass after about 40 minutes, then 24 nets needed 51 antenna diodes, and the second pass was at 59 violations in its 7th iteration, over an hour into the round, when the run was stopped.
+So far the gaps cost more routing time than they did in the recorded rounds (``final6``, 318 nets, 35 minutes); whether the rounds ``final3`` to ``final7`` converge to a lane that passes sign-off is not known.
+Nothing after the lane's route ECO (the lane's sign-off, both kit-update ECOs, the top's route ECO, the four sign-off runs and the checks that read them) has run on the rebuilt lane.

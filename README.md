@@ -76,7 +76,7 @@ Open (`signoff/pending` has no row: both closed levels pass):
 
 - Rebuild from committed files (`runs/rebuild.rst`): the signed-off lane of d7ef4ed was built by route ECO rounds of three code versions (rounds kept while the code changed), and the committed flow stopped in its round `timing` on a cell slid off the site grid (DPL-0033). With that fixed, the rebuilt lane's rounds differ from the signed-off lane's (after the round `final`: setup +0.183 ns, hold -0.181 ns in the flow's extraction, against +0.185 and -0.067 recorded). The whole chain, lane route ECO to both levels' sign-off and both kit-update ECOs, has to run again on the rebuilt lane with `make -j2 signoff`.
 - R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Cause: the late registers hang from the north half of the lane's H-tree; two route ECO trials with leaf buffers did not close it (the first made the spread 0.740 ns, the second was cut off), so closing it needs the lane's tree to balance its port registers, a change to the signed-off lane (`runs/bcl_lane/r10_study.rst`).
-- Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. Release 1.0 is not built.
+- Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. A full recorded run on commit 359dd23 was cut off in its drc by the machine's shutdown; the checks that had ended before it had passed, lvs among them, but its report was lost with the build folder, so none of it stands. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
 - R12 passes by number only, since no bump or pad positions are given as sources.
