@@ -30,7 +30,7 @@ lane_script = env LANE_ODB=$(2) LANE_RESULTS=$(LANE_RESULTS) LANE_REPORTS=$(LANE
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-final-noeco lane-abstract lane-abstract-cts \
   lane-route-image \
   lane-abstract-placed \
-  lane-check lane-reports lane-clean
+  lane-check lane-reports lane-port-arrival lane-clean
 
 lane-synth:
 	$(LANE) synth
@@ -166,6 +166,16 @@ lane-reports: lane-place
 	  $(LANE_REPORTS)/lane_check.txt $(LANE_RUNS)/
 	cp $(LANE_RESULTS)/bcl_lane.pin_order.tsv $(LANE_RUNS)/pin_order.tsv
 	cp $(LANE_REPORTS)/bcl_lane_3_place.png $(LANE_RUNS)/place.png
+
+# Port registers' clock arrival at both corners (R10): PORT_ODB 5_1_grt.odb reads its global route,
+# a routed stage its extracted PORT_SPEF_STEM_{slow,fast}.spef
+PORT_ODB ?= 5_1_grt.odb
+PORT_SPEF_STEM ?=
+lane-port-arrival:
+	for corner in slow fast; do \
+	  PORT_CORNER=$$corner PORT_SPEF=$(if $(PORT_SPEF_STEM),$(PORT_SPEF_STEM)_$$corner.spef) \
+	    $(call lane_script,port_arrival.tcl,$(PORT_ODB)) || exit 1; \
+	done
 
 # Picture of the final lane into runs/bcl_lane/route.png
 lane-route-image: lane-final

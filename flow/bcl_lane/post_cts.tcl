@@ -1,6 +1,10 @@
-# Lane, after the clock tree: SRAM clocks hung on the tree early (sram_clock.tcl), then the common
-# hook (the SDC again, timing repair, legalisation)
+# Lane, after the clock tree: port registers' loads moved on the tree (port_clock.tcl), SRAM clocks
+# hung on it early (sram_clock.tcl), then the common hook (the SDC again, timing repair, legalisation)
 source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
+
+# Stage: port registers within a window
+lane_port_clock::balance [file join $::env(REPORTS_DIR) lane_port_clock.tsv]
 
 # Stage: SRAM clocks on the tree
 lane_sram_clock::attach_all
