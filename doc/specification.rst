@@ -332,6 +332,8 @@ That path is longer than the one to the lane's port registers (2.86 against 2.43
 After the tree the flow therefore measures the lane's port-register latency on the lane database beside the views, at slow and at fast, and adds buffers in front of each lane pin while the larger of the two corners' errors against the top's registers on that lane's ports falls.
 In the routed top of commit 6f8ca75 the lanes' port registers came out -0.074 to +0.006 ns from the top's at slow and +0.050 to +0.112 ns at fast, mean against mean (``runs/kinnow_bcl/route.rst``).
 Taken register by register, flat timing of the routed top of 4d8f63e with the signed-off lane gives a spread of 0.334 ns at fast and 0.669 ns at slow, because the lane's own port registers span 0.669 ns at slow (4.021 to 4.690 ns) while the top's span at most 0.18 ns (README, Targets and results).
+No layer runs upright over an SRAM, so a lane tree wire between points below and above an SRAM goes round it through a side channel, which the tree builder does not see: the port registers under such wires came 0.2 to 0.3 ns late.
+After the tree, and before the SRAM clocks are hung on it, the lane's flow moves each port register under such a wire, or outside 0.06 ns of the others' median at slow, onto a tap of its own tree on its own side of the SRAM (``flow/bcl_lane/port_clock.tcl``); at global route the port registers then span 0.281 ns at slow and 0.177 ns at fast, against 0.469 and 0.334 ns before (``runs/bcl_lane/r10_study.rst``).
 
 Inside the lane the SRAM clock pins are taken off the tree while it is built and hung afterwards on a tap through a ``sg13g2_buf_4`` beside each pin, 1.1 ns ahead of the registers that drive the SRAM's inputs at slow (``runs/runs.rst``).
 At the bank bus's slews the SRAM's data-in hold is 1.02 ns at slow, and the lead pays it without delay cells: the routed lane has its SRAM clocks 1.06 to 1.11 ns ahead at slow and 0.45 to 0.51 ns at fast, and no hold buffer on an SRAM input, where a lead of 0.55 ns had left 1,135 (``runs/bcl_lane/route.rst``).

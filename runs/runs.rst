@@ -390,6 +390,46 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not taken
      - 957.60 x 1,655.64
      - ``bcl_lane/r10_study.rst``
+   * - Lane, R10 trial 3a: port registers moved after the tree, window 0.08 ns, 10 tries (study, placed lane of 38f922c)
+     - bcl_lane
+     - Global route; spread 0.241 / 0.178 ns at global route, slow / fast
+     - +0.05 (after the tree, flow)
+     - not taken
+     - +0.05 (after the tree, flow)
+     - 0, 2,174,860 um
+     - not routed
+     - 957.60 x 1,655.64
+     - ``bcl_lane/r10_study.rst``
+   * - Lane, R10 trial 3b: port registers moved after the tree, a with dummy loads taken with their leaf (study, placed lane of 38f922c)
+     - bcl_lane
+     - Global route; spread 0.372 / 0.167 ns at global route, slow / fast
+     - +0.05 (after the tree, flow)
+     - not taken
+     - +0.05 (after the tree, flow)
+     - 0, 2,171,397 um
+     - not routed
+     - 957.60 x 1,655.64
+     - ``bcl_lane/r10_study.rst``
+   * - Lane, R10 trial 3c: port registers moved after the tree, window 0.06 ns, 20 tries (committed in 89bff45, placed lane of 38f922c)
+     - bcl_lane
+     - Global route; spread 0.281 / 0.177 ns at global route, slow / fast
+     - +0.05 (after the tree, flow)
+     - not taken
+     - +0.05 (after the tree, flow)
+     - 0, 2,169,403 um
+     - not routed
+     - 957.60 x 1,655.64
+     - ``bcl_lane/r10_study.rst``
+   * - Lane, R10 trial 3d: port registers moved after the tree, c with 800 um reach and a 0.05 ns window (study, placed lane of 38f922c)
+     - bcl_lane
+     - Global route; spread 0.338 / 0.159 ns at global route, slow / fast
+     - +0.05 (after the tree, flow)
+     - not taken
+     - +0.05 (after the tree, flow)
+     - 0, 2,172,405 um
+     - not routed
+     - 957.60 x 1,655.64
+     - ``bcl_lane/r10_study.rst``
    * - Top, repeaters spread after global route (variant ``t9``, study)
      - kinnow_bcl
      - Global route
