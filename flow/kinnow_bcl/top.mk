@@ -58,7 +58,11 @@ top-route:
 	$(TOP_ORFS) grt
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
+# ORFS takes 6_report.log as the final report's target, so a report that failed (a run before the
+# final lane views existed) would stand as done and the GDS merge then finds no 6_final.def
+TOP_LOGS = $(TOP_WORK_HOME)/logs/ihp-sg13g2/kinnow_bcl/$(or $(FLOW_VARIANT),base)
 top-final:
+	if [ ! -f $(TOP_RESULTS)/6_final.def ]; then rm -f $(TOP_LOGS)/6_report.log; fi
 	$(TOP_ORFS) finish
 
 # The routed top, and the global router's congestion map over it (the database is routed
