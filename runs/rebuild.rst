@@ -92,6 +92,127 @@ Run 3, commit 38f922c
 
 The route ECO resumed at the round ``final2`` (make printed that the ECO had been cut off on the router's ``5_2_route.odb``).
 ``final2`` added 219 cells, resized 1 and opened 39 gaps, 1,284 nets changed; before its route the flow's estimate was setup +0.126 ns, hold +0.050 ns.
-Its route reached 0 violations in the first pass after about 40 minutes, then 24 nets needed 51 antenna diodes, and the second pass was at 59 violations in its 7th iteration, over an hour into the round, when the run was stopped.
-So far the gaps cost more routing time than they did in the recorded rounds (``final6``, 318 nets, 35 minutes); whether the rounds ``final3`` to ``final7`` converge to a lane that passes sign-off is not known.
-Nothing after the lane's route ECO (the lane's sign-off, both kit-update ECOs, the top's route ECO, the four sign-off runs and the checks that read them) has run on the rebuilt lane.
+That run was stopped in the second pass of ``final2``'s route and resumed with ``make -j2 signoff`` on the same commit and build folder (make printed that the ECO had been cut off on the router's ``5_2_route.odb``), and the round ``final2`` ran again from its repair, since its database was missing.
+The rounds then ran to their end (flow's figures, extracted after each round's route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added, resized
+     - Nets changed
+     - Gaps opened
+     - Setup / hold before route, estimated (ns)
+     - Setup / hold after route (ns)
+     - Repair and route (min)
+   * - final2 (run again)
+     - 219, 1
+     - 1,284
+     - 39
+     - +0.126 / +0.050
+     - -1.123 / -0.007
+     - 70 (51 diodes, two passes)
+   * - final3
+     - 175, 15
+     - 557
+     - 4
+     - +0.065 / +0.050
+     - +0.048 / +0.041
+     - 16 (4 diodes)
+   * - final4
+     - 9, 1
+     - 20
+     - 0
+     - +0.082 / +0.050
+     - +0.082 / +0.050
+     - 3
+   * - final5
+     - 0, 0
+     - 0
+     - 0
+     - +0.082 / +0.050
+     - +0.082 / +0.050
+     - 2
+   * - final6
+     - 11, 0
+     - 23
+     - 1
+     - +0.082 / +0.050
+     - +0.085 / -0.092
+     - 5 (8 diodes)
+   * - final7
+     - 40, 0
+     - 384
+     - 5
+     - +0.085 / +0.051
+     - +0.083 / +0.016
+     - 23 (7 diodes)
+
+After ``final2``'s route the worst setup path was ``scan_en`` into the clock-gate enable ``u_ring.u_entry_gate.u_icg/SCE`` (-1.025 ns in a session with the test ports free): two hold buffers that the round had put on ``scan_en``, then a ``buf_2`` (``place11097``) into 262 fF at a 0.84 ns edge; ``final3`` resized that chain and its route kept it.
+The round ``final6`` adds leaf buffers, and its -0.092 ns of hold is what the round ``final7`` exists to repair.
+
+``make lane-abstract lane-route-image`` (the item "lane flow to final views") passed after 7,748 s of the run.
+The item "top flow to GDS" then failed in 4 s: the GDS merge found no ``6_final.def``.
+Cause: in run 1, before commit c32d1e4, that item had run although the lane had failed; its final report stopped on the missing final lane LEF, and its ``6_report.log``, which ORFS takes as the report's target, stayed as done.
+``make top-final`` now removes that log when ``6_final.def`` is missing (commit 54df960); a clean build does not meet the case.
+
+The lane's sign-off and kit-update ECO had started when the run was stopped for the lane tree change of commit 89bff45 (``bcl_lane/r10_study.rst``); the lane's sign-off was then run alone on the same build (``make so-lane-signoff SIGNOFF_LANE_JOBS=4``, next section).
+
+Lane sign-off of run 3 (38f922c)
+--------------------------------
+
+``make so-lane-signoff SIGNOFF_LANE_JOBS=4`` in the worktree of 38f922c, on the lane that its route ECO closed (rounds ``clock`` to ``final7`` as above), 1,288 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off lane (d7ef4ed)
+     - Rebuilt lane (38f922c)
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - Setup, func, slow / typical / fast (ns)
+     - +0.190 / +1.745 / +2.562
+     - +0.222 / +1.735 / +2.555
+   * - Hold, func, slow / typical / fast (ns)
+     - +0.121 / +0.093 / +0.032
+     - +0.113 / +0.092 / +0.016
+   * - Shift setup at slow (ns)
+     - +25.04
+     - +25.03
+   * - Cell area (um2)
+     - 644,936
+     - 647,977
+   * - IR drop
+     - 0.19% (2.24 mV)
+     - 0.22% (2.60 mV)
+   * - Power at typical, bench run ``case=fit`` (mW)
+     - 56.21
+     - 56.43
+   * - Port registers, lane alone (``make lane-port-arrival`` on ``5_2_eco_final7.odb``, slow / fast)
+     - not measured so
+     - 2.556 to 3.254 ns, spread 0.698 / spread 0.358 ns
+
+So the committed flow of 38f922c rebuilds a lane that passes sign-off, and misses R10 as the signed-off lane did.
+Its figures are in the worktree's ``runs/signoff.csv`` of that run; the committed ``runs/signoff.csv`` keeps the signed-off lane's, which the top's figures hold.
+
+Run 4, commit 89bff45
+---------------------
+
+``make -j2 signoff`` from an empty build folder, with the lane's port registers moved after the tree (``bcl_lane/r10_study.rst``).
+The lane's tree reproduced variant c of the R10 study exactly at eight threads (2,155 hold buffers, 0 overflow, 2,169,403 um; port registers 0.281 / 0.177 ns apart at global route, slow / fast).
+Mutant proofs (364 s) and the lane's flow to its views after the tree (556 s) pass; the lane's detailed route ended with 0 violations in 14 min 51 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers, lane alone (``make lane-port-arrival``)
+     - Slow (ns)
+     - Fast (ns)
+   * - Routed, before the route ECO (38f922c)
+     - 2.580 to 3.027, spread 0.447
+     - spread 0.256
+   * - Routed, before the route ECO (89bff45)
+     - 2.629 to 2.906, spread 0.276
+     - spread 0.144

@@ -14,7 +14,7 @@ The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6
 The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
-The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions. `make -j2 signoff` from an empty build folder rebuilt the lane and the top to detailed route as recorded, then stopped in the lane's route ECO (commit b6ea9b1; fixed in c32d1e4). The rebuilt lane's route ECO rounds from `timing` on differ from the signed-off lane's, so the rebuilt design is not yet signed off; its run on commit 38f922c was cut off in the round `final2` and resumes there (`runs/rebuild.rst`).
+The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions. `make -j2 signoff` from an empty build folder rebuilt the lane and the top to detailed route as recorded, then stopped in the lane's route ECO (commit b6ea9b1; fixed in c32d1e4). On commit 38f922c the rebuilt lane ran all its route ECO rounds and its recorded sign-off gives SIGNOFF PASS with 29 checks (setup +0.222 ns at slow, hold +0.016 ns at fast), but misses R10 as the signed-off lane does. Commit 89bff45 changes the lane's tree for R10, so the chain runs again from an empty build folder (run 4, in progress); nothing after the lane's route ECO has run on either rebuilt lane (`runs/rebuild.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The signed-off lane, which every figure of the top above holds, was built by rou
 | Top, before the route ECO | as above | Functional setup -0.196 ns at slow (8 endpoints in the update engine), 2 port registers at 306.4 and 305.3 fF (300 fF limit), one clock pin at 172.42 ps at typical (150 ps limit); hold +0.006 ns worst; drc 0 markers (8,085 s), lvs pass | top sign-off of eb0d57f, `runs/kinnow_bcl/route_eco.rst` |
 | Detailed routing, top | 0 violations | 0 after three passes (93 and 3 antenna diodes between them), 1 h 18 min on eight threads; antenna repair with a 30% margin on the global routes first | `make top-route` on 97ad04c's flow, `runs/kinnow_bcl/route_eco.rst` |
 | Hierarchy, flat | both netlists and parasitics together | Functional setup +0.144 ns (slow), hold +0.047 ns (fast); across the lane boundary setup +1.918 ns, hold +0.090 ns. Shift mode with the shift SDC of 359dd23: setup +2.416 ns at slow, +5.938 ns at fast (with the earlier SDC -2.110 ns at slow from `rst_n` to the lanes' registers' `RESET_B`, the tree's insertion delay counted twice) | `make flat-timing` on 359dd23 with the 4d8f63e top and the d7ef4ed lane |
-| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.334 ns at fast, 0.669 ns at slow: the lane's own port registers span that much, the top's at most 0.18 ns | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane |
+| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.334 ns at fast, 0.669 ns at slow: the lane's own port registers span that much, the top's at most 0.18 ns. Lane of 89bff45 alone, routed before its route ECO: port registers 0.276 ns apart at slow, 0.144 ns at fast (0.447 and 0.256 ns on 38f922c) | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane; `make lane-port-arrival` on 89bff45 (`runs/bcl_lane/r10_study.rst`) |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
 | Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | `runs/bcl_lane/route_eco_final.rst`, `runs/kinnow_bcl/closure.rst` |
 | Sustained rate | 9,000 frames/s over 8,192 wells | 14,361 frames/s (8,192 cycles per frame) | top bench run `workload` |
@@ -47,7 +47,7 @@ The signed-off lane, which every figure of the top above holds, was built by rou
 | Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO (the ECO's extraction). ECO sign-off, partial (12 checks, no drc, lvs or benches): SIGNOFF PARTIAL, all 12 pass; setup +0.055 ns at slow, hold +0.076 ns at fast, electrical, clocks and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top, `signoff run signoff/kinnow_bcl_eco.toml --only ...` on 263a0f1 (`runs/kinnow_bcl/kit_eco.rst`) |
 | Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass) | `runs/signoff.csv`, `signoff/pending` |
 
-Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e), but the present flow does not rebuild those databases, and the design it builds has no sign-off yet. The top's kit-update ECO is not signed off: it has only a partial sign-off run. Release 1.0 is not built.
+Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e), but the present flow does not rebuild those databases: the flow of 38f922c rebuilt a lane that passes sign-off, and the present flow (89bff45 on, with the lane's tree changed for R10) has not yet built a design that is signed off. The top's kit-update ECO is not signed off: it has only a partial sign-off run. Release 1.0 is not built.
 
 ## RTL freeze
 
@@ -74,8 +74,8 @@ Closed:
 
 Open (`signoff/pending` has no row: both closed levels pass):
 
-- Rebuild from committed files (`runs/rebuild.rst`): the signed-off lane of d7ef4ed was built by route ECO rounds of three code versions (rounds kept while the code changed), and the committed flow stopped in its round `timing` on a cell slid off the site grid (DPL-0033). With that fixed, the rebuilt lane's rounds differ from the signed-off lane's (after the round `final`: setup +0.183 ns, hold -0.181 ns in the flow's extraction, against +0.185 and -0.067 recorded). The whole chain, lane route ECO to both levels' sign-off and both kit-update ECOs, has to run again on the rebuilt lane with `make -j2 signoff`.
-- R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much (4.021 to 4.690 ns at slow), the top's at most 0.18 ns. Cause: the late registers hang from the north half of the lane's H-tree; two route ECO trials with leaf buffers did not close it (the first made the spread 0.740 ns, the second was cut off), so closing it needs the lane's tree to balance its port registers, a change to the signed-off lane (`runs/bcl_lane/r10_study.rst`).
+- Rebuild from committed files (`runs/rebuild.rst`): the signed-off lane of d7ef4ed was built by route ECO rounds of three code versions, and the committed flow first stopped in its round `timing` (DPL-0033, fixed in c32d1e4). The lane that the flow of 38f922c rebuilds passes sign-off (SIGNOFF PASS, 29 checks); its kit-update ECO, the top's route ECO on it and every later sign-off were not run, since 89bff45 changed the lane's tree. Run 4 of `make -j2 signoff` on 89bff45 is under way.
+- R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much, the top's at most 0.18 ns. Cause: the lane's tree reaches the registers below SRAM 0 from branch points above it, and no layer runs upright over an SRAM, so those wires go round a side channel (880 um routed for 210 um), which the tree builder does not see. Since 89bff45 the lane's flow moves those port registers onto taps on their own side after the tree: 0.276 ns at slow and 0.144 ns at fast on the routed lane before its route ECO. Whether the route ECO's clock edits keep that, and flat timing with the top, are not measured yet (`runs/bcl_lane/r10_study.rst`).
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. A full recorded run on commit 359dd23 was cut off in its drc by the machine's shutdown; the checks that had ended before it had passed, lvs among them, but its report was lost with the build folder, so none of it stands. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
