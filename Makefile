@@ -290,8 +290,10 @@ top-%:
 
 # Sign-off from committed files: every level to its views and GDS, the recorded sign-off of each
 # level and of each kit-update ECO, the ECO checks and the project's own checks, one item each.
-# An item writes its verdict and the commit to build/signoff/items/ITEM; an item that passed on
-# this commit is not run again, so a run that was cut off resumes at its first unfinished item.
+# An item writes its verdict, the sources' key and the commit to build/signoff/items/ITEM; an item
+# that passed on sources of the same content is not run again, so a run that was cut off resumes at
+# its first unfinished item. The key hashes every committed file but the records and documents
+# (runs/, doc/, README.md), which no item reads.
 # A failed item does not stop the others, but an item whose inputs' items did not pass is not run
 # and fails (a recorded sign-off run on missing inputs would add its figures to runs/signoff.csv).
 # Items run two at a time (make -j2 signoff): the top starts on the lane's views after its tree
@@ -300,6 +302,8 @@ top-%:
 SIGNOFF_SUMMARY = $(PROJECT_DIR)/build/signoff_summary.txt
 SIGNOFF_ITEMS = $(SIGNOFF_OUT)/items
 SIGNOFF_COMMIT := $(shell git -C $(PROJECT_DIR) rev-parse HEAD 2>/dev/null || echo none)
+SIGNOFF_KEY := $(shell git -C $(PROJECT_DIR) ls-tree -r HEAD 2>/dev/null \
+  | awk -F'\t' '$$2 !~ /^(runs|doc)\// && $$2 != "README.md"' | sha1sum | cut -c1-12)
 SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 6
 # A flow item runs its targets without the jobserver, so that ORFS runs its steps one at a time
@@ -307,15 +311,15 @@ SUBMAKE = $(MAKE) -j1 --no-print-directory
 # $(call signoff_item,ITEM,TITLE,COMMAND)
 define signoff_item
 	@mkdir -p $(SIGNOFF_ITEMS)
-	@if grep -qx 'PASS $(SIGNOFF_COMMIT) $(2)' $(SIGNOFF_ITEMS)/$(1) 2>/dev/null; then \
-	  echo "$(2): passed on $(SIGNOFF_COMMIT), not run again"; \
+	@if grep -qx 'PASS $(SIGNOFF_KEY) [0-9a-f]* $(2)' $(SIGNOFF_ITEMS)/$(1) 2>/dev/null; then \
+	  echo "$(2): passed on these sources ($$(cut -d' ' -f3 $(SIGNOFF_ITEMS)/$(1))), not run again"; \
 	elif failed=$$(for item in $(patsubst so-%,%,$^); do \
-	    grep -qx 'PASS $(SIGNOFF_COMMIT) .*' $(SIGNOFF_ITEMS)/$$item 2>/dev/null || echo $$item; done); [ -n "$$failed" ]; then \
-	  echo "FAIL $(SIGNOFF_COMMIT) $(2) (not run: "$$failed" did not pass)" > $(SIGNOFF_ITEMS)/$(1); \
+	    grep -qx 'PASS $(SIGNOFF_KEY) .*' $(SIGNOFF_ITEMS)/$$item 2>/dev/null || echo $$item; done); [ -n "$$failed" ]; then \
+	  echo "FAIL $(SIGNOFF_KEY) $(SIGNOFF_COMMIT) $(2) (not run: "$$failed" did not pass)" > $(SIGNOFF_ITEMS)/$(1); \
 	  echo "$(2): not run, since "$$failed" did not pass"; \
 	else echo "$(2): started $$(date -u +%FT%TZ)"; start=$$(date +%s); \
 	  if $(3); then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $(SIGNOFF_COMMIT) $(2)" > $(SIGNOFF_ITEMS)/$(1); \
+	  echo "$$verdict $(SIGNOFF_KEY) $(SIGNOFF_COMMIT) $(2)" > $(SIGNOFF_ITEMS)/$(1); \
 	  echo "$(2): $$verdict after $$(( $$(date +%s) - start )) s"; fi
 endef
 # $(call signoff_level,CONFIG,JOBS): a recorded run of one level; only SIGNOFF PASS passes
@@ -333,7 +337,8 @@ signoff: $(addprefix so-,$(SIGNOFF_ALL))
 	@for item in $(SIGNOFF_ALL); do \
 	  if [ -f $(SIGNOFF_ITEMS)/$$item ]; then cut -d' ' -f1,3- $(SIGNOFF_ITEMS)/$$item; else echo "FAIL $$item (no verdict)"; fi; \
 	done > $(SIGNOFF_SUMMARY)
-	@echo "Sign-off summary of $(SIGNOFF_COMMIT) ($(SIGNOFF_SUMMARY)):"; cat $(SIGNOFF_SUMMARY); ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+	@echo "Sign-off summary of $(SIGNOFF_COMMIT), sources $(SIGNOFF_KEY) ($(SIGNOFF_SUMMARY)); each item with the commit it ran on:"; \
+	  cat $(SIGNOFF_SUMMARY); ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # Flow
 so-lane-cts:

@@ -116,7 +116,7 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `make lane-abstract`, `make lane-abstract-cts`, `make lane-route-image` | The lane's LEF and one Liberty view a corner, from the final lane or from the lane after its tree; the final lane's picture |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the lane's views after its tree, `make lane-abstract-cts`), and the final lane's GDS; detailed routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
 | `make top-route-eco` | The top's route ECO on the routed top: three rounds of repair with the kit's rules and incremental routing, then the final report and GDS |
-| `make -j2 signoff` | Every result from committed files: each level to its views and GDS, the recorded sign-off of both levels and both kit-update ECOs, the ECO checks and the project's checks, one item each, two at a time (the two top sign-offs one after the other); an item that passed on the same commit is not run again, so a cut-off run resumes; prints one verdict an item (`build/signoff_summary.txt`) |
+| `make -j2 signoff` | Every result from committed files: each level to its views and GDS, the recorded sign-off of both levels and both kit-update ECOs, the ECO checks and the project's checks, one item each, two at a time (the two top sign-offs one after the other); an item that passed on sources of the same content (every committed file but `runs/`, `doc/` and this file) is not run again, so a cut-off run resumes across commits that change only records; prints one verdict an item (`build/signoff_summary.txt`) |
 | `make kit-update-files`, `make lane-kit-eco`, `make top-kit-eco` | The late kit update: banned list, changed extraction rules and layer RC into `build/kit_update`, and each level's ECO in the flow variant `eco` |
 | `make lane-eco-check`, `make top-eco-check`, `make eco-check-fails` | The ECO targets that sign-off does not measure (ban, placement kept, SRAMs, pins, outline), and the check's run on a broken copy |
 | `make layer-rc` | Layer RC fitted to both levels' sign-off extraction (`flow/common/layer_rc.tcl`, `runs/layer_rc.txt`) |
