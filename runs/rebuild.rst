@@ -216,3 +216,9 @@ Mutant proofs (364 s) and the lane's flow to its views after the tree (556 s) pa
    * - Routed, before the route ECO (89bff45)
      - 2.629 to 2.906, spread 0.276
      - spread 0.144
+   * - After the route ECO's round ``clock`` (89bff45)
+     - 2.633 to 2.902, spread 0.269
+     - spread 0.133
+
+The round ``clock`` (29 leaves split, 11 late clock gates moved, flow's figures after its route: setup -0.209 ns, hold -0.372 ns) kept the port registers together.
+The run was then stopped in the round ``timing``'s repair and resumed on commit 752ed47, whose flow inputs are those of 89bff45 (it changes the final report's target at the top, the sign-off items' key and records): make found the lane's tree and the top's global route up to date, and the route ECO resumed at the round ``timing``.
