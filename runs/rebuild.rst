@@ -222,3 +222,24 @@ Mutant proofs (364 s) and the lane's flow to its views after the tree (556 s) pa
 
 The round ``clock`` (29 leaves split, 11 late clock gates moved, flow's figures after its route: setup -0.209 ns, hold -0.372 ns) kept the port registers together.
 The run was then stopped in the round ``timing``'s repair and resumed on commit 752ed47, whose flow inputs are those of 89bff45 (it changes the final report's target at the top, the sign-off items' key and records): make found the lane's tree and the top's global route up to date, and the route ECO resumed at the round ``timing``.
+
+State of run 4 when this record was last written (flow's figures after each round's route, setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 38f922c (run 2 and 3)
+     - 752ed47 (run 4)
+   * - clock
+     - -0.109 / -0.285
+     - -0.209 / -0.372
+   * - timing
+     - -0.230 / -0.031
+     - +0.122 / -0.023
+   * - final
+     - +0.183 / -0.181
+     - running (before its route +0.122 / +0.050)
+
+The top's flow to detailed route on the lane's new views after the tree ended its first routing pass with one violation that 64 iterations did not clear, a Metal2 short between ``rd_data[7]``'s pin on the south edge at x = 1,926.6 um and the net ``_03652_``; the second pass, after 96 antenna diodes, was at three violations, the same short among them.
+The recorded top on the earlier lane views routed to 0; the top's pins did not change, so the short comes from the placement beside that pin, and it is not analysed yet.
