@@ -242,4 +242,6 @@ State of run 4 when this record was last written (flow's figures after each roun
      - running (before its route +0.122 / +0.050)
 
 The top's flow to detailed route on the lane's new views after the tree ended its first routing pass with one violation that 64 iterations did not clear, a Metal2 short between ``rd_data[7]``'s pin on the south edge at x = 1,926.6 um and the net ``_03652_``; the second pass, after 96 antenna diodes, was at three violations, the same short among them.
-The recorded top on the earlier lane views routed to 0; the top's pins did not change, so the short comes from the placement beside that pin, and it is not analysed yet.
+The recorded top on the earlier lane views routed to 0; the top's pins did not change.
+In the top's ``5_1_grt.odb`` the pin (Metal2, 0.2 x 0.8 um at the die edge) lies over the first row, where the placer put the three cells of ``_03652_`` (``_38396_``, ``_38404_``, ``_38467_``, x = 1,923.8 to 1,925.8 um), while the pin's own net starts at a hold buffer and a diode 594 um to the east (x = 2,520 um).
+No keep-out under the edge pins holds cells away from them; that is the likely cause, not yet tried.
