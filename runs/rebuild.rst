@@ -239,9 +239,12 @@ State of run 4 when this record was last written (flow's figures after each roun
      - +0.122 / -0.023
    * - final
      - +0.183 / -0.181
-     - running (before its route +0.122 / +0.050)
+     - +0.075 / -0.128
 
 The top's flow to detailed route on the lane's new views after the tree ended its first routing pass with one violation that 64 iterations did not clear, a Metal2 short between ``rd_data[7]``'s pin on the south edge at x = 1,926.6 um and the net ``_03652_``; the second pass, after 96 antenna diodes, was at three violations, the same short among them.
 The recorded top on the earlier lane views routed to 0; the top's pins did not change.
 In the top's ``5_1_grt.odb`` the pin (Metal2, 0.2 x 0.8 um at the die edge) lies over the first row, where the placer put the three cells of ``_03652_`` (``_38396_``, ``_38404_``, ``_38467_``, x = 1,923.8 to 1,925.8 um), while the pin's own net starts at a hold buffer and a diode 594 um to the east (x = 2,520 um).
 No keep-out under the edge pins holds cells away from them; that is the likely cause, not yet tried.
+
+After the round ``final`` (16 leaf groups added) the lane's port registers span 2.639 to 2.960 ns at slow (0.321 ns) and 0.156 ns at fast (``make lane-port-arrival`` on ``5_2_eco_final.odb``).
+One register sets the slow spread: ``u_input.port_q[14]`` at 2.960 ns, on the leaf at the top of the west channel that found no tap on its own side after the tree (``bcl_lane/r10_study.rst``); every other port register lies at or below 2.804 ns.
