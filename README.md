@@ -75,7 +75,7 @@ Closed:
 Open (`signoff/pending` has no row: both closed levels pass):
 
 - Rebuild from committed files (`runs/rebuild.rst`): the signed-off lane of d7ef4ed was built by route ECO rounds of three code versions, and the committed flow first stopped in its round `timing` (DPL-0033, fixed in c32d1e4). The lane that the flow of 38f922c rebuilds passes sign-off (SIGNOFF PASS, 29 checks); its kit-update ECO, the top's route ECO on it and every later sign-off were not run, since 89bff45 changed the lane's tree. Run 4 of `make -j2 signoff` on 89bff45 is under way.
-- R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much, the top's at most 0.18 ns. Cause: the lane's tree reaches the registers below SRAM 0 from branch points above it, and no layer runs upright over an SRAM, so those wires go round a side channel (880 um routed for 210 um), which the tree builder does not see. Since 89bff45 the lane's flow moves those port registers onto taps on their own side after the tree: 0.276 ns at slow and 0.144 ns at fast on the routed lane before its route ECO. Whether the route ECO's clock edits keep that, and flat timing with the top, are not measured yet (`runs/bcl_lane/r10_study.rst`).
+- R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much, the top's at most 0.18 ns. Cause: the lane's tree reaches the registers below SRAM 0 from branch points above it, and no layer runs upright over an SRAM, so those wires go round a side channel (880 um routed for 210 um), which the tree builder does not see. Since 89bff45 the lane's flow moves those port registers onto taps on their own side after the tree: 0.276 ns at slow and 0.144 ns at fast on the routed lane before its route ECO, 0.321 and 0.156 ns after its round `final`, where one register (`u_input.port_q[14]`, whose leaf found no tap on its own side) sets the slow figure and the others span 0.165 ns. The later rounds and flat timing with the top are not measured yet (`runs/bcl_lane/r10_study.rst`, `runs/rebuild.rst`).
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. A full recorded run on commit 359dd23 was cut off in its drc by the machine's shutdown; the checks that had ended before it had passed, lvs among them, but its report was lost with the build folder, so none of it stands. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
