@@ -22,6 +22,10 @@ set lane_eco_electrical 0.9
 # corner, derated) have their clock gate moved up its tree to the second; sign-off allows 0.5
 set lane_eco_gate_limit 0.40
 set lane_eco_gate_target 0.25
+# Port registers later than the median by more than this (s, slow, extracted) move to a net within
+# the reach (um) whose registers arrive near the median; flat timing allows 0.3 ns of spread
+set lane_eco_port_window 0.15e-9
+set lane_eco_port_reach 200.0
 
 # Stage: constraints after the tree, extracted parasitics per corner
 set ::clock_tree_built 1
@@ -58,6 +62,12 @@ if { $::env(ECO_STEPS) == "clock" } {
   # legalisation had put across an SRAM (up to 170 ps at typical in the sign-off after final5).
   if { $::env(ECO_STEPS) in {final final6} } {
     route_eco::group_clock_leaves $lane_eco_clock_slew $lane_eco_leaf_radius sg13g2_buf_8
+  }
+  # Late port registers onto a nearby net that arrives near the median (R10), in final6 so that
+  # final7 repairs the hold that the earlier clock costs
+  if { $::env(ECO_STEPS) == "final6" } {
+    source [file join [file dirname [info script]] port_clock.tcl]
+    lane_port_clock::rehang_late $lane_eco_port_window $lane_eco_port_reach
   }
   foreach corner {slow fast} {
     route_eco::electrical_fix $corner $lane_eco_electrical

@@ -408,3 +408,81 @@ proc ::lane_port_clock::balance { report } {
   utl::info FLW 953 [format "Port-register clock: %d moves towards %.3f ns at %s (window %.3f ns)" \
     $moves [expr { $target * 1e9 }] $corner [expr { $window * 1e9 }]]
 }
+
+# Late port registers on the routed lane (route ECO): a register later than the median arrival by
+# more than the window moves to the nearest clock net of its tree whose registers arrive within half
+# the window of the median. The tree stage judges taps on the placement estimate; a leaf that found
+# no tap on its own side stays late (clknet_leaf_108 under clknet_6_44_0: u_input.port_q[14] 0.23 ns
+# after the median at slow, extracted, after the round final).
+proc ::lane_port_clock::rehang_late { window reach } {
+  variable fanout_limit
+  variable dbu
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes [sram_boxes]
+  set registers [port_registers]
+  set times [dict create]
+  dict for {name iterm} $registers {
+    dict set times $name [lane_sram_clock::arrival "$name/CLK" slow]
+  }
+  set target [median [dict values $times]]
+  # Clock nets that drive registers: {net {register clock pins}}
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [tree_name $net] == "" || [lane_sram_clock::load_count $net] >= $fanout_limit } {
+      continue
+    }
+    set clocks [lmap iterm [$net getITerms] {
+      expr { [[$iterm getMTerm] getName] == "CLK" && [$iterm isInputSignal] ? $iterm : [continue] }
+    }]
+    if { [llength $clocks] } {
+      dict set nets $net $clocks
+    }
+  }
+  set moves 0
+  dict for {name iterm} $registers {
+    set late [expr { [dict get $times $name] - $target }]
+    if { $late <= $window } {
+      continue
+    }
+    set old [$iterm getNet]
+    lassign [location $iterm] x y
+    set best {}
+    dict for {net clocks} $nets {
+      if { $net == $old || [tree_name $net] != [tree_name $old] } {
+        continue
+      }
+      # Nearest register on the net, and the arrival there
+      set near {}
+      foreach clock $clocks {
+        lassign [location $clock] cx cy
+        set distance [expr { (abs($cx - $x) + abs($cy - $y)) / $dbu }]
+        if { $near == "" || $distance < [lindex $near 1] } {
+          set near [list $clock $distance $cx $cy]
+        }
+      }
+      lassign $near clock distance cx cy
+      if { $distance > $reach || ($best != "" && $distance >= [lindex $best 1])
+           || [crosses $boxes $x $y $cx $cy] } {
+        continue
+      }
+      set time [lane_sram_clock::arrival "[[$clock getInst] getName]/CLK" slow]
+      if { abs($time - $target) <= $window / 2 } {
+        set best [list $net $distance [[$clock getInst] getName] $time]
+      }
+    }
+    if { $best == "" } {
+      utl::warn FLW 993 [format "Port-register clock: %s %.3f ns late, no net within %.0f um" \
+        $name [expr { $late * 1e9 }] $reach]
+      continue
+    }
+    lassign $best net distance other time
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 994 [format "Port-register clock: %s %.3f ns late, from %s to %s (%s at %.3f ns, %.0f um)" \
+      $name [expr { $late * 1e9 }] [$old getName] [$net getName] $other [expr { $time * 1e9 }] $distance]
+    incr moves
+  }
+  utl::info FLW 995 [format "Port-register clock: %d late registers moved (median %.3f ns at slow, window %.3f ns)" \
+    $moves [expr { $target * 1e9 }] [expr { $window * 1e9 }]]
+  return $moves
+}
