@@ -244,7 +244,41 @@ State of run 4 when this record was last written (flow's figures after each roun
 The top's flow to detailed route on the lane's new views after the tree ended its first routing pass with one violation that 64 iterations did not clear, a Metal2 short between ``rd_data[7]``'s pin on the south edge at x = 1,926.6 um and the net ``_03652_``; the second pass, after 96 antenna diodes, was at three violations, the same short among them.
 The recorded top on the earlier lane views routed to 0; the top's pins did not change.
 In the top's ``5_1_grt.odb`` the pin (Metal2, 0.2 x 0.8 um at the die edge) lies over the first row, where the placer put the three cells of ``_03652_`` (``_38396_``, ``_38404_``, ``_38467_``, x = 1,923.8 to 1,925.8 um), while the pin's own net starts at a hold buffer and a diode 594 um to the east (x = 2,520 um).
-No keep-out under the edge pins holds cells away from them; that is the likely cause, not yet tried.
+No keep-out under the edge pins held cells away from them.
+Commit a92e52b adds one (``flow/kinnow_bcl/rows.tcl``): a placement blockage one row deep (3.78 um) under the south pins and 2.4 um deep beside the west and east pins, 1 um past the outer pins of each run (68, 126 and 35 pins in one run each).
+On it the top's flow ran again from its rows: ``make so-top-route`` passed in 3,888 s, the detailed route 39 min on eight threads, 0 violations after the first pass, 8 antenna diodes, 0 after the second; global route 0 overflow, worst setup -0.32 ns after its repair (estimated; -0.28 ns in run 3).
 
 After the round ``final`` (16 leaf groups added) the lane's port registers span 2.639 to 2.960 ns at slow (0.321 ns) and 0.156 ns at fast (``make lane-port-arrival`` on ``5_2_eco_final.odb``).
 One register sets the slow spread: ``u_input.port_q[14]`` at 2.960 ns, on the leaf at the top of the west channel that found no tap on its own side after the tree (``bcl_lane/r10_study.rst``); every other port register lies at or below 2.804 ns.
+
+The lane's route ECO then went on, on commit dbadec6 from the round ``final6`` on (the earlier rounds are unchanged by it), whose round ``final6`` moves a port register that lands over 0.15 ns after the median to a nearby net (``bcl_lane/r10_study.rst``).
+``make so-lane-flow`` passed in 6,824 s (rounds ``final2`` to ``final7``, the final stage, views and picture).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup / hold after the route (ns)
+     - Port registers, slow / fast spread (ns)
+   * - final
+     - +0.075 / -0.128
+     - 0.321 / 0.156
+   * - final2
+     - -0.521 / +0.019
+     -
+   * - final3
+     - +0.021 / -0.152
+     -
+   * - final4
+     - +0.087 / -0.107
+     -
+   * - final5
+     - +0.093 / +0.050
+     -
+   * - final6 (``u_input.port_q[14]``, 0.250 ns late, to ``clknet_leaf_99``)
+     - +0.093 / -0.047
+     - 0.175 / 0.100
+   * - final7
+     - +0.088 / +0.050
+     -
+

@@ -134,6 +134,18 @@ The variants scatter by 0.13 ns: a move judged by the placement estimate lands u
 Variant b was a fix to a (dummy loads had kept two leaves from moving), and it came out worse; c and d tighten the window and widen the search.
 c is committed as the best of the runs with the dummy-load fix; a stays the best figure and is not the committed code.
 
+Late register after the route ECO
+---------------------------------
+
+On run 4's lane after the round ``final`` (``make lane-port-arrival PORT_ODB=5_2_eco_final.odb PORT_SPEF_STEM=5_2_eco_final``) the port registers span 2.639 to 2.960 ns at slow, median 2.728 ns.
+Only ``u_input.port_q[14]`` (x = 2.4, y = 1,175.6 um, top of the west channel beside bank 1) lies outside 2.804 ns.
+Its leaf ``clknet_leaf_108`` hangs on ``clknet_6_44_0``, whose loads see the clock at 2.79 to 2.82 ns, against 2.52 to 2.56 ns at the inputs of the other west-channel leaves (``clknet_5_5_0`` and ``clknet_5_7_0``); those two nets have 8 and 7 loads, so the tree stage found no tap for the leaf.
+The nearest leaf with room whose registers arrive near the median is ``clknet_leaf_99`` (7 loads, ``u_input.queue_q[2][12]`` at 2.735 ns, 156 um away).
+
+Fix (commit dbadec6): in the route ECO's round ``final6`` (``lane_port_clock::rehang_late``), a port register later than the median by more than 0.15 ns at slow moves its clock pin to the nearest clock net of the same tree, within 200 um and fewer than eight loads, whose nearest register arrives within 0.075 ns of the median.
+The round after it (``final7``) repairs the hold that the earlier clock costs.
+A trial of the round on run 4's ``5_2_eco_final.odb`` moved that one register to ``clknet_leaf_99`` and found no other; a second call on the changed database moved none.
+
 What closing R10 needs
 ----------------------
 
