@@ -81,6 +81,7 @@ route_eco::unlock_resized
 route_eco::settle_new
 detailed_placement
 check_placement -verbose
+route_eco::report_displaced 20
 route_eco::thaw
 global_route -end_incremental
 set changed [route_eco::release_wires]

@@ -18,6 +18,8 @@ namespace eval ::route_eco {
   # Whether free_spot may slide neighbouring cells along their row to open a gap (route ECO only:
   # the kit ECO moves no cell but new and resized ones)
   variable make_room 0
+  # Where settle_new set each new cell, for report_displaced
+  variable settled {}
   # Buffer an SRAM read output over its limit (kit ECO only)
   variable buffer_macro_outputs 0
   # Timing repair resizes within a cell's footprint only
@@ -146,6 +148,8 @@ proc ::route_eco::unlock_resized { } {
 # so that legalisation has short moves only
 proc ::route_eco::settle_new { } {
   variable masters
+  variable settled
+  set settled [dict create]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -156,9 +160,34 @@ proc ::route_eco::settle_new { } {
     lassign [::route_eco::free_spot [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
       [[$inst getMaster] getName] $inst] spot_x spot_y
     $inst setLocation [expr { round($spot_x * $dbu) }] [expr { round($spot_y * $dbu) }]
+    dict set settled [$inst getName] [$inst getLocation]
     incr count
   }
   utl::info FLW 991 "Route ECO: $count new cells set at the nearest free place"
+}
+
+# New cells that legalisation took further than the limit (um) from where settle_new set them
+proc ::route_eco::report_displaced { limit } {
+  variable settled
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  dict for {name place} $settled {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    lassign $place x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr { (abs($new_x - $x) + abs($new_y - $y)) / double($dbu) }]
+    if { $moved > $limit } {
+      utl::warn FLW 996 [format "Route ECO: %s (%s) moved %.0f um in legalisation, to (%.1f, %.1f)" \
+        $name [[$inst getMaster] getName] $moved [expr { $new_x / double($dbu) }] [expr { $new_y / double($dbu) }]]
+      incr count
+    }
+  }
+  utl::info FLW 997 "Route ECO: $count of [dict size $settled] new cells moved more than $limit um in legalisation"
+  return $count
 }
 
 proc ::route_eco::thaw { } {

@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_SDC)
 source [file join $::env(FLOW_COMMON) eco.tcl]
 set ::route_eco::buffer_macro_outputs 1
+# New cells may slide their neighbours along the row to find room. Without it, the lane's first
+# round put two leaf buffers (clock_group_1 and _2, set in the full band between banks 0 and 1)
+# 250 to 300 um away across bank 0 in legalisation: 299 ps of clock slew at slow, and setup at
+# -1.383 ns after the second round.
+set ::route_eco::make_room 1
 if { [info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) != "" } {
   source $::env(ECO_GRT_TCL)
 }
@@ -70,6 +75,7 @@ route_eco::unlock_resized
 route_eco::settle_new
 detailed_placement
 check_placement -verbose
+route_eco::report_displaced 20
 route_eco::thaw
 global_route -end_incremental
 route_eco::release_wires
