@@ -15,9 +15,14 @@ namespace eval ::route_eco {
   variable cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
   # The rules are nominal: the slow corner takes 1.12 times their capacitance, the fast 0.88
   variable cap_scale {slow 1.12 fast 0.88}
-  # Whether free_spot may slide neighbouring cells along their row to open a gap (route ECO only:
-  # the kit ECO moves no cell but new and resized ones)
+  # Whether free_spot may slide neighbouring cells along their row to open a gap
   variable make_room 0
+  # Slides tried by make_room (um), and whether a leaf group that finds no free place is left out
+  # rather than legalised wherever there is room (kit ECO)
+  variable gap_slides {30 60 120}
+  variable skip_unplaced_groups 0
+  # Whether the last free_spot found a place
+  variable spot_found 0
   # Where settle_new set each new cell, for report_displaced
   variable settled {}
   # Buffer an SRAM read output over its limit (kit ECO only)
@@ -438,6 +443,11 @@ proc ::route_eco::group_clock_leaves { limit radius master } {
       }
       set n [llength $group]
       set location [::route_eco::free_spot [expr { $sum_x / $n / $dbu }] [expr { $sum_y / $n / $dbu }] $master]
+      if { !$::route_eco::spot_found && $::route_eco::skip_unplaced_groups } {
+        utl::warn FLW 998 [format "Route ECO: %s: %d sinks left on their leaf, no free place near (%.1f, %.1f) um" \
+          $key $n {*}$location]
+        continue
+      }
       set index $count
       while { [$block findInst "clock_group_$index"] != "NULL" } {
         incr index
@@ -668,9 +678,10 @@ proc ::route_eco::free_spot { x y master_name { self "" } } {
   foreach reach {40 room 80 160} {
     if { $reach eq "room" } {
       if { $::route_eco::make_room } {
-        foreach slide {30 60 120} {
+        foreach slide $::route_eco::gap_slides {
           set best [::route_eco::open_gap $target_x $target_y $width $self $slide]
           if { $best ne {} } {
+            set ::route_eco::spot_found 1
             return $best
           }
         }
@@ -728,9 +739,11 @@ proc ::route_eco::free_spot { x y master_name { self "" } } {
       }
     }
     if { $best ne {} } {
+      set ::route_eco::spot_found 1
       return $best
     }
   }
+  set ::route_eco::spot_found 0
   return [list $x $y]
 }
 

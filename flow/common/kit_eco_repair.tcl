@@ -6,11 +6,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_SDC)
 source [file join $::env(FLOW_COMMON) eco.tcl]
 set ::route_eco::buffer_macro_outputs 1
-# New cells may slide their neighbours along the row to find room. Without it, the lane's first
-# round put two leaf buffers (clock_group_1 and _2, set in the full band between banks 0 and 1)
-# 250 to 300 um away across bank 0 in legalisation: 299 ps of clock slew at slow, and setup at
-# -1.383 ns after the second round.
+# New cells may slide their neighbours along the row to find room. Without a place, the lane's first
+# round left two leaf buffers (clock_group_1 and _2) at their groups' centres in the full band
+# between banks 0 and 1, and legalisation took them 250 to 300 um away across bank 0: 299 ps of
+# clock slew at slow, and setup at -1.383 ns after the second round.
 set ::route_eco::make_room 1
+# Slides up to 240 um, since the band between banks 0 and 1 is 97% full; a leaf group with no
+# place even so stays on its leaf, whose driver strengthen_clock_drivers upsizes
+set ::route_eco::gap_slides {30 60 120 240}
+set ::route_eco::skip_unplaced_groups 1
 if { [info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) != "" } {
   source $::env(ECO_GRT_TCL)
 }
