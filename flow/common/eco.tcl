@@ -17,8 +17,8 @@ namespace eval ::route_eco {
   variable cap_scale {slow 1.12 fast 0.88}
   # Whether free_spot may slide neighbouring cells along their row to open a gap
   variable make_room 0
-  # Slides tried by make_room (um), and whether a leaf group that finds no free place is left out
-  # rather than legalised wherever there is room (kit ECO)
+  # Slides tried by make_room (um), and whether a leaf group, or a driver's buffer within the limit,
+  # that finds no free place is left out rather than legalised wherever there is room (kit ECO)
   variable gap_slides {30 60 120}
   variable skip_unplaced_groups 0
   # Whether the last free_spot found a place
@@ -501,14 +501,14 @@ proc ::route_eco::electrical_fix { corner ratio } {
       continue
     }
     if { ![dict exists $drivers [get_full_name $driver]] } {
-      dict set drivers [get_full_name $driver] [list $driver $net "$name $value ($limit)"]
+      dict set drivers [get_full_name $driver] [list $driver $net "$name $value ($limit)" [expr { $value > $limit }]]
     }
   }
   set block [ord::get_db_block]
   set resized 0
   set buffered 0
   dict for {name entry} $drivers {
-    lassign $entry driver net reason
+    lassign $entry driver net reason over
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -568,6 +568,12 @@ proc ::route_eco::electrical_fix { corner ratio } {
     foreach group $groups {
       lassign $group group_x group_y group_loads
       set location [::route_eco::free_spot $group_x $group_y sg13g2_buf_8]
+      # Within the limit and no free place: no buffer, which legalisation would take anywhere
+      if { !$::route_eco::spot_found && $::route_eco::skip_unplaced_groups && !$over } {
+        utl::warn FLW 999 [format "Route ECO: %s (%s) left unbuffered, no free place near (%.1f, %.1f) um, for %s" \
+          $name $master {*}$location $reason]
+        continue
+      }
       set index $buffered
       while { [$block findInst "drive_$index"] != "NULL" } {
         incr index

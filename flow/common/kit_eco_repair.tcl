@@ -11,8 +11,9 @@ set ::route_eco::buffer_macro_outputs 1
 # between banks 0 and 1, and legalisation took them 250 to 300 um away across bank 0: 299 ps of
 # clock slew at slow, and setup at -1.383 ns after the second round.
 set ::route_eco::make_room 1
-# Slides up to 240 um, since the band between banks 0 and 1 is 97% full; a leaf group with no
-# place even so stays on its leaf, whose driver strengthen_clock_drivers upsizes
+# Slides up to 240 um, since the band between banks 0 and 1 is 97% full. A leaf group with no
+# place even so stays on its leaf, whose driver strengthen_clock_drivers upsizes, and a driver
+# within its limit gets no buffer (five drive_ buffers went 220 to 320 um across bank 0)
 set ::route_eco::gap_slides {30 60 120 240}
 set ::route_eco::skip_unplaced_groups 1
 if { [info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) != "" } {
