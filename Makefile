@@ -244,8 +244,9 @@ top-kit-eco: kit-update-files
 	$(call kit_eco,$(TOP) LANE_ABSTRACT_DIR=$(LANE_ECO_RESULTS) LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds LANE_FINAL_LEF=$(LANE_ECO_RESULTS)/bcl_lane.lef \
 	  ECO_CASE_ZERO="scan_en test_mode" ECO_SLOW_STAGES=1,$(TOP_ECO_RESULTS),$(PROJECT_DIR)/flow/kinnow_bcl/pre_global_route_capacity.tcl)
 
-# Top route ECO (flow variant base): the misses that extraction shows on the routed top are repaired
-# with the kit's own rules and the fitted layer RC (flow/kinnow_bcl/route_eco_repair.tcl), and only
+# Top route ECO (flow variant base): the routed top first takes the final lane's LEF
+# (flow/kinnow_bcl/eco_lane_view.tcl), so that its routes meet the routed lane's obstructions; then
+# the misses that extraction shows on the routed top are repaired with the kit's own rules and the fitted layer RC (flow/kinnow_bcl/route_eco_repair.tcl), and only
 # the nets that a round touches are routed again (kit_eco_route.tcl); the flow's final report and
 # GDS follow. 6_1_fill.eco marks the present 6_1_fill.odb as the ECO's; a round whose database is
 # missing runs again, and so does every round after it.
@@ -263,6 +264,8 @@ top-route-eco:
 	  rm -f $$R/6_eco_[0-9]* $$R/6_eco_pre_*.spef; fi; \
 	input=6_eco_pre; last=$(lastword $(TOP_ECO_ROUNDS)); redo=0; \
 	if [ ! -f $$R/6_eco_pre_slow.spef ]; then \
+	  $(TOP_ROUTE_ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/kinnow_bcl/eco_lane_view.tcl RUN_LOG_NAME_STEM=6_eco_pre_lane \
+	    ECO_IN=6_eco_pre.odb ECO_SDC=6_eco_pre.sdc run || exit 1; \
 	  $(TOP_ROUTE_ECO) RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_pre_extract \
 	    ECO_IN=6_eco_pre.odb ECO_SDC=6_eco_pre.sdc ECO_SPEF_STEM=6_eco_pre run || exit 1; fi; \
 	for round in $(TOP_ECO_ROUNDS); do \

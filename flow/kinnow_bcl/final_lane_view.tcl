@@ -6,6 +6,17 @@
 set lane_lef [file join $::env(OBJECTS_DIR) bcl_lane_$::env(FLOW_VARIANT).lef]
 file copy -force $::env(LANE_FINAL_LEF) $lane_lef
 set lane_lib_name [file rootname [file tail $lane_lef]]
+# Already swapped by the top's route ECO: every lane on that library's master
+set lanes_on_final 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "bcl_lane" && [[[$inst getMaster] getLib] getName] eq $lane_lib_name } {
+    incr lanes_on_final
+  }
+}
+if { $lanes_on_final == 4 } {
+  utl::info FLW 967 "Lanes on the final lane LEF already ($lane_lib_name)"
+  return
+}
 if { [[ord::get_db] findLib $lane_lib_name] ne "NULL" } {
   error "final_lane_view: library $lane_lib_name is in the database already"
 }
