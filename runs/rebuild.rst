@@ -282,3 +282,51 @@ The lane's route ECO then went on, on commit dbadec6 from the round ``final6`` o
      - +0.088 / +0.050
      -
 
+
+``make -j2 signoff`` then ran on commit a43cc85 over the same build folder (items whose sources changed since 752ed47 ran again; make found every flow stage up to date but the top's route ECO and the lane's kit ECO).
+Its summary, each item with its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Verdict
+     - Time (s)
+   * - lane flow to views after the tree, top flow to detailed route, lane flow to final views
+     - PASS
+     - 30, 1, 68
+   * - top flow to GDS (top's final stage, route ECO of three rounds, pictures)
+     - PASS
+     - 2,612
+   * - lane sign-off
+     - PASS (SIGNOFF PASS, 29 checks)
+     - 1,113
+   * - lane kit-update ECO
+     - FAIL (stopped in its round 3, see below)
+     -
+   * - top sign-off
+     - FAIL (stopped after routing failed, see below)
+     - 2,298
+   * - ECO check on a broken copy, lane and top floorplan and scan targets, lane and top scan flush, reset X check, lane mutant proofs
+     - PASS
+     - 10, 32, 48, 90, 202, 36, 285
+   * - top kit-update ECO, lane and top ECO sign-off, both ECO checks, flat timing, IR-drop sum
+     - not run (an item before them failed)
+     -
+
+Lane sign-off of run 4 (``signoff run signoff/bcl_lane.toml --record -j 8``): SIGNOFF PASS, 29 checks.
+Setup +0.121 ns at slow (``u_prepare.held_counts_q[8]`` to ``photons_q[8]``), +1.938 typical, +2.669 fast; hold +0.103 / +0.077 / +0.050 ns; shift setup +25.389 ns at slow.
+Clock slew 131.64 ps at typical (150 ps limit); port skew 0.425 ns at slow (0.5 ns limit).
+IR drop 0.194% on VDD (2.32 mV) and 0.185% on VSS; power 56.26 mW at typical on ``case=fit``; drc 1,109 s.
+
+The lane's kit-update ECO on this lane did not settle: after round 1's route setup +0.006 ns and hold -0.447 ns, after round 2's -1.383 ns and -0.027 ns (ECO extraction, updated rules), and round 3's repair added 470 hold buffers for 403 endpoints; it was stopped there (``bcl_lane/kit_eco.rst``).
+
+The top's sign-off of run 4 failed routing: two Metal3 shorts between ``g_port[3].u_port.wf_ready`` and ``u_lane3`` at (2,953.658, 310.010) and (2,954.400, 310.010) um, that is 1.2 and 1.9 um inside the lane's west side.
+The lane's views after the tree, on which the top is placed and routed, obstruct Metal3 from 2.4 um inside the lane's sides; the routed lane's views, which sign-off reads, from 0.335 um.
+The top's router therefore used the 2 um band between them, where the routed lane has its own wires.
+Every other check that had ended passed (26: lock, design, size, placement, antenna, structure, grid, crossings, bench, parasitics, electrical, corners, slack 39 of 39, coverage, clocks, constrained, exceptions, sdc, power, gatesim, equiv, macros, ir, lvs, rtl, mutants); drc was stopped after 28 minutes, since the routing had failed and the route ECO was to run again.
+
+Commit 353577f puts the routed top on the final lane's LEF before the route ECO's rounds (``flow/kinnow_bcl/eco_lane_view.tcl``).
+The route ECO ran again from its input database: its first round's detailed route began at 1,678 violations, the wires in the band now meeting the lane's obstructions, and ended at 0 after seven iterations, then 0 again after its antenna diodes.
+Repair figures of the rounds were those of the first run (worst setup +0.040 ns, hold +0.077 ns before round 3, functional mode).
+The fix at the cause, views of the lane after its tree that obstruct what the routed lane will, is not made; the top would then be placed and routed again.

@@ -511,4 +511,35 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 3,931.20 x 1,965.60
      - ``kinnow_bcl/kit_eco.rst``
 
+   * - Run 4, lane: port registers moved after the tree, route ECO rounds ``clock`` to ``final7`` (``final6`` moves ``u_input.port_q[14]``), sign-off on the sources of a43cc85
+     - bcl_lane
+     - Final, SIGNOFF PASS (29 checks)
+     - +0.121 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, worst of three corners)
+     - 0
+     - 0
+     - 957.60 x 1,655.64
+     - ``rebuild.rst``
+   * - Run 4, top: keep-out under the edge pins (a92e52b), routed on the lane's views after the tree, route ECO, sign-off on the sources of a43cc85
+     - kinnow_bcl
+     - Final, SIGNOFF FAIL (routing: two Metal3 shorts at ``u_lane3``; drc stopped, 26 other checks passed)
+     - slack check passed (39 items)
+     - 0
+     - slack check passed
+     - 0
+     - 0 (router); 2 in sign-off's routing check
+     - 3,931.20 x 1,965.60
+     - ``rebuild.rst``
+   * - Run 4, lane kit-update ECO (a43cc85)
+     - bcl_lane
+     - Stopped in round 3's repair (470 hold buffers)
+     - -1.383 (ECO extraction after round 2, updated rules)
+     - not measured
+     - -0.027 (same)
+     - 0
+     - 0 after rounds 1 and 2
+     - 957.60 x 1,655.64
+     - ``bcl_lane/kit_eco.rst``
+
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

@@ -162,3 +162,41 @@ In the sign-off below, the SRAM outputs' worst capacitance at slow is 54.11 fF (
 
 The recorded sign-off (``signoff run signoff/bcl_lane_eco.toml --record -j 4 --out build/signoff/bcl_lane_eco``, commit 33a81f4, which drops the pending row) is SIGNOFF PASS with 30 checks, electrical 19 of 19 and drc (2,665 s) among them; setup +0.053 ns at slow, hold +0.040 ns; 45 minutes in all.
 The first run of the same items, with the row still in place, failed electrical only because nothing failed under it.
+
+
+On run 4's lane
+---------------
+
+``make lane-kit-eco`` on the lane of run 4 (rebuilt by commit a43cc85, ``rebuild.rst``), ECO extraction with the updated rules, slow / fast worst slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round (commit a43cc85)
+     - Repair
+     - After the round's route (ns)
+   * - closed lane
+     -
+     - -0.213 / +0.029
+   * - 1
+     - 99 cells added, 7 resized; 66 hold endpoints, 73 hold buffers
+     - +0.006 / -0.447
+   * - 2
+     - 139 added, 5 resized; 73 hold endpoints, 136 hold buffers
+     - -1.383 / -0.027
+   * - 3
+     - 470 hold buffers for 403 endpoints; stopped in legalisation
+     -
+
+Round 1 put two leaf buffers, ``clock_group_1`` and ``clock_group_2`` (groups of two sinks of ``u_pulse.u_waiting_gate``'s gated clock, in the band between banks 0 and 1 at y = 928 and 947 um), at their groups' centres: the band is 97% full and the ECO, which then slid no cell, found no free place within 160 um on that side of the SRAMs.
+Legalisation took them 236 and 299 um away, below bank 0 (y = 650 and 696 um), and five buffers of the electrical repair (``drive_0``, ``drive_1``, ``drive_8`` to ``drive_10``) went the same way, 219 to 325 um.
+Their sinks' clock came through wires round the SRAM (299 ps of slew at slow at ``u_pulse.waiting_q[6]``), and round 2's worst path ended at that register (-1.383 ns).
+The ECO repair sessions now report every new cell that legalisation moved over 20 um (FLW-0996).
+
+Changes, each kept only for the kit ECO (the lane's route ECO keeps its settings, so that its rounds are rebuilt as they ran):
+
+- commit 5190bc8: new cells may slide their neighbours along the row to find room, as in the route ECO (slides of 30, 60 and 120 um). The two leaf buffers still found none and were moved as before.
+- commit 5c3f446: slides up to 240 um, and a leaf group with no free place stays on its leaf (its driver is upsized by the step before).
+- commit 1dfaa56: a driver within its limit (the repair acts from 90% of it) gets no buffer when no free place is found; a driver over its limit still gets one.
+
+Round 1 on 1dfaa56: both leaf groups and five drivers within their limits (two ``a21oi_2`` at 2.45 and 2.32 ns of slew against 2.51, three ``request_data_q`` registers at 0.28 ns against 0.30) were left; 92 cells added, 7 resized, 7 of them hold buffers moved 25 to 188 um in legalisation; worst slack before routing +0.051 / +0.050 ns (changed nets estimated).

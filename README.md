@@ -14,20 +14,21 @@ The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6
 The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
-The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions. `make -j2 signoff` from an empty build folder rebuilt the lane and the top to detailed route as recorded, then stopped in the lane's route ECO (commit b6ea9b1; fixed in c32d1e4). On commit 38f922c the rebuilt lane ran all its route ECO rounds and its recorded sign-off gives SIGNOFF PASS with 29 checks (setup +0.222 ns at slow, hold +0.016 ns at fast), but misses R10 as the signed-off lane does. Commit 89bff45 changes the lane's tree for R10, so the chain runs again from an empty build folder (run 4, in progress); nothing after the lane's route ECO has run on either rebuilt lane (`runs/rebuild.rst`).
+The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to 1dfaa56). Both were started again on commit 1dfaa56 and 353577f and had not ended when this README was written; no top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placement | 8.5 ns (117.6 MHz) at slow, 1.08 V, 125 C; WNS no worse than -0.43 ns placed | Lane +0.672 ns; top -0.015 ns (earlier RTL, ideal clocks) | `runs/bcl_lane/place.rst`, `runs/kinnow_bcl/place.rst` |
 | Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.190 ns at slow, +1.745 typical, +2.562 fast; hold +0.121 slow, +0.093 typical, +0.032 fast; shift setup +25.04 ns at slow | lane sign-off of d7ef4ed, `runs/bcl_lane/route_eco_final.rst` |
+| Lane, routed, run 4 | as above | Setup +0.121 ns at slow, +1.938 typical, +2.669 fast; hold +0.103 slow, +0.077 typical, +0.050 fast; shift setup +25.389 ns at slow; clock slew 131.64 ps at typical; IR drop 0.194%; power 56.26 mW | lane sign-off of run 4, sources of a43cc85 (`runs/rebuild.rst`) |
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
 | Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
 | Top shift SDC of 359dd23 | as the lane | Shift recovery +5.130 ns at slow (+6.325 typical, +6.998 fast), shift setup +5.143 ns at slow; sdc, constrained, exceptions and slack pass (SIGNOFF PARTIAL, 4 of 4) | `signoff run signoff/kinnow_bcl.toml --only sdc,constrained,exceptions,slack` on 359dd23 with the 4d8f63e top (`runs/kinnow_bcl/route_eco.rst`) |
 | Top, routed | as the lane | Functional setup +0.144 ns at slow, +1.448 typical, +1.923 fast; hold +0.203 slow, +0.146 typical, +0.073 fast; shift +0.570 ns at slow (recovery, the shift SDC before 359dd23); electrical, clocks, drc (0 markers of 862 rules), lvs and levels pass | top sign-off of 4d8f63e, `runs/kinnow_bcl/route_eco.rst` |
 | Top, before the route ECO | as above | Functional setup -0.196 ns at slow (8 endpoints in the update engine), 2 port registers at 306.4 and 305.3 fF (300 fF limit), one clock pin at 172.42 ps at typical (150 ps limit); hold +0.006 ns worst; drc 0 markers (8,085 s), lvs pass | top sign-off of eb0d57f, `runs/kinnow_bcl/route_eco.rst` |
-| Detailed routing, top | 0 violations | 0 after three passes (93 and 3 antenna diodes between them), 1 h 18 min on eight threads; antenna repair with a 30% margin on the global routes first | `make top-route` on 97ad04c's flow, `runs/kinnow_bcl/route_eco.rst` |
+| Detailed routing, top | 0 violations | 0 after three passes (93 and 3 antenna diodes between them), 1 h 18 min on eight threads; antenna repair with a 30% margin on the global routes first | `make top-route` on 97ad04c's flow, `runs/kinnow_bcl/route_eco.rst`. Run 4 (keep-out under the edge pins, a92e52b): 0 after the first pass, 8 antenna diodes, 0 after the second, 39 min; without the keep-out one Metal2 short at `rd_data[7]` stayed (`runs/rebuild.rst`) |
 | Hierarchy, flat | both netlists and parasitics together | Functional setup +0.144 ns (slow), hold +0.047 ns (fast); across the lane boundary setup +1.918 ns, hold +0.090 ns. Shift mode with the shift SDC of 359dd23: setup +2.416 ns at slow, +5.938 ns at fast (with the earlier SDC -2.110 ns at slow from `rst_n` to the lanes' registers' `RESET_B`, the tree's insertion delay counted twice) | `make flat-timing` on 359dd23 with the 4d8f63e top and the d7ef4ed lane |
-| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.334 ns at fast, 0.669 ns at slow: the lane's own port registers span that much, the top's at most 0.18 ns. Lane of 89bff45 alone, routed before its route ECO: port registers 0.276 ns apart at slow, 0.144 ns at fast (0.447 and 0.256 ns on 38f922c) | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane; `make lane-port-arrival` on 89bff45 (`runs/bcl_lane/r10_study.rst`) |
+| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.334 ns at fast, 0.669 ns at slow: the lane's own port registers span that much, the top's at most 0.18 ns. Lane of run 4 alone, after its route ECO: port registers 0.175 ns apart at slow, 0.100 ns at fast (0.447 and 0.256 ns on 38f922c before its route ECO); flat timing of run 4 not run | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane; `make lane-port-arrival PORT_ODB=5_2_eco_final7.odb PORT_SPEF_STEM=5_2_eco_final7` in run 4 (`runs/bcl_lane/r10_study.rst`) |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
 | Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | `runs/bcl_lane/route_eco_final.rst`, `runs/kinnow_bcl/closure.rst` |
 | Sustained rate | 9,000 frames/s over 8,192 wells | 14,361 frames/s (8,192 cycles per frame) | top bench run `workload` |
@@ -45,9 +46,9 @@ The signed-off lane, which every figure of the top above holds, was built by rou
 | Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top, closed: the same views but the pin order | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO, `make top-handoff` on the 4d8f63e top |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 109 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.053 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns; electrical passes with one buffer at bank 1's `A_DOUT[3]` (68.06 fF before it, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off on 33a81f4, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
 | Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO (the ECO's extraction). ECO sign-off, partial (12 checks, no drc, lvs or benches): SIGNOFF PARTIAL, all 12 pass; setup +0.055 ns at slow, hold +0.076 ns at fast, electrical, clocks and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top, `signoff run signoff/kinnow_bcl_eco.toml --only ...` on 263a0f1 (`runs/kinnow_bcl/kit_eco.rst`) |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass) | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass). Run 4: lane SIGNOFF PASS (29 checks, sources of a43cc85); top SIGNOFF FAIL (routing; 26 checks passed, drc stopped) | `runs/signoff.csv`, `signoff/pending`, `runs/rebuild.rst` |
 
-Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e), but the present flow does not rebuild those databases: the flow of 38f922c rebuilt a lane that passes sign-off, and the present flow (89bff45 on, with the lane's tree changed for R10) has not yet built a design that is signed off. The top's kit-update ECO is not signed off: it has only a partial sign-off run. Release 1.0 is not built.
+Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e), but the present flow does not rebuild those databases. The present flow rebuilds a lane that passes sign-off (run 4); the top and both kit-update ECOs of that run are not signed off yet. The top's kit-update ECO of the closed design has only a partial sign-off run. Release 1.0 is not built.
 
 ## RTL freeze
 
@@ -74,8 +75,8 @@ Closed:
 
 Open (`signoff/pending` has no row: both closed levels pass):
 
-- Rebuild from committed files (`runs/rebuild.rst`): the signed-off lane of d7ef4ed was built by route ECO rounds of three code versions, and the committed flow first stopped in its round `timing` (DPL-0033, fixed in c32d1e4). The lane that the flow of 38f922c rebuilds passes sign-off (SIGNOFF PASS, 29 checks); its kit-update ECO, the top's route ECO on it and every later sign-off were not run, since 89bff45 changed the lane's tree. Run 4 of `make -j2 signoff` on 89bff45 is under way.
-- R10: flat timing puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much, the top's at most 0.18 ns. Cause: the lane's tree reaches the registers below SRAM 0 from branch points above it, and no layer runs upright over an SRAM, so those wires go round a side channel (880 um routed for 210 um), which the tree builder does not see. Since 89bff45 the lane's flow moves those port registers onto taps on their own side after the tree: 0.276 ns at slow and 0.144 ns at fast on the routed lane before its route ECO, 0.321 and 0.156 ns after its round `final`, where one register (`u_input.port_q[14]`, whose leaf found no tap on its own side) sets the slow figure and the others span 0.165 ns. The later rounds and flat timing with the top are not measured yet (`runs/bcl_lane/r10_study.rst`, `runs/rebuild.rst`).
+- Rebuild from committed files (`runs/rebuild.rst`): run 4 rebuilt a lane that passes sign-off and a top routed to GDS on it. Its top sign-off failed routing: the top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane's views obstruct, and two top wires there short with the lane. The top's route ECO now puts the routed top on the final lane's LEF before its rounds (353577f); its first round then routed 1,678 violations down to 0. The fix at the cause, views after the tree that obstruct what the routed lane will, is not made. The lane's kit-update ECO of run 4 did not settle (`runs/bcl_lane/kit_eco.rst`); it runs again with new cells kept on their SRAM's side.
+- R10: flat timing of the closed design puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much, the top's at most 0.18 ns. Cause: the lane's tree reaches the registers below SRAM 0 from branch points above it, and no layer runs upright over an SRAM, so those wires go round a side channel (880 um routed for 210 um), which the tree builder does not see. Since 89bff45 the lane's flow moves those port registers onto taps on their own side after the tree, and since dbadec6 the route ECO's round `final6` moves a port register still over 0.15 ns late to a nearby net: run 4's lane alone has its port registers 0.175 ns apart at slow and 0.100 ns at fast. Flat timing with the top of run 4 has not run (`runs/bcl_lane/r10_study.rst`, `runs/rebuild.rst`).
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. A full recorded run on commit 359dd23 was cut off in its drc by the machine's shutdown; the checks that had ended before it had passed, lvs among them, but its report was lost with the build folder, so none of it stands. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
