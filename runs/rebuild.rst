@@ -330,3 +330,5 @@ Commit 353577f puts the routed top on the final lane's LEF before the route ECO'
 The route ECO ran again from its input database: its first round's detailed route began at 1,678 violations, the wires in the band now meeting the lane's obstructions, and ended at 0 after seven iterations, then 0 again after its antenna diodes.
 Repair figures of the rounds were those of the first run (worst setup +0.040 ns, hold +0.077 ns before round 3, functional mode).
 The fix at the cause, views of the lane after its tree that obstruct what the routed lane will, is not made; the top would then be placed and routed again.
+
+The lane's pictures (``bcl_lane/route.png``, 328 x 547 pixels, and ``bcl_lane/route_large.png``, 809 x 1,347) are those of run 4's final lane, written by ``make lane-route-image``.

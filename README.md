@@ -5,8 +5,8 @@ One block serves 8,192 of the sensor's 131,072 wells.
 For every laser frame it fits the decay ratio of each well's four time-gate photon counts, classifies lifetime and intensity against five centroids (four dyes and background), follows incorporation pulses, and writes a 32-bit call at each pulse end.
 It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6 MHz: a top level `kinnow_bcl` with three SRAMs and four copies of the hardened lane `bcl_lane`, each with four 512x64 SRAMs.
 
-![Routed lane](runs/bcl_lane/route.png)
-![Routed top](runs/kinnow_bcl/route.png)
+![Routed lane, run 4](runs/bcl_lane/route.png)
+![Routed top, 4d8f63e](runs/kinnow_bcl/route.png)
 
 ## Targets and results
 
