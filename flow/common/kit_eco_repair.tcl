@@ -6,15 +6,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_SDC)
 source [file join $::env(FLOW_COMMON) eco.tcl]
 set ::route_eco::buffer_macro_outputs 1
-# New cells may slide their neighbours along the row to find room. Without a place, the lane's first
-# round left two leaf buffers (clock_group_1 and _2) at their groups' centres in the full band
-# between banks 0 and 1, and legalisation took them 250 to 300 um away across bank 0: 299 ps of
-# clock slew at slow, and setup at -1.383 ns after the second round.
-set ::route_eco::make_room 1
-# Slides up to 240 um, since the band between banks 0 and 1 is 97% full. A leaf group with no
-# place even so stays on its leaf, whose driver strengthen_clock_drivers upsizes, and a driver
-# within its limit gets no buffer (five drive_ buffers went 220 to 320 um across bank 0)
-set ::route_eco::gap_slides {30 60 120 240}
+# A leaf group or a driver's buffer (within its limit) with no free place on its SRAM's side is
+# left out. Set at the group's centre in the full band between banks 0 and 1, the lane's first
+# round had two leaf buffers and five drivers' buffers legalised 220 to 325 um away across bank 0
+# (299 ps of clock slew at slow, setup -1.383 ns after round 2). New cells do not slide their
+# neighbours here: with slides up to 240 um the first round's route began at 4,687 violations and
+# stayed at 76 in one tile for over 40 minutes.
 set ::route_eco::skip_unplaced_groups 1
 if { [info exists ::env(ECO_GRT_TCL)] && $::env(ECO_GRT_TCL) != "" } {
   source $::env(ECO_GRT_TCL)
