@@ -195,8 +195,13 @@ The ECO repair sessions now report every new cell that legalisation moved over 2
 
 Changes, each kept only for the kit ECO (the lane's route ECO keeps its settings, so that its rounds are rebuilt as they ran):
 
-- commit 5190bc8: new cells may slide their neighbours along the row to find room, as in the route ECO (slides of 30, 60 and 120 um). The two leaf buffers still found none and were moved as before.
+- commit 5190bc8: new cells may slide their neighbours along the row to find room, as in the route ECO (slides of 30, 60 and 120 um). The two leaf buffers still found none and were moved as before; the run was stopped in round 1.
 - commit 5c3f446: slides up to 240 um, and a leaf group with no free place stays on its leaf (its driver is upsized by the step before).
 - commit 1dfaa56: a driver within its limit (the repair acts from 90% of it) gets no buffer when no free place is found; a driver over its limit still gets one.
 
 Round 1 on 1dfaa56: both leaf groups and five drivers within their limits (two ``a21oi_2`` at 2.45 and 2.32 ns of slew against 2.51, three ``request_data_q`` registers at 0.28 ns against 0.30) were left; 92 cells added, 7 resized, 7 of them hold buffers moved 25 to 188 um in legalisation; worst slack before routing +0.051 / +0.050 ns (changed nets estimated).
+
+Its route began at 4,687 violations (the slid cells' nets routed again), reached 76 in the fourth iteration, and then stayed in one tile of the fifth for over 40 minutes on one or two threads; it was stopped.
+Commit e2e9455 takes the slides out of the kit ECO again and keeps the rest: leaf groups and drivers within their limits that find no free place are left out, so no clock or drive buffer is legalised across an SRAM.
+The ECO runs again from round 1 on that commit.
+

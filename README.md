@@ -14,7 +14,7 @@ The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6
 The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
-The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to 1dfaa56). Both were started again on commit 1dfaa56 and 353577f and had not ended when this README was written; no top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
+The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to e2e9455). Both were started again, on commits 353577f and e2e9455, and had not ended when this README was written; no top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,7 +75,7 @@ Closed:
 
 Open (`signoff/pending` has no row: both closed levels pass):
 
-- Rebuild from committed files (`runs/rebuild.rst`): run 4 rebuilt a lane that passes sign-off and a top routed to GDS on it. Its top sign-off failed routing: the top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane's views obstruct, and two top wires there short with the lane. The top's route ECO now puts the routed top on the final lane's LEF before its rounds (353577f); its first round then routed 1,678 violations down to 0. The fix at the cause, views after the tree that obstruct what the routed lane will, is not made. The lane's kit-update ECO of run 4 did not settle (`runs/bcl_lane/kit_eco.rst`); it runs again with new cells kept on their SRAM's side.
+- Rebuild from committed files (`runs/rebuild.rst`): run 4 rebuilt a lane that passes sign-off and a top routed to GDS on it. Its top sign-off failed routing: the top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane's views obstruct, and two top wires there short with the lane. The top's route ECO now puts the routed top on the final lane's LEF before its rounds (353577f); its first round then routed 1,678 violations down to 0. The fix at the cause, views after the tree that obstruct what the routed lane will, is not made. The lane's kit-update ECO of run 4 did not settle (`runs/bcl_lane/kit_eco.rst`); it runs again with leaf groups and drivers' buffers that find no free place on their side of the SRAMs left out (e2e9455).
 - R10: flat timing of the closed design puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much, the top's at most 0.18 ns. Cause: the lane's tree reaches the registers below SRAM 0 from branch points above it, and no layer runs upright over an SRAM, so those wires go round a side channel (880 um routed for 210 um), which the tree builder does not see. Since 89bff45 the lane's flow moves those port registers onto taps on their own side after the tree, and since dbadec6 the route ECO's round `final6` moves a port register still over 0.15 ns late to a nearby net: run 4's lane alone has its port registers 0.175 ns apart at slow and 0.100 ns at fast. Flat timing with the top of run 4 has not run (`runs/bcl_lane/r10_study.rst`, `runs/rebuild.rst`).
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. A full recorded run on commit 359dd23 was cut off in its drc by the machine's shutdown; the checks that had ended before it had passed, lvs among them, but its report was lost with the build folder, so none of it stands. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
