@@ -332,3 +332,6 @@ Repair figures of the rounds were those of the first run (worst setup +0.040 ns,
 The fix at the cause, views of the lane after its tree that obstruct what the routed lane will, is not made; the top would then be placed and routed again.
 
 The lane's pictures (``bcl_lane/route.png``, 328 x 547 pixels, and ``bcl_lane/route_large.png``, 809 x 1,347) are those of run 4's final lane, written by ``make lane-route-image``.
+
+The top's sign-off on that route ECO (``signoff run signoff/kinnow_bcl.toml --record -j 6``, commit 353577f, started 16:40 UTC) had passed 27 checks when this record was last written, routing (6 of 6 items) and slack (39 of 39) among them, with drc still running.
+Its timing reports give setup +0.109 ns at slow, +1.450 typical, +1.909 fast, and hold +0.177 / +0.117 / +0.040 ns (functional mode).

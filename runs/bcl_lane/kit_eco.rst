@@ -205,3 +205,7 @@ Its route began at 4,687 violations (the slid cells' nets routed again), reached
 Commit e2e9455 takes the slides out of the kit ECO again and keeps the rest: leaf groups and drivers within their limits that find no free place are left out, so no clock or drive buffer is legalised across an SRAM.
 The ECO runs again from round 1 on that commit.
 
+Round 1 on e2e9455: the same two leaf groups and five drivers left out; 92 cells added and 7 resized, 190 nets changed; 8 of the 92 new cells moved over 20 um in legalisation, all hold buffers, four of them 210 to 292 um across bank 0.
+Its route began at 95 violations and ended at 0; after it, setup -0.014 ns and hold -0.047 ns (ECO extraction, updated rules).
+Rounds 2 and 3 were still running when this record was last written.
+

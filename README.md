@@ -14,7 +14,7 @@ The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6
 The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
-The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to e2e9455). Both were started again, on commits 353577f and e2e9455, and had not ended when this README was written; no top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
+The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to e2e9455). Both were started again, on commits 353577f and e2e9455. The top's sign-off of 353577f had passed 27 checks, routing and slack among them, with its drc still running when this README was written, and the lane's kit-update ECO was in its second round; no signed-off top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ The signed-off lane, which every figure of the top above holds, was built by rou
 | Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top, closed: the same views but the pin order | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO, `make top-handoff` on the 4d8f63e top |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 109 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.053 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns; electrical passes with one buffer at bank 1's `A_DOUT[3]` (68.06 fF before it, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off on 33a81f4, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
 | Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO (the ECO's extraction). ECO sign-off, partial (12 checks, no drc, lvs or benches): SIGNOFF PARTIAL, all 12 pass; setup +0.055 ns at slow, hold +0.076 ns at fast, electrical, clocks and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top, `signoff run signoff/kinnow_bcl_eco.toml --only ...` on 263a0f1 (`runs/kinnow_bcl/kit_eco.rst`) |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass). Run 4: lane SIGNOFF PASS (29 checks, sources of a43cc85); top SIGNOFF FAIL (routing; 26 checks passed, drc stopped) | `runs/signoff.csv`, `signoff/pending`, `runs/rebuild.rst` |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass). Run 4: lane SIGNOFF PASS (29 checks, sources of a43cc85); top SIGNOFF FAIL on a43cc85 (routing; 26 checks passed, drc stopped); top on 353577f: 27 checks passed, drc not finished | `runs/signoff.csv`, `signoff/pending`, `runs/rebuild.rst` |
 
 Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e), but the present flow does not rebuild those databases. The present flow rebuilds a lane that passes sign-off (run 4); the top and both kit-update ECOs of that run are not signed off yet. The top's kit-update ECO of the closed design has only a partial sign-off run. Release 1.0 is not built.
 
