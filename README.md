@@ -82,6 +82,7 @@ Open (`signoff/pending` has no row: both closed levels pass):
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
 - R12 passes by number only, since no bump or pad positions are given as sources.
 - Hold buffers and tie cells by chain order (lane 4,566 hold buffers, top 2,637): not started.
+- ECO cells in full bands: the band between the lane's banks 0 and 1 is 97% full, so ECO cells set there can be legalised across an SRAM. In run 4's final lane the route ECO's leaf buffer `clock_group_915467` stands at y = 695.5 um, below bank 0, and its one sink at y = 903.4 um, above it (the lane passes its clock checks); in the kit ECO's round 1 on e2e9455 four hold buffers moved 210 to 292 um that way.
 
 ## Layout of the repository
 
