@@ -207,5 +207,7 @@ The ECO runs again from round 1 on that commit.
 
 Round 1 on e2e9455: the same two leaf groups and five drivers left out; 92 cells added and 7 resized, 190 nets changed; 8 of the 92 new cells moved over 20 um in legalisation, all hold buffers, four of them 210 to 292 um across bank 0.
 Its route began at 95 violations and ended at 0; after it, setup -0.014 ns and hold -0.047 ns (ECO extraction, updated rules).
-Rounds 2 and 3 were still running when this record was last written.
+Round 2: 82 cells added, 14 of them moved over 20 um in legalisation; after its route -0.005 / -0.034 ns.
+Round 3: 7 cells added, none moved over 20 um; after its route +0.043 / +0.046 ns.
+The ECO's final stage, views, check and recorded sign-off were still running when this record was last written.
 

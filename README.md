@@ -14,7 +14,7 @@ The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6
 The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
-The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to e2e9455). Both were started again, on commits 353577f and e2e9455. The top's sign-off of 353577f had passed 27 checks, routing and slack among them, with its drc still running when this README was written, and the lane's kit-update ECO was in its second round; no signed-off top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
+The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to e2e9455). Both were started again, on commits 353577f and e2e9455. The top's sign-off of 353577f had passed 27 checks, routing and slack among them, with its drc still running when this README was written, and the lane's kit-update ECO had ended its three rounds at +0.043 ns setup and +0.046 ns hold (its extraction, updated rules), its sign-off not yet run; no signed-off top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
