@@ -209,5 +209,10 @@ Round 1 on e2e9455: the same two leaf groups and five drivers left out; 92 cells
 Its route began at 95 violations and ended at 0; after it, setup -0.014 ns and hold -0.047 ns (ECO extraction, updated rules).
 Round 2: 82 cells added, 14 of them moved over 20 um in legalisation; after its route -0.005 / -0.034 ns.
 Round 3: 7 cells added, none moved over 20 um; after its route +0.043 / +0.046 ns.
-The ECO's final stage, views, check and recorded sign-off were still running when this record was last written.
+``make lane-eco-check``: no banned instance (6 masters banned); 36,624 of 36,632 cells in place (99.98%), 2 resized in place, 8 moved, 190 added; SRAMs, 216 pins and outline unchanged.
+
+The recorded ECO sign-off (``signoff run signoff/bcl_lane_eco.toml --record -j 8``, commit e2e9455) is SIGNOFF FAIL with 29 checks passed and electrical failed on one pin: ``u_bank_bus.request_data_q[32]`` drives 302 fF at slow (300 fF limit), in both modes.
+That is one of the three registers that the round 1 left unbuffered, since its slew (0.28 ns against 0.30) was within the limit and no free place was found; its capacitance was not judged.
+Setup +0.043 ns at slow, +1.840 typical, +2.610 fast; hold +0.089 / +0.083 / +0.046 ns; clock slew 135.66 ps at typical, port skew 0.458 ns at slow; IR drop 0.200%; power 57.07 mW; drc (1,004 s), lvs and frozen pass.
+Not done: a driver left unbuffered should be judged on capacitance too, and a register over its limit could take the stronger scan flop in place.
 

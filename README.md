@@ -14,7 +14,7 @@ The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6
 The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
 The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
 
-The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to e2e9455). Both were started again, on commits 353577f and e2e9455. The top's sign-off of 353577f had passed 27 checks, routing and slack among them, with its drc still running when this README was written, and the lane's kit-update ECO had ended its three rounds at +0.043 ns setup and +0.046 ns hold (its extraction, updated rules), its sign-off not yet run; no signed-off top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
+The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to e2e9455). Both were started again, on commits 353577f and e2e9455. The top's sign-off of 353577f had passed 27 checks, routing and slack among them, with its drc still running when this README was written, and the lane's kit-update ECO of e2e9455 ended its three rounds at +0.043 ns setup and +0.046 ns hold; its recorded sign-off is SIGNOFF FAIL with 29 checks passed, electrical failing on one register that the ECO left unbuffered (302 fF against 300 fF at slow, `runs/bcl_lane/kit_eco.rst`); no signed-off top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ The signed-off lane, which every figure of the top above holds, was built by rou
 | Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top, closed: the same views but the pin order | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO, `make top-handoff` on the 4d8f63e top |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 109 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.053 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns; electrical passes with one buffer at bank 1's `A_DOUT[3]` (68.06 fF before it, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off on 33a81f4, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
 | Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO (the ECO's extraction). ECO sign-off, partial (12 checks, no drc, lvs or benches): SIGNOFF PARTIAL, all 12 pass; setup +0.055 ns at slow, hold +0.076 ns at fast, electrical, clocks and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top, `signoff run signoff/kinnow_bcl_eco.toml --only ...` on 263a0f1 (`runs/kinnow_bcl/kit_eco.rst`) |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass). Run 4: lane SIGNOFF PASS (29 checks, sources of a43cc85); top SIGNOFF FAIL on a43cc85 (routing; 26 checks passed, drc stopped); top on 353577f: 27 checks passed, drc not finished | `runs/signoff.csv`, `signoff/pending`, `runs/rebuild.rst` |
+| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass). Run 4: lane SIGNOFF PASS (29 checks, sources of a43cc85); top SIGNOFF FAIL on a43cc85 (routing; 26 checks passed, drc stopped); top on 353577f: 27 checks passed, drc not finished; lane ECO SIGNOFF FAIL on e2e9455 (29 passed, electrical: one pin at 302 fF against 300) | `runs/signoff.csv`, `signoff/pending`, `runs/rebuild.rst` |
 
 Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e), but the present flow does not rebuild those databases. The present flow rebuilds a lane that passes sign-off (run 4); the top and both kit-update ECOs of that run are not signed off yet. The top's kit-update ECO of the closed design has only a partial sign-off run. Release 1.0 is not built.
 
@@ -75,7 +75,7 @@ Closed:
 
 Open (`signoff/pending` has no row: both closed levels pass):
 
-- Rebuild from committed files (`runs/rebuild.rst`): run 4 rebuilt a lane that passes sign-off and a top routed to GDS on it. Its top sign-off failed routing: the top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane's views obstruct, and two top wires there short with the lane. The top's route ECO now puts the routed top on the final lane's LEF before its rounds (353577f); its first round then routed 1,678 violations down to 0. The fix at the cause, views after the tree that obstruct what the routed lane will, is not made. The lane's kit-update ECO of run 4 did not settle (`runs/bcl_lane/kit_eco.rst`); it runs again with leaf groups and drivers' buffers that find no free place on their side of the SRAMs left out (e2e9455).
+- Rebuild from committed files (`runs/rebuild.rst`): run 4 rebuilt a lane that passes sign-off and a top routed to GDS on it. Its top sign-off failed routing: the top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane's views obstruct, and two top wires there short with the lane. The top's route ECO now puts the routed top on the final lane's LEF before its rounds (353577f); its first round then routed 1,678 violations down to 0. The fix at the cause, views after the tree that obstruct what the routed lane will, is not made. The lane's kit-update ECO of run 4 did not settle (`runs/bcl_lane/kit_eco.rst`); with leaf groups and drivers' buffers that find no free place on their side of the SRAMs left out (e2e9455) it settles, but its sign-off fails electrical on one of the registers so left, `u_bank_bus.request_data_q[32]` at 302 fF (300 fF limit): the ECO judged that driver on its slew only.
 - R10: flat timing of the closed design puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much, the top's at most 0.18 ns. Cause: the lane's tree reaches the registers below SRAM 0 from branch points above it, and no layer runs upright over an SRAM, so those wires go round a side channel (880 um routed for 210 um), which the tree builder does not see. Since 89bff45 the lane's flow moves those port registers onto taps on their own side after the tree, and since dbadec6 the route ECO's round `final6` moves a port register still over 0.15 ns late to a nearby net: run 4's lane alone has its port registers 0.175 ns apart at slow and 0.100 ns at fast. Flat timing with the top of run 4 has not run (`runs/bcl_lane/r10_study.rst`, `runs/rebuild.rst`).
 - Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. A full recorded run on commit 359dd23 was cut off in its drc by the machine's shutdown; the checks that had ended before it had passed, lvs among them, but its report was lost with the build folder, so none of it stands. Release 1.0 is not built.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
