@@ -21,6 +21,9 @@ namespace eval ::route_eco {
   # that finds no free place is left out rather than legalised wherever there is room (kit ECO)
   variable gap_slides {30 60 120}
   variable skip_unplaced_groups 0
+  # A driver is left out only below this share of each of its limits: sign-off's extraction read
+  # 302 fF on a register that the ECO's had left at 0.30 ns of slew and just under 300 fF
+  variable leave_out_ratio 0.95
   # Whether the last free_spot found a place
   variable spot_found 0
   # Where settle_new set each new cell, for report_displaced
@@ -500,15 +503,18 @@ proc ::route_eco::electrical_fix { corner ratio } {
     if { [llength $driver] != 1 } {
       continue
     }
-    if { ![dict exists $drivers [get_full_name $driver]] } {
-      dict set drivers [get_full_name $driver] [list $driver $net "$name $value ($limit)" [expr { $value > $limit }]]
+    # Worst share of a limit over every line of the driver, slew and capacitance alike
+    set share [expr { $value / $limit }]
+    set key [get_full_name $driver]
+    if { ![dict exists $drivers $key] || $share > [lindex [dict get $drivers $key] 3] } {
+      dict set drivers $key [list $driver $net "$name $value ($limit)" $share]
     }
   }
   set block [ord::get_db_block]
   set resized 0
   set buffered 0
   dict for {name entry} $drivers {
-    lassign $entry driver net reason over
+    lassign $entry driver net reason share
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -564,12 +570,39 @@ proc ::route_eco::electrical_fix { corner ratio } {
     } elseif { $groups == {} } {
       set box [[sta::sta_to_db_inst $cell] getBBox]
       set groups [list [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] $loads]]
+      if { $::route_eco::skip_unplaced_groups } {
+        lassign [lindex $groups 0] group_x group_y group_loads
+        ::route_eco::free_spot $group_x $group_y sg13g2_buf_8
+      }
+    }
+    if { $::route_eco::skip_unplaced_groups && [regexp {^sg13g2_(buf|inv)_16$} $master] == 0 \
+      && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+      if { !$::route_eco::spot_found } {
+        # No free place beside the driver: well within its limits it is left alone, since
+        # legalisation would take a buffer anywhere; near a limit, its loads over 100 um away get a
+        # buffer among each group of them, so that the driver keeps the near loads only
+        if { $share <= $::route_eco::leave_out_ratio } {
+          utl::warn FLW 999 [format "Route ECO: %s (%s) left unbuffered, no free place near (%.1f, %.1f) um, for %s" \
+            $name $master $group_x $group_y $reason]
+          continue
+        }
+        set drive_box [[sta::sta_to_db_inst $cell] getBBox]
+        set far {}
+        foreach load $group_loads {
+          if { [::route_eco::distance $drive_box [[[sta::sta_to_db_pin $load] getInst] getBBox]] > 100 } {
+            lappend far $load
+          }
+        }
+        set groups [::route_eco::load_groups $far 150.0]
+        utl::info FLW 1000 [format "Route ECO: %s (%s) at %.0f%% of a limit, no free place beside it: %d far loads in %d groups, for %s" \
+          $name $master [expr { 100 * $share }] [llength $far] [llength $groups] $reason]
+      }
     }
     foreach group $groups {
       lassign $group group_x group_y group_loads
       set location [::route_eco::free_spot $group_x $group_y sg13g2_buf_8]
-      # Within the limit and no free place: no buffer, which legalisation would take anywhere
-      if { !$::route_eco::spot_found && $::route_eco::skip_unplaced_groups && !$over } {
+      # No free place and within the limit: no buffer, which legalisation would take anywhere
+      if { !$::route_eco::spot_found && $::route_eco::skip_unplaced_groups && $share <= 1.0 } {
         utl::warn FLW 999 [format "Route ECO: %s (%s) left unbuffered, no free place near (%.1f, %.1f) um, for %s" \
           $name $master {*}$location $reason]
         continue
