@@ -246,11 +246,13 @@ top-kit-eco: kit-update-files
 
 # Top route ECO (flow variant base): the routed top first takes the final lane's LEF
 # (flow/kinnow_bcl/eco_lane_view.tcl), so that its routes meet the routed lane's obstructions; then
-# the misses that extraction shows on the routed top are repaired with the kit's own rules and the fitted layer RC (flow/kinnow_bcl/route_eco_repair.tcl), and only
-# the nets that a round touches are routed again (kit_eco_route.tcl); the flow's final report and
-# GDS follow. 6_1_fill.eco marks the present 6_1_fill.odb as the ECO's; a round whose database is
+# the misses that extraction shows on the routed top are repaired with the kit's own rules and the
+# fitted layer RC (flow/kinnow_bcl/route_eco_repair.tcl), and only the nets that a round touches are
+# routed again (kit_eco_route.tcl). Round 4 also sets the boundary clock window against the final
+# lane (port_window.tcl), and round 5 repairs what that moved. The flow's final report and GDS
+# follow. 6_1_fill.eco marks the present 6_1_fill.odb as the ECO's; a round whose database is
 # missing runs again, and so does every round after it.
-TOP_ECO_ROUNDS = 1 2 3
+TOP_ECO_ROUNDS = 1 2 3 4 5
 TOP_BASE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/base
 # The ECO times the lanes by the final lane's views, as sign-off does
 TOP_ROUTE_ECO = $(TOP) NUM_CORES=$(TOP_ROUTE_CORES) LANE_ABSTRACT_DIR=$(WORK_HOME)/results/$(PLATFORM)/bcl_lane/base \

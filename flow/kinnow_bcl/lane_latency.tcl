@@ -24,7 +24,11 @@ proc ::lane_latency::load { corner } {
   read_db $::env(LANE_VIEW_ODB)
   read_sdc $::env(LANE_VIEW_SDC)
   source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
-  if { [file exists [file rootname $::env(LANE_VIEW_ODB)].spef] } {
+  # The final lane's own SPEF of this corner where the views were timed on it
+  set own [file join [file dirname $::env(LANE_VIEW_ODB)] bcl_lane_$corner.spef]
+  if { [file exists $own] } {
+    read_spef $own
+  } elseif { [file exists [file rootname $::env(LANE_VIEW_ODB)].spef] } {
     read_spef [file rootname $::env(LANE_VIEW_ODB)].spef
   } else {
     estimate_parasitics -placement

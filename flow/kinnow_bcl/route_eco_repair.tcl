@@ -1,7 +1,7 @@
 # Top route ECO, repair session (make top-route-eco): on the routed top, with the kit's own rules,
 # repair what extraction shows after detailed routing: clock leaf slew, capacitance, and setup and
-# hold in the functional mode. Only new and resized cells move. Writes ECO_OUT for
-# kit_eco_route.tcl.
+# hold in the functional mode; in round 4 also the boundary clock window (port_window.tcl). Only new
+# and resized cells move. Writes ECO_OUT for kit_eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) $::env(ECO_SDC)
 source [file join $::env(FLOW_COMMON) eco.tcl]
@@ -32,6 +32,13 @@ remove_fillers
 route_eco::snapshot
 route_eco::freeze
 global_route -start_incremental
+# Round 4: lane pins' delay buffers retuned against the final lane, and the top's port registers
+# outside the boundary window moved to a nearby leaf
+if { $::env(ECO_ROUND) == 4 } {
+  source [file join [file dirname [info script]] port_window.tcl]
+  top_port_clock::retune_lanes
+  top_port_clock::rehang 200.0
+}
 route_eco::strengthen_clock_drivers $::env(ECO_CLOCK_SLEW)
 if { $::env(ECO_ROUND) == 1 } {
   route_eco::group_clock_leaves $::env(ECO_CLOCK_SLEW) $::env(ECO_LEAF_RADIUS) sg13g2_buf_8
