@@ -195,8 +195,9 @@ lane-clean:
 # session with the updated rules, then rounds of a repair session (flow/common/kit_eco_repair.tcl)
 # and a routing session that keeps untouched wires (kit_eco_route.tcl); the last round places the
 # fill cells, and the flow's final report and GDS follow. A round whose database exists is kept,
-# except the last. Banned list, rules and layer RC come from make kit-update-files
-# (flow/common/kit_update.mk).
+# except the last, while the closed database and SDC keep their content (6_kit_closed.sha1): run 6
+# kept the top's rounds 1 and 2 from before its route ECO changed the closed top. Banned list, rules
+# and layer RC come from make kit-update-files (flow/common/kit_update.mk).
 include $(PROJECT_DIR)/flow/common/kit_update.mk
 include $(PROJECT_DIR)/flow/common/layer_rc.mk
 include $(PROJECT_DIR)/flow/common/handoff.mk
@@ -208,6 +209,9 @@ define kit_eco
 	mkdir -p $(2) $(subst /results/,/logs/,$(2)) $(subst /results/,/reports/,$(2)) $(subst /results/,/objects/,$(2))
 	cp -p $(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2))/6_final.odb $(2)/6_kit_closed.odb
 	cp -p $(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2))/6_final.sdc $(2)/6_kit_closed.sdc
+	sum=$$(cat $(2)/6_kit_closed.odb $(2)/6_kit_closed.sdc | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(2)/6_kit_closed.sha1 2>/dev/null)" != "$$sum" ]; then \
+	  echo "Closed database changed: every round runs again"; rm -f $(2)/6_kit_[0-9]*; echo $$sum > $(2)/6_kit_closed.sha1; fi
 	cp -p $(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2))/1_2_yosys.v $(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2))/clock_period.txt $(2)/
 	cp -rp $(subst /results/,/objects/,$(subst /$(ECO_VARIANT),/$(CLOSED_VARIANT),$(2)))/. $(subst /results/,/objects/,$(2))/
 	$(1) FLOW_VARIANT=$(ECO_VARIANT) $(KIT_ECO_SETTINGS) RUN_SCRIPT=$(PROJECT_DIR)/flow/common/kit_eco_extract.tcl \
