@@ -48,8 +48,7 @@ All three corners share one extraction rules file, the kit's nominal OpenRCX rul
 The corner SPEFs therefore come from one extraction and differ only in capacitance, which is scaled by 1.12 at slow, 1.0 at typical and 0.88 at fast, the route ECO's scales for its corners (``runs/bcl_lane/route.rst``, Route ECO), with the kit's via resistances.
 For ``eco`` the rules are the kit update's copy, with 10% more capacitance on Metal1 to Metal5 (``runs/bcl_lane/kit_eco.rst``).
 
-Note that the lane's Liberty here is not the file that the top's flow and sign-off read.
-Those views (``make lane-abstract``) are timed on the flow's own final extraction, which is nominal at every corner, while the hand-off views are timed on each corner's scaled SPEF.
+The lane views that the top's flow and sign-off read (``make lane-abstract``) are made the same way, each corner on its own scaled SPEF.
 The top's views are made the same way, with each lane timed by the lane views of the same variant that the top was built on.
 
 Clocks
@@ -190,48 +189,47 @@ The longest path is longer than the path to the lane's port registers (2.86 agai
 After the tree the flow measures the lane's port-register latency on the lane database beside its views, one corner at a time, and adds buffers in front of each lane pin, one at a time, while the larger of the slow and fast errors against the top's registers on that lane's ports falls.
 The top's tree procedures are in ``flow/kinnow_bcl/clock_tree.tcl``, ``lane_clock.tcl`` and ``lane_latency.tcl``, and the schedule is written after the tree, after the taps and after repair.
 
-The routed top of commit 6f8ca75 had this schedule after the tree's repair, on placement parasitics (``runs/kinnow_bcl/top_cts_schedule.txt``, recorded in ``runs/kinnow_bcl/route.rst``):
+The lane's route ECO moves its port registers after the top's tree has set those buffers, so the top's route ECO sets them again against the final lane (round 4, ``runs/kinnow_bcl/port_window.rst``) and moves any top register on a lane's ports that falls outside the 0.3 ns window onto another leaf of its tree.
+After it, flat timing of run 6 (both netlists, sign-off's SPEF) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Lane
-     - Clock pin, slow (ns)
-     - Port registers against the top's, slow (ns)
-     - Clock pin, fast (ns)
-     - Port registers against the top's, fast (ns)
+     - Delay buffers at its pin
+     - Top's registers on its ports, slow (ns)
+     - Lane's port registers, slow (ns)
+     - Spread slow / fast (ns)
    * - ``u_lane0``
-     - 1.886
-     - -0.030
-     - 0.955
-     - +0.102
+     - 3
+     - 4.116 to 4.368
+     - 4.091 to 4.266
+     - 0.277 / 0.181
    * - ``u_lane1``
-     - 1.923
-     - +0.006
-     - 0.908
-     - +0.055
+     - 2
+     - 4.215 to 4.485
+     - 4.222 to 4.396
+     - 0.271 / 0.227
    * - ``u_lane2``
-     - 1.876
-     - -0.040
-     - 0.904
-     - +0.050
+     - 3
+     - 4.236 to 4.498
+     - 4.351 to 4.526
+     - 0.290 / 0.179
    * - ``u_lane3``
-     - 1.842
-     - -0.074
-     - 0.965
-     - +0.112
+     - 3
+     - 4.219 to 4.422
+     - 4.263 to 4.437
+     - 0.218 / 0.130
 
-The top's 530 registers on the lanes' ports had a mean of 4.317 ns at slow and 1.985 ns at fast in that run.
-Compared mean against mean, the boundary meets R10.
-Flat timing of the same runs puts all boundary registers of both sides within 0.293 ns at fast and 0.604 ns at slow, because the lane's own port registers span 0.60 ns at slow, so R10 is open at slow; across the boundary setup is +1.571 ns and hold +0.005 ns (``make flat-timing``, README, Targets and results).
+Across the boundary setup is +1.992 ns at slow and hold +0.112 ns at fast.
+A chip that places the block must keep the lane pins' buffers and the top's tree as they are, since R10 holds with 10 ps to spare at ``u_lane2``.
 
 The other clocks of the top follow the same tree:
 
-* The three SRAMs' clock pins are taken off the tree while it is built and hung on taps of their own, 0.43 to 0.54 ns ahead of their clock's register mean at slow (``runs/kinnow_bcl/route.rst``).
+* The three SRAMs' clock pins are taken off the tree while it is built and hung on taps of their own, 1.0 ns ahead of their clock's register mean at slow (Kinnow-BCL specification, section Clock structure).
 * ``axi_clk``'s registers are brought onto ``clk``'s mean at slow by a chain of buffers at the ``axi_clk`` root: 4.522 against 4.337 ns (``runs/kinnow_bcl/top_cts_schedule.txt``).
 * The readout capture registers stay on the register tree, 0.014 ns ahead of the ``clk`` mean at slow (``runs/kinnow_bcl/route.rst``), so the readout budgets count from the mean as the table above states.
 
-The top of the present RTL ran its tree in the closure runs (``runs/kinnow_bcl/closure.rst``) but stops at global route, so its schedule follows from the release run.
 
 Power and IR drop
 -----------------
@@ -248,20 +246,20 @@ The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane a
      - Run
    * - Inside each lane
      - 2%
-     - 0.19% (2.24 mV)
-     - Lane sign-off of commit d7ef4ed (README, Targets and results)
+     - 0.193% (2.32 mV)
+     - Lane sign-off, run 6 (README, Targets and results)
    * - Top, at the lanes' supply pins
      - 1%
      - 0.053% (0.64 mV VDD, 0.63 mV VSS)
-     - ``make ir-sum`` on the sign-off runs of commits d7ef4ed (lane) and 4d8f63e (top)
+     - ``make ir-sum``, run 6
    * - Top, its own cells
      - 3%
-     - 0.098% (1.18 mV)
-     - Top sign-off of commit 4d8f63e (``runs/kinnow_bcl/route_eco.rst``)
+     - 0.114% (1.37 mV)
+     - Top sign-off, run 6
    * - Sum at each lane's pins
      - 3%
-     - 0.240%
-     - ``make ir-sum`` on the same runs
+     - 0.247% on VDD, 0.238% on VSS
+     - ``make ir-sum``, run 6
 
 Sign-off feeds the top's grid at every TopMetal2 strap, so the top's share is small.
 It becomes a real figure once the bump or pad positions are given as sources, and until then R12 passes by number only.
@@ -269,14 +267,8 @@ It becomes a real figure once the bump or pad positions are given as sources, an
 What was checked
 ----------------
 
-* The lane of commit d7ef4ed passes sign-off (SIGNOFF PASS, 29 checks, README, Targets and results).
-  Its kit-update ECO on that lane passes sign-off too (SIGNOFF PASS, 30 checks, commit 33a81f4); one SRAM read output over its capacitance limit with the updated rules got a buffer.
-* The top of commit 4d8f63e, routed and repaired by its route ECO, passes sign-off (SIGNOFF PASS, 30 checks, ``runs/kinnow_bcl/route_eco.rst``) on the lane of commit d7ef4ed.
-  Its kit-update ECO ran (``runs/kinnow_bcl/kit_eco.rst``) and passed 12 checks of a partial sign-off run; drc, lvs, benches, equivalence, ir and levels were not run on it.
-* Flat timing of both levels, the IR sum and the scan flush ran on the top of commit 4d8f63e and the lane of commit d7ef4ed (Kinnow-BCL verification, sections "Netlist checks" and "Hierarchy checks"). Flat timing fails on R10 (0.669 ns at slow). In the shift mode it passes with the shift SDC of commit 359dd23 (+2.416 ns at slow); with the earlier SDC, which launched ``rst_n`` at the mean register arrival and so counted the tree's insertion delay twice, it failed by 2.110 ns on the reset path into the lanes.
-* The hand-off targets were tried on the rebuilt lane's placed database (``HANDOFF_STAGE=3_place``): the LEF, a Liberty view at each corner with its own clock-to-output, the netlist, both SDC files and the pin order, checked against the database, were written.
-  A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target.
-  The SPEF, and the Liberty timed on it, ran end to end only on a copy of the placed lane with 200 hand-drawn Metal1 wires. In that trial run of ``make lane-handoff`` the three corners came out at 1.12, 1.0 and 0.88 times the nominal capacitance, and the ``eco`` copy at 1.10 times ``base``.
-* ``make lane-handoff`` ran on the signed-off lane (commit d7ef4ed) and wrote every lane view: GDS, LEF, a Liberty view and a SPEF at each corner (the Liberty views differ by corner, for example 1.243, 0.815 and 0.581 ns in the first delay table at slow, typical and fast), the netlist, both SDC files and the pin order.
-* ``make lane-handoff FLOW_VARIANT=eco`` wrote the same views of the lane's kit-update ECO (commit 6ad94c2's ECO), its SPEF from the updated rules.
-* ``make top-handoff`` wrote the closed top's views (commit 4d8f63e's top): GDS, LEF, a Liberty view and a SPEF at each corner, the netlist and both SDC files. The top's ECO views were not written. Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.
+* Run 6 (``make signoff`` on the sources of e36cb9d, ``runs/rebuild.rst``): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks); TOPECO_CHECKED
+* Flat timing of both levels passes in both modes at both corners, R10 among them (README, Targets and results), and so does the IR-drop sum. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing times ``rst_n`` into the lanes.
+* Scan flush of both levels' final netlists, with broken copies that fail (Kinnow-BCL verification, section "Netlist checks").
+* ``make handoff`` wrote every view of both levels for both variants from the databases of run 6: GDS, LEF, a Liberty view and a SPEF at each corner, the netlist, both SDC files, and the lane's pin order, checked pin for pin against the lane database. A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target (tried on the placed lane).
+* Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

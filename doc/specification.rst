@@ -330,8 +330,7 @@ The port registers on both sides of the lane boundary must see the clock within 
 The stock tree builder does most of this from the lane's view written after the lane's tree: it drives the lane pins early by the view's longest clock path and holds the top's ``clk`` register tree back to match.
 That path is longer than the one to the lane's port registers (2.86 against 2.43 ns at slow in the top's first tree run, ``runs/kinnow_bcl/cts.rst``).
 After the tree the flow therefore measures the lane's port-register latency on the lane database beside the views, at slow and at fast, and adds buffers in front of each lane pin while the larger of the two corners' errors against the top's registers on that lane's ports falls.
-In the routed top of commit 6f8ca75 the lanes' port registers came out -0.074 to +0.006 ns from the top's at slow and +0.050 to +0.112 ns at fast, mean against mean (``runs/kinnow_bcl/route.rst``).
-Taken register by register, flat timing of the routed top of 4d8f63e with the signed-off lane gives a spread of 0.334 ns at fast and 0.669 ns at slow, because the lane's own port registers span 0.669 ns at slow (4.021 to 4.690 ns) while the top's span at most 0.18 ns (README, Targets and results).
+The lane's route ECO moves its port registers again after these buffers are set, so the top's route ECO sets them once more against the final lane (round 4, ``flow/kinnow_bcl/port_window.tcl``): each lane pin gets the number of buffers that brings the middle of the lane's port registers nearest the median of the top's registers on its ports at both corners, and a top register left outside the 0.3 ns window moves to a nearby leaf of its own tree, or under a new leaf fed from that tree (``runs/kinnow_bcl/port_window.rst``).
 No layer runs upright over an SRAM, so a lane tree wire between points below and above an SRAM goes round it through a side channel, which the tree builder does not see: the port registers under such wires came 0.2 to 0.3 ns late.
 After the tree, and before the SRAM clocks are hung on it, the lane's flow moves each port register under such a wire, or outside 0.06 ns of the others' median at slow, onto a tap of its own tree on its own side of the SRAM (``flow/bcl_lane/port_clock.tcl``); at global route the port registers then span 0.281 ns at slow and 0.177 ns at fast, against 0.469 and 0.334 ns before (``runs/bcl_lane/r10_study.rst``).
 
@@ -347,4 +346,4 @@ The readout capture registers stay on the register tree, so that ``rd_ready`` an
 An early tap for them came out 1.3 ns ahead of the mean at global route, which failed the port-register skew limit and cost 0.36 ns of setup at the readout inputs; on the tree they are 0.014 ns ahead at slow (``runs/kinnow_bcl/route.rst``).
 
 A view of the placed lane carries no tree, and the top's tree then takes the lanes as plain sinks of the register tree, with R10 not judged.
-The top of the present RTL has built its tree only in the closure runs, which end at global route (``runs/kinnow_bcl/closure.rst``), so its routed schedule follows from the release run.
+Flat timing of the routed design judges R10 register by register (``make flat-timing``; figures in the README, Targets and results).

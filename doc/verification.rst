@@ -632,6 +632,12 @@ The IR sum ran on a hand-made pair of sign-off folders (``report.json`` with an 
      - Exit 0. Every check passes; utilization 47.5% of the sheet's free area (1,048,275 um2) with 497,989 um2 of cells, of which 22,368 um2 are tie cells; 56.5% of the strip's free area (880,782 um2), over 54% by that stricter measure. With ``TOP_UTILIZATION_LIMIT=40`` the same database fails (``FAIL utilization 47.5% of the free area 1048275 um2 (at most 40%)``, exit 1)
    * - Top scan flush on the routed top of 4d8f63e (``make top-scan-flush``)
      - Exit 0. Chains 4 to 7 shift 2,116, 2,116, 180 and 152 flops with the lanes' chains as models; the broken copy fails on chain 4
+   * - Flat timing in run 5 (sources of b51dea6), both levels' sign-off output (184,358 cells)
+     - Exit 1. Every check passes but the spread: 0.625, 0.473, 0.316 and 0.443 ns at slow for ``u_lane0`` to ``u_lane3`` (0.389, 0.336, 0.219 and 0.283 ns at fast). ``func`` slow setup +0.109 ns, fast hold +0.019 ns
+   * - Flat timing in run 6 (sources of e36cb9d, the top after its route ECO's round 4), both levels' sign-off output (184,394 cells)
+     - Exit 0. Every check passes: spread 0.277, 0.271, 0.290 and 0.218 ns at slow, 0.181, 0.227, 0.179 and 0.130 ns at fast; ``func`` slow setup +0.105 ns, fast hold +0.050 ns; across a lane boundary setup +1.992 ns, hold +0.112 ns; ``shift`` slow setup +2.431 ns. Hold buffers 3,237 at the top and 4,463 in each lane, no delay cell
+   * - IR sum in run 6
+     - Exit 0. Eight ``PASS`` lines, the worst ``u_lane0 VDD: top 0.64 mV 0.053%, lane 2.32 mV 0.193%, sum 0.247%``
 
 Each check was seen to fail on a bad input.
 

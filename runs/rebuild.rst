@@ -335,3 +335,171 @@ The lane's pictures (``bcl_lane/route.png``, 328 x 547 pixels, and ``bcl_lane/ro
 
 The top's sign-off on that route ECO (``signoff run signoff/kinnow_bcl.toml --record -j 6``, commit 353577f, started 16:40 UTC) had passed 27 checks when this record was last written, routing (6 of 6 items) and slack (39 of 39) among them, with drc still running.
 Its timing reports give setup +0.109 ns at slow, +1.450 typical, +1.909 fast, and hold +0.177 / +0.117 / +0.040 ns (functional mode).
+
+The top's sign-off on 353577f was stopped with the machine in its drc; it has no verdict.
+
+Run 5, sources of b51dea6
+-------------------------
+
+``make -j2 signoff`` on commit b51dea6 over the same build folder (started 17:52 UTC). b51dea6 changes only the kit ECO's rule for drivers with no free place beside them (``bcl_lane/kit_eco.rst``); make found every flow stage of both closed levels up to date but the top route ECO's last round, which ran again.
+The lane's kit ECO ran from its round 1 (its round databases were deleted by hand, so that all three rounds ran on the new rule).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Verdict
+     - Time (s)
+   * - lane flow to views after the tree, top flow to detailed route, lane flow to final views
+     - PASS
+     - 28, 1, 67
+   * - top flow to GDS (route ECO round 3 again, final report, GDS, pictures)
+     - PASS
+     - 582
+   * - lane kit-update ECO (three rounds, views)
+     - PASS
+     - 1,439
+   * - top kit-update ECO (three rounds)
+     - PASS
+     - 1,589
+   * - lane sign-off
+     - PASS (SIGNOFF PASS, 29 checks)
+     - 980
+   * - top sign-off
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 2,853
+   * - lane ECO sign-off
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 961
+   * - top ECO sign-off
+     - PASS (SIGNOFF PASS, 31 checks)
+     - 2,666
+   * - lane and top ECO placement kept and ban, ECO check on a broken copy, both floorplan and scan targets, both scan flushes, reset X check, mutant proofs, IR-drop sum
+     - PASS
+     - 3, 3, 9, 29, 40, 83, 141, 35, 309, 1
+   * - flat timing
+     - FAIL (R10, see below)
+     - 227
+
+Top sign-off of run 5 (``signoff run signoff/kinnow_bcl.toml --record -j 6``): SIGNOFF PASS, 30 checks.
+Functional setup +0.109 ns at slow, +1.450 typical, +1.909 fast; hold +0.177 / +0.117 / +0.040 ns; shift setup +4.934 ns at slow.
+Clock slew 66.55 ps at typical; port skew 0.138 ns; IR drop 0.118% (1.42 mV); power 265.6 mW at typical on the workload; 37,807 cells placed; router violations 0.
+drc: 0 markers in 2,854 s, beside the top's kit ECO, the lane's ECO sign-off and a partial top ECO sign-off without drc; one sample during the drc read 4.9 GB for the sign-off process and 2.1 GB for its one running KLayout deck (peak memory was not recorded).
+
+The IR-drop sum at each lane's pins (``make ir-sum``): 0.247% on VDD (top 0.64 mV, lane 2.32 mV) and 0.238% on VSS, against 3%.
+
+Flat timing (``make flat-timing``, both netlists and sign-off's SPEF of each level) passes setup and hold in both modes at both corners (functional: setup +0.109 ns at slow, hold +0.019 ns at fast; across a lane boundary setup +1.826 ns, hold +0.089 ns), and fails R10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Top's registers on its ports, slow (ns)
+     - Lane's port registers, slow (ns)
+     - Spread slow / fast (ns)
+   * - ``u_lane0``
+     - 4.202 to 4.539
+     - 3.914 to 4.089
+     - 0.625 / 0.389
+   * - ``u_lane1``
+     - 4.215 to 4.540
+     - 4.067 to 4.242
+     - 0.473 / 0.336
+   * - ``u_lane2``
+     - 4.227 to 4.543
+     - 4.353 to 4.528
+     - 0.316 / 0.219
+   * - ``u_lane3``
+     - 4.219 to 4.539
+     - 4.096 to 4.270
+     - 0.443 / 0.283
+
+The lane's own port registers now span 0.175 ns at slow, as the lane's run gave; two causes remain at the top, read from a dump of every boundary register's arrival in the same timing setup:
+
+- The lanes sit at different times: their registers' middle is 0.33, 0.18 and 0.17 ns before the median of the top's registers on their ports at slow for ``u_lane0``, ``u_lane1`` and ``u_lane3``, and 0.07 ns after it for ``u_lane2``. The delay buffers in front of each lane pin (two, one, three and two ``buf_4``) were set at the top's tree against the lane's views after its tree; the lane's route ECO has since moved its port registers.
+- The top's own registers on a lane's ports span 0.08 ns at slow but for 42 of them (mostly ``g_port[2]``'s), on leaves ``clknet_leaf_206`` to ``_233_clk_regs`` 0.3 ns later than the rest.
+
+Commit e36cb9d adds a round 4 to the top's route ECO (``flow/kinnow_bcl/port_window.tcl``) for both, and a round 5 that repairs what it moves.
+
+Run 6, sources of e36cb9d
+-------------------------
+
+Round 4 and 5 of the top's route ECO ran first (``make top-route-eco`` on e36cb9d, rounds 1 to 3 kept; ``kinnow_bcl/port_window.rst``), then ``make -j2 signoff`` on commit e36cb9d over the same build folder (started 20:48 UTC).
+make found every flow stage up to date but the last round of each ECO: the top route ECO's round 5 and the lane kit ECO's round 3 ran again, with the same figures.
+It ran in three parts, all on the same sources and so on the same items' key:
+
+- ``make -j2 signoff`` from 20:48 UTC. At 21:32 the top kit ECO had passed in 650 s, and that was too short: it had kept its rounds 1 and 2 from run 5, made on the closed top before round 4, and run only round 3 again. The make process was stopped there, with the top's sign-off left running to its end. The top kit ECO's round databases and the two items' verdicts were deleted.
+- ``make so-top-kit-eco so-top-eco-check``: the top kit ECO from its round 1 on the present closed top, 1,656 s.
+- ``make -j2 signoff`` again from 22:01 UTC, for the items still without a verdict: the top's ECO sign-off, flat timing and the IR-drop sum.
+
+Commit 60ffd28 makes the kit ECO run every round again when the closed database or its SDC changes content.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Verdict
+     - Time (s)
+   * - lane flow to views after the tree, top flow to detailed route, lane flow to final views
+     - PASS
+     - 31, 1, 68
+   * - top flow to GDS (route ECO round 5 again, final report, GDS, pictures)
+     - PASS
+     - 432
+   * - lane kit-update ECO (round 3 again, views)
+     - PASS
+     - 374
+   * - top kit-update ECO (three rounds)
+     - PASS
+     - 1,656
+   * - lane sign-off
+     - PASS (SIGNOFF PASS, 29 checks)
+     - 966
+   * - top sign-off
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 2,764
+   * - lane ECO sign-off
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 978
+   * - top ECO sign-off
+     - TOPECO6V
+     - TOPECO6T
+   * - lane and top ECO placement kept and ban, ECO check on a broken copy, both floorplan and scan targets, both scan flushes, reset X check, mutant proofs, IR-drop sum
+     - PASS
+     - 4, 3, 8, 30, 35, 59, 141, 38, 326, 1
+   * - flat timing
+     - PASS
+     - 226
+
+Top sign-off of run 6: SIGNOFF PASS, 30 checks.
+Functional setup +0.106 ns at slow, +1.453 typical, +1.909 fast; hold +0.177 / +0.103 / +0.040 ns; shift setup +4.934 ns at slow.
+Clock slew 66.56 ps at typical; port skew 0.135 ns; IR drop 0.114% (1.37 mV); power 265.9 mW; 37,843 cells placed; drc 0 markers in 2,758 s.
+
+Flat timing passes every check in both modes at both corners, R10 among them (``kinnow_bcl/port_window.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Top's registers on its ports, slow (ns)
+     - Lane's port registers, slow (ns)
+     - Spread slow / fast (ns)
+   * - ``u_lane0``
+     - 4.116 to 4.368
+     - 4.091 to 4.266
+     - 0.277 / 0.181
+   * - ``u_lane1``
+     - 4.215 to 4.485
+     - 4.222 to 4.396
+     - 0.271 / 0.227
+   * - ``u_lane2``
+     - 4.236 to 4.498
+     - 4.351 to 4.526
+     - 0.290 / 0.179
+   * - ``u_lane3``
+     - 4.219 to 4.422
+     - 4.263 to 4.437
+     - 0.218 / 0.130
+
+Functional setup +0.105 ns at slow and hold +0.050 ns at fast; across a lane boundary setup +1.992 ns and hold +0.112 ns; shift setup +2.431 ns at slow; 184,394 cells in the flat hierarchy, 3,237 hold buffers at the top and 4,463 in each lane, no delay cell.
+The IR-drop sum is as in run 5 (0.247% on VDD, 0.238% on VSS).

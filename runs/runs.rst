@@ -541,5 +541,45 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 after rounds 1 and 2
      - 957.60 x 1,655.64
      - ``bcl_lane/kit_eco.rst``
+   * - Run 5, lane kit-update ECO: a driver near a limit with no free place beside it gets buffers at its far loads (b51dea6)
+     - bcl_lane
+     - ECO, SIGNOFF PASS (30 checks)
+     - +0.043 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - 957.60 x 1,655.64
+     - ``bcl_lane/kit_eco.rst``
+   * - Run 5, ``make -j2 signoff`` on the sources of b51dea6: lane, top and both kit-update ECOs
+     - both
+     - Lane, top, lane ECO and top ECO SIGNOFF PASS (29, 30, 30, 31 checks); flat timing fails R10 (0.316 to 0.625 ns at slow)
+     - top +0.109, top ECO +0.133 (sign-off, slow)
+     - 0
+     - top +0.040, top ECO +0.052 (sign-off, fast)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - ``rebuild.rst``, ``kinnow_bcl/kit_eco.rst``
+   * - Top route ECO round 4, boundary clock window (e36cb9d), on run 5's top
+     - kinnow_bcl
+     - Routed; flat timing in the ECO's extraction: R10 spread 0.216 to 0.288 ns at slow
+     - +0.106 (ECO extraction, slow)
+     - 0
+     - +0.082 (same)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - ``kinnow_bcl/port_window.rst``
+   * - Run 6, ``make signoff`` on the sources of e36cb9d: route ECO rounds 4 and 5 at the top (boundary clock window), both levels and both kit-update ECOs
+     - both
+     - Lane, top, lane ECO and top ECO sign-off, flat timing (R10 0.218 to 0.290 ns at slow) and every project check: see ``rebuild.rst``
+     - top +0.106 (sign-off, slow)
+     - 0
+     - top +0.040 (sign-off, fast)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - ``rebuild.rst``, ``kinnow_bcl/port_window.rst``
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

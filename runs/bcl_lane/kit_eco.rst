@@ -216,3 +216,52 @@ That is one of the three registers that the round 1 left unbuffered, since its s
 Setup +0.043 ns at slow, +1.840 typical, +2.610 fast; hold +0.089 / +0.083 / +0.046 ns; clock slew 135.66 ps at typical, port skew 0.458 ns at slow; IR drop 0.200%; power 57.07 mW; drc (1,004 s), lvs and frozen pass.
 Not done: a driver left unbuffered should be judged on capacitance too, and a register over its limit could take the stronger scan flop in place.
 
+
+Drivers judged on slew and capacitance together
+-----------------------------------------------
+
+Commit b51dea6 changes the rule for a driver with no free place beside it.
+Each driver now takes the worst share of any of its limits, slew and capacitance alike.
+Below 95% of every limit it is left out, as before.
+Above that, its loads over 100 um away get a ``buf_8`` among each group of them (150 um groups, FLW-1000), and the driver keeps its near loads.
+The lane's route ECO does not use the rule, so the closed lane is unchanged.
+
+``make lane-kit-eco`` from round 1 on b51dea6, run 5 (``make -j2 signoff``, ``rebuild.rst``), 24 minutes; ECO extraction with the updated rules, slow / fast worst slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair
+     - New cells moved over 20 um
+     - After the round's route (ns)
+   * - closed lane
+     -
+     -
+     - -0.213 / +0.029
+   * - 1
+     - 93 added, 7 resized, 192 nets; 73 hold buffers for 66 endpoints; ``_31416_`` (``a21oi_2``, 98% of its slew limit) buffered at its far loads
+     - 8 of 93
+     - +0.012 / -0.074
+   * - 2
+     - 67 added, 2 resized, 124 nets; 64 hold buffers for 32 endpoints; ``request_data_q[32]`` (100%) and ``request_data_q[22]`` (97%) buffered at their far loads
+     - 13 of 67
+     - -0.007 / +0.041
+   * - 3
+     - 19 added, 40 nets; 17 hold buffers for 13 endpoints
+     - 1 of 19
+     - +0.043 / +0.050
+
+``make lane-eco-check``: no banned instance (6 masters banned); 36,625 of 36,632 cells in place (99.98%), 2 resized in place, 7 moved, 184 added; SRAMs, 216 pins and outline unchanged.
+
+The recorded ECO sign-off of run 5 (``signoff run signoff/bcl_lane_eco.toml --record -j 8``, sources of b51dea6) is SIGNOFF PASS with 30 checks.
+Setup +0.043 ns at slow, +1.839 typical, +2.610 fast; hold +0.088 / +0.083 / +0.050 ns; shift setup +25.210 ns at slow.
+Electrical passes at every corner: the worst capacitance share is bank 0's ``A_DOUT[1]``, 51.06 fF against 64 at slow, and the worst slew share bank 1's ``A_DIN[6]``, 0.545 ns against 0.595.
+Clock slew 142.57 ps at typical; port skew 0.460 ns at slow; IR drop 0.199%; power 57.06 mW; drc (956 s), lvs and frozen pass.
+The sign-off counts 179 cells added, 9 resized, 7 moved and 474 nets routed again against the closed lane.
+
+Weaknesses seen in these rounds:
+
+- Round 3 gave ``request_data_q[22]`` two more buffers, each beside one of the two that round 2 had put at its far loads: the driver's long wires to those buffers are unchanged, so the two new ones do nothing.
+- ``_31420_`` (``a21oi_2``, 2.32 ns of slew against 2.51, 92%) and ``request_data_q[25]`` (0.28 ns against 0.30) stay unbuffered, below 95%.
+- Hold buffers are still legalised across bank 0 when the band is full (8, 13 and 1 of the rounds' new cells moved over 20 um).

@@ -48,3 +48,66 @@ Not run
 The top's ECO sign-off (``signoff run signoff/kinnow_bcl_eco.toml``) has not run in full, so the kit update of the top is not signed off.
 A partial run, ``signoff run signoff/kinnow_bcl_eco.toml --only lock,design,placement,antenna,parasitics,electrical,slack,corners,clocks,macros,frozen,grid -j 4`` on 263a0f1 (its own output folder), gave SIGNOFF PARTIAL with those 12 checks passed: with the updated rules functional setup +0.055 ns at slow, +1.390 typical, +1.888 fast; hold +0.221 slow, +0.152 typical, +0.076 fast; shift setup +0.349 ns at slow; electrical, clocks and the ``[frozen]`` table pass.
 drc, lvs, the benches, equivalence, ir and levels were not run on the ECO'd top.
+
+Run 5
+-----
+
+``make top-kit-eco`` in run 5 (``make -j2 signoff`` on the sources of b51dea6, ``runs/rebuild.rst``), on the top of run 4 after its route ECO and holding the lane ECO of the same run, 1,589 s.
+Functional figures of the repair sessions (ECO extraction, updated rules, ``scan_en`` and ``test_mode`` at 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Setup at slow, start of the round / estimate after repair (ns)
+     - Route
+   * - 1
+     - 27 cells added, 36 resized, 167 nets; 9 drivers over 90% of a limit buffered, 1 resized; 36 slow stages resized or buffered
+     - -0.264 / -0.215
+     - 1,174 violations to 0
+   * - 2
+     - 2 added, 1 resized, 7 nets
+     - +0.017 / +0.085
+     - 114 to 0
+   * - 3
+     - 1 added, 2 nets; fill
+     - +0.132 / +0.132
+     - 113 to 0
+
+Hold stayed at +0.084 ns; no new cell moved more than 20 um in legalisation.
+The routing session's own "after" line reads -0.765 ns, since it times with ``scan_en`` free (its tree into the scan enables).
+
+``make top-eco-check``: no banned instance; 37,776 of 37,807 cells in place (99.92%), 6 resized in place, 31 moved, 30 added; 7 macros, 231 pins and the outline unchanged.
+
+The recorded ECO sign-off (``signoff run signoff/kinnow_bcl_eco.toml --record -j 6``, sources of b51dea6) is SIGNOFF PASS with 31 checks, in 2,666 s (drc 2,660 s of it, 0 markers).
+Functional setup +0.133 ns at slow, hold +0.052 ns at fast; power 269.3 mW.
+A partial run of 17 checks beforehand (``--only`` without drc and the benches, its own output folder) had given the same slack.
+
+Run 6
+-----
+
+The closed top of run 6 carries the route ECO's rounds 4 and 5 (``port_window.rst``).
+In that run's first ``make signoff`` the top kit ECO kept rounds 1 and 2 from run 5, made on the closed top before them; the ECO was run again from round 1 (``runs/rebuild.rst``), 1,656 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Setup at slow, start of the round / estimate after repair (ns)
+     - Route
+   * - 1
+     - 26 cells added, 37 resized, 167 nets; 8 drivers buffered, 2 resized; 36 slow stages resized or buffered
+     - -0.226 / -0.188
+     - 1,134 violations to 0
+   * - 2
+     - 2 added, 1 resized, 7 nets
+     - +0.014 / +0.082
+     - 117 to 0
+   * - 3
+     - 1 added, 2 nets; fill
+     - +0.141 / +0.141
+     - 109 to 0
+
+``make top-eco-check``: no banned instance; 37,811 of 37,843 cells in place (99.92%), 6 resized in place, 32 moved, 29 added; 7 macros, 231 pins and the outline unchanged.
