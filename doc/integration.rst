@@ -267,7 +267,7 @@ It becomes a real figure once the bump or pad positions are given as sources, an
 What was checked
 ----------------
 
-* Run 6 (``make signoff`` on the sources of e36cb9d, ``runs/rebuild.rst``): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks); TOPECO_CHECKED
+* Run 6 (``make signoff`` on the sources of e36cb9d, ``runs/rebuild.rst``): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks), and so does the top's kit-update ECO on the lane's (SIGNOFF PASS, 31 checks: setup +0.141 ns at slow, hold +0.047 ns at fast, with the updated rules).
 * Flat timing of both levels passes in both modes at both corners, R10 among them (README, Targets and results), and so does the IR-drop sum. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing times ``rst_n`` into the lanes.
 * Scan flush of both levels' final netlists, with broken copies that fail (Kinnow-BCL verification, section "Netlist checks").
 * ``make handoff`` wrote every view of both levels for both variants from the databases of run 6: GDS, LEF, a Liberty view and a SPEF at each corner, the netlist, both SDC files, and the lane's pin order, checked pin for pin against the lane database. A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target (tried on the placed lane).

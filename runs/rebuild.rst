@@ -462,8 +462,8 @@ Commit 60ffd28 makes the kit ECO run every round again when the closed database 
      - PASS (SIGNOFF PASS, 30 checks)
      - 978
    * - top ECO sign-off
-     - TOPECO6V
-     - TOPECO6T
+     - PASS (SIGNOFF PASS, 31 checks)
+     - 2,812
    * - lane and top ECO placement kept and ban, ECO check on a broken copy, both floorplan and scan targets, both scan flushes, reset X check, mutant proofs, IR-drop sum
      - PASS
      - 4, 3, 8, 30, 35, 59, 141, 38, 326, 1
@@ -503,3 +503,11 @@ Flat timing passes every check in both modes at both corners, R10 among them (``
 
 Functional setup +0.105 ns at slow and hold +0.050 ns at fast; across a lane boundary setup +1.992 ns and hold +0.112 ns; shift setup +2.431 ns at slow; 184,394 cells in the flat hierarchy, 3,237 hold buffers at the top and 4,463 in each lane, no delay cell.
 The IR-drop sum is as in run 5 (0.247% on VDD, 0.238% on VSS).
+
+Top ECO sign-off of run 6 (``signoff run signoff/kinnow_bcl_eco.toml --record -j 6``): SIGNOFF PASS, 31 checks.
+With the updated rules, functional setup +0.141 ns at slow, +1.389 typical, +1.869 fast; hold +0.173 / +0.109 / +0.047 ns; shift setup +4.777 ns at slow; clock slew 71.20 ps at typical; port skew 0.147 ns; IR drop 0.118%; power 269.7 mW; drc 0 markers in 2,806 s.
+Against the closed top it counts 29 cells added, 38 resized, 32 moved and 232 nets routed again.
+
+``make signoff``'s summary of run 6 (``build/signoff_summary.txt``): every one of its 21 items PASS on the sources of e36cb9d.
+``runs/signoff.csv`` holds the four recorded sign-offs of run 6.
+The top's pictures (``kinnow_bcl/route.png``, ``route_congestion.png``) are those of run 6's top.

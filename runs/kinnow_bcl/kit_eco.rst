@@ -111,3 +111,6 @@ In that run's first ``make signoff`` the top kit ECO kept rounds 1 and 2 from ru
      - 109 to 0
 
 ``make top-eco-check``: no banned instance; 37,811 of 37,843 cells in place (99.92%), 6 resized in place, 32 moved, 29 added; 7 macros, 231 pins and the outline unchanged.
+
+The recorded ECO sign-off of run 6 (``signoff run signoff/kinnow_bcl_eco.toml --record -j 6``, sources of e36cb9d) is SIGNOFF PASS with 31 checks, in 2,812 s (drc 2,806 s, 0 markers).
+Functional setup +0.141 ns at slow, +1.389 typical, +1.869 fast; hold +0.173 / +0.109 / +0.047 ns; shift setup +4.777 ns at slow; power 269.7 mW.

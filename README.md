@@ -6,49 +6,56 @@ For every laser frame it fits the decay ratio of each well's four time-gate phot
 It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6 MHz: a top level `kinnow_bcl` with three SRAMs and four copies of the hardened lane `bcl_lane`, each with four 512x64 SRAMs.
 
 ![Routed lane, run 4](runs/bcl_lane/route.png)
-![Routed top, 4d8f63e](runs/kinnow_bcl/route.png)
+![Routed top, run 6](runs/kinnow_bcl/route.png)
+
+## Status
+
+Run 6 is `make -j2 signoff` on the sources of commit e36cb9d, over a build folder that run 4 filled from empty on commit a43cc85; make ran again each stage whose sources had changed since (`runs/rebuild.rst`).
+Every item passed: the lane, the top and both kit-update ECOs are SIGNOFF PASS, and flat timing, the IR-drop sum and every project check pass.
+Commit 60ffd28, after it, only makes the kit ECO run all its rounds again when the closed database changes (run 6 had to do that by hand), so the next `make signoff` runs every item again.
+Release 1.0 needs one `make signoff` from a clean checkout and an empty build folder; it has not run.
+
+| Item of `make signoff` | Run 6, sources of e36cb9d | Run 5, sources of b51dea6 |
+|---|---|---|
+| Lane flow, top flow to GDS, lane and top kit-update ECO | PASS | PASS |
+| Lane sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| Top sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Lane ECO sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| Top ECO sign-off | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (on the top before the route ECO's round 4) |
+| Flat timing | PASS (R10: 0.218 to 0.290 ns at slow) | FAIL (R10: 0.316 to 0.625 ns at slow) |
+| IR-drop sum, ECO checks, floorplan and scan targets, scan flushes, reset X check, mutant proofs | PASS | PASS |
 
 ## Targets and results
 
-The lane is signed off: its recorded sign-off run on commit d7ef4ed (signoff 1.6d, after `make lane-abstract` with route ECO rounds up to `final7`) gives SIGNOFF PASS with 29 checks passed.
-The top is routed to GDS on the present RTL (flow of commit 4d8f63e: `make top-route top-final top-route-eco`). Its recorded sign-off run on commit eb0d57f, before the route ECO, gave SIGNOFF FAIL with 26 checks passed (drc and lvs pass); its recorded run on commit 4d8f63e, after the route ECO, gives SIGNOFF PASS with 30 checks passed (drc 9,696 s). Flat timing, the top check, the top scan flush and the top's hand-off views come from the top of 4d8f63e.
-The lane's kit-update figures come from `make lane-kit-eco` on the signed-off lane and its recorded sign-off run on commit 33a81f4 (SIGNOFF PASS, 30 checks).
-
-The signed-off lane, which every figure of the top above holds, was built by route ECO rounds of several code versions; the present flow rebuilds from committed files (`runs/rebuild.rst`). Run 4, `make -j2 signoff` from an empty build folder, rebuilt the lane with its tree changed for R10 and the route ECO's round `final6` for late port registers; its recorded sign-off on the sources of commit a43cc85 gives SIGNOFF PASS with 29 checks (setup +0.121 ns at slow, hold +0.050 ns at fast). The same run built the top to GDS, whose sign-off failed routing (two Metal3 shorts at a lane's edge, fixed in the top's route ECO by commit 353577f), and the lane's kit-update ECO did not settle (new cells legalised across an SRAM, fixed by commits 5190bc8 to e2e9455). Both were started again, on commits 353577f and e2e9455. The top's sign-off of 353577f had passed 27 checks, routing and slack among them, with its drc still running when this README was written, and the lane's kit-update ECO of e2e9455 ended its three rounds at +0.043 ns setup and +0.046 ns hold; its recorded sign-off is SIGNOFF FAIL with 29 checks passed, electrical failing on one register that the ECO left unbuffered (302 fF against 300 fF at slow, `runs/bcl_lane/kit_eco.rst`); no signed-off top, kit-update ECO, flat timing or IR-sum figure of run 4 stands yet.
+Figures come from run 6 unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placement | 8.5 ns (117.6 MHz) at slow, 1.08 V, 125 C; WNS no worse than -0.43 ns placed | Lane +0.672 ns; top -0.015 ns (earlier RTL, ideal clocks) | `runs/bcl_lane/place.rst`, `runs/kinnow_bcl/place.rst` |
-| Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.190 ns at slow, +1.745 typical, +2.562 fast; hold +0.121 slow, +0.093 typical, +0.032 fast; shift setup +25.04 ns at slow | lane sign-off of d7ef4ed, `runs/bcl_lane/route_eco_final.rst` |
-| Lane, routed, run 4 | as above | Setup +0.121 ns at slow, +1.938 typical, +2.669 fast; hold +0.103 slow, +0.077 typical, +0.050 fast; shift setup +25.389 ns at slow; clock slew 131.64 ps at typical; IR drop 0.194%; power 56.26 mW | lane sign-off of run 4, sources of a43cc85 (`runs/rebuild.rst`) |
-| Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | pass (10 of 10 items) | lane sign-off of d7ef4ed |
-| Lane electrical | Liberty and SDC limits | pass at every corner (19 of 19 items); the SRAM enables, 1.07 ns of slew at slow in the cdfa227 run, are now driven from buffers between the banks | lane sign-off of d7ef4ed |
-| Top shift SDC of 359dd23 | as the lane | Shift recovery +5.130 ns at slow (+6.325 typical, +6.998 fast), shift setup +5.143 ns at slow; sdc, constrained, exceptions and slack pass (SIGNOFF PARTIAL, 4 of 4) | `signoff run signoff/kinnow_bcl.toml --only sdc,constrained,exceptions,slack` on 359dd23 with the 4d8f63e top (`runs/kinnow_bcl/route_eco.rst`) |
-| Top, routed | as the lane | Functional setup +0.144 ns at slow, +1.448 typical, +1.923 fast; hold +0.203 slow, +0.146 typical, +0.073 fast; shift +0.570 ns at slow (recovery, the shift SDC before 359dd23); electrical, clocks, drc (0 markers of 862 rules), lvs and levels pass | top sign-off of 4d8f63e, `runs/kinnow_bcl/route_eco.rst` |
-| Top, before the route ECO | as above | Functional setup -0.196 ns at slow (8 endpoints in the update engine), 2 port registers at 306.4 and 305.3 fF (300 fF limit), one clock pin at 172.42 ps at typical (150 ps limit); hold +0.006 ns worst; drc 0 markers (8,085 s), lvs pass | top sign-off of eb0d57f, `runs/kinnow_bcl/route_eco.rst` |
-| Detailed routing, top | 0 violations | 0 after three passes (93 and 3 antenna diodes between them), 1 h 18 min on eight threads; antenna repair with a 30% margin on the global routes first | `make top-route` on 97ad04c's flow, `runs/kinnow_bcl/route_eco.rst`. Run 4 (keep-out under the edge pins, a92e52b): 0 after the first pass, 8 antenna diodes, 0 after the second, 39 min; without the keep-out one Metal2 short at `rd_data[7]` stayed (`runs/rebuild.rst`) |
-| Hierarchy, flat | both netlists and parasitics together | Functional setup +0.144 ns (slow), hold +0.047 ns (fast); across the lane boundary setup +1.918 ns, hold +0.090 ns. Shift mode with the shift SDC of 359dd23: setup +2.416 ns at slow, +5.938 ns at fast (with the earlier SDC -2.110 ns at slow from `rst_n` to the lanes' registers' `RESET_B`, the tree's insertion delay counted twice) | `make flat-timing` on 359dd23 with the 4d8f63e top and the d7ef4ed lane |
-| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.334 ns at fast, 0.669 ns at slow: the lane's own port registers span that much, the top's at most 0.18 ns. Lane of run 4 alone, after its route ECO: port registers 0.175 ns apart at slow, 0.100 ns at fast (0.447 and 0.256 ns on 38f922c before its route ECO); flat timing of run 4 not run | `make flat-timing` on the 4d8f63e top and the d7ef4ed lane; `make lane-port-arrival PORT_ODB=5_2_eco_final7.odb PORT_SPEF_STEM=5_2_eco_final7` in run 4 (`runs/bcl_lane/r10_study.rst`) |
+| Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.121 ns at slow, +1.938 typical, +2.669 fast; hold +0.103 slow, +0.077 typical, +0.050 fast; shift setup +25.389 ns at slow | lane sign-off |
+| Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | clock slew 131.64 ps at typical; port skew 0.425 ns at slow | lane sign-off |
+| Lane electrical | Liberty and SDC limits | pass at every corner in both modes (19 of 19 items) | lane sign-off |
+| Top, routed | as the lane | Functional setup +0.106 ns at slow, +1.453 typical, +1.909 fast; hold +0.177 slow, +0.103 typical, +0.040 fast; shift setup +4.934 ns at slow; clock slew 66.56 ps at typical, port skew 0.135 ns; electrical, clocks, drc (0 markers, 2,758 s), lvs and levels pass | top sign-off |
+| Detailed routing, top | 0 violations | 0 after the first pass with the keep-out under the edge pins (a92e52b), 8 antenna diodes, 0 after the second, 39 min (run 4); each of the route ECO's five rounds ends at 0 | `make top-route`, `make top-route-eco` (`runs/rebuild.rst`) |
+| Hierarchy, flat | both netlists and parasitics together | Functional setup +0.105 ns at slow, hold +0.050 ns at fast; across a lane boundary setup +1.992 ns, hold +0.112 ns; shift setup +2.431 ns at slow | `make flat-timing` |
+| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.277, 0.271, 0.290 and 0.218 ns at slow for `u_lane0` to `u_lane3`, 0.181, 0.227, 0.179 and 0.130 ns at fast (run 5, before the route ECO's round 4: 0.316 to 0.625 ns at slow) | `make flat-timing` (`runs/kinnow_bcl/port_window.rst`) |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | `runs/bcl_lane/route.rst` |
 | Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | `runs/bcl_lane/route_eco_final.rst`, `runs/kinnow_bcl/closure.rst` |
-| Sustained rate | 9,000 frames/s over 8,192 wells | 14,361 frames/s (8,192 cycles per frame) | top bench run `workload` |
-| Lane cells | 17,000 estimate, 34,000 ceiling | 22,740 synthesised (NUM_MULT = 3); 644,936 um2 of cells final | lane sign-off of d7ef4ed |
-| Top's own cells | 12,000 estimate, 24,000 ceiling | 25,942 synthesised with scan twins; 37,335 final (991 antenna diodes, 7,521 repair buffers, 1,157 clock buffers) | top sign-off of 4d8f63e; the flow's final report |
-| Whole block | about 80,000 cells, 19 SRAMs | 184,046 cells in the flat hierarchy; 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` on the 4d8f63e top |
-| Outline | 2:1, long edge south; lane at most 1,650,000 um2, top at most 7,850,000 um2 | 3,931.20 x 1,965.60 um (7,727,167 um2); lane 957.60 x 1,655.64 um (1,585,440 um2) | both sign-off runs (goals) |
+| Sustained rate | 9,000 frames/s over 8,192 wells | 14,361 frames/s (8,192 cycles per frame) | top sign-off's bench run `workload` |
+| Lane cells | 17,000 estimate, 34,000 ceiling | 22,740 synthesised (NUM_MULT = 3); 36,632 placed | lane sign-off |
+| Top's own cells | 12,000 estimate, 24,000 ceiling | 25,942 synthesised with scan twins; 37,843 placed | top sign-off |
+| Whole block | about 80,000 cells, 19 SRAMs | 184,394 cells in the flat hierarchy; 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` |
+| Outline | 2:1, long edge south; lane at most 1,650,000 um2, top at most 7,850,000 um2 | 3,931.20 x 1,965.60 um (7,727,167 um2); lane 957.60 x 1,655.64 um (1,585,440 um2) | both sign-offs (goals) |
 | Lane utilization | 52% of free area at the start | 55.4% placed | `runs/bcl_lane/place.rst` |
-| Top utilization | 54% of free area at the start | 47.5% of the free area (core less lanes, SRAMs and halos) with the final cells; 56.5% of the strip's free area, where all rows are | `make top-check` on the 4d8f63e top |
-| Static IR drop | 3% per rail (lane 2%) | lane 0.19% (2.24 mV); top 0.098% (1.18 mV); sum at each lane's pins 0.240% (top 0.64 mV, lane 2.24 mV), with every TopMetal2 strap of the top as a source | lane sign-off of d7ef4ed, top sign-off of 4d8f63e, `make ir-sum` on those runs |
-| Power | on the workload | lane 56.21 mW at typical on the bench run `case=fit`; whole block 265.4 mW at typical on `case=workload` | lane sign-off of d7ef4ed, top sign-off of 4d8f63e |
+| Top utilization | 54% of free area at the start | 47.5% of the free area (core less lanes, SRAMs and halos), cells without buffers; 56.5% of the strip's free area, where all rows are | `make top-check` |
+| Static IR drop | 3% per rail (lane 2%) | lane 0.193% (2.32 mV); top 0.114% (1.37 mV); sum at each lane's pins 0.247% on VDD and 0.238% on VSS (top 0.053%), with every TopMetal2 strap of the top as a source | lane and top sign-off, `make ir-sum` |
+| Power | on the workload | lane 56.26 mW at typical on the bench run `case=fit`; whole block 265.9 mW at typical on `case=workload` | lane and top sign-off |
 | Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | lane sign-off; top function run of 1d16188 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 18/20 in its sign-off, 19/20 with the bench run `case=reset` (58f9d50); the three other survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; `signoff run --only bench,gatesim,coverage,mutants` on 58f9d50; top function run of 1d16188 |
-| Scan | chains flushed on the final netlists | lane 4 chains on the d7ef4ed lane; top chains 4 to 7 (2,116, 2,116, 180 and 152 flops) on the 4d8f63e top with the lanes' chains; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
-| Hand-off | views of each level and variant | lane, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes, pin order; top, closed: the same views but the pin order | `make lane-handoff` on the d7ef4ed lane, `make lane-handoff FLOW_VARIANT=eco` on the 6ad94c2 ECO, `make top-handoff` on the 4d8f63e top |
-| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 99.97% of 36,672 cells in place, 109 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.053 ns at slow (10% more capacitance cost 0.24 ns in the flow's view), hold +0.040 ns; electrical passes with one buffer at bank 1's `A_DOUT[3]` (68.06 fF before it, 64 fF limit) | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off on 33a81f4, on the d7ef4ed lane (`runs/bcl_lane/kit_eco.rst`) |
-| Kit update, top | as the lane | No banned instance; 37,324 of 37,335 cells in place (99.97%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.181 ns before the ECO (the ECO's extraction). ECO sign-off, partial (12 checks, no drc, lvs or benches): SIGNOFF PARTIAL, all 12 pass; setup +0.055 ns at slow, hold +0.076 ns at fast, electrical, clocks and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check` on the 4d8f63e top, `signoff run signoff/kinnow_bcl_eco.toml --only ...` on 263a0f1 (`runs/kinnow_bcl/kit_eco.rst`) |
-| Sign-off | SIGNOFF PASS at both levels | Lane SIGNOFF PASS (29 checks, d7ef4ed); lane ECO SIGNOFF PASS (30 checks, 33a81f4); top SIGNOFF PASS (30 checks, 4d8f63e; SIGNOFF FAIL with 26 passed on eb0d57f before the route ECO); top ECO partial run only (12 checks pass). Run 4: lane SIGNOFF PASS (29 checks, sources of a43cc85); top SIGNOFF FAIL on a43cc85 (routing; 26 checks passed, drc stopped); top on 353577f: 27 checks passed, drc not finished; lane ECO SIGNOFF FAIL on e2e9455 (29 passed, electrical: one pin at 302 fF against 300) | `runs/signoff.csv`, `signoff/pending`, `runs/rebuild.rst` |
-
-Both levels of the closed design are signed off (lane d7ef4ed, top 4d8f63e), but the present flow does not rebuild those databases. The present flow rebuilds a lane that passes sign-off (run 4); the top and both kit-update ECOs of that run are not signed off yet. The top's kit-update ECO of the closed design has only a partial sign-off run. Release 1.0 is not built.
+| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 19/20; its survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; top function run of 1d16188 |
+| Scan | chains flushed on the final netlists | lane 4 chains (1,184 and 3 x 1,185 flops); top chains 4 to 7 (2,116, 2,116, 180 and 152 flops) and chains 0 to 3 through all four lanes; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
+| Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 36,625 of 36,632 cells in place (99.98%), 184 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.043 ns at slow, hold +0.050 ns at fast | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off (`runs/bcl_lane/kit_eco.rst`) |
+| Kit update, top | as the lane | No banned instance; 37,811 of 37,843 cells in place (99.92%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.226 ns before the ECO, +0.141 ns before its last round (the ECO's extraction). ECO sign-off SIGNOFF PASS, 31 checks: setup +0.141 ns at slow, hold +0.047 ns at fast, electrical, clocks, drc and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check`, top ECO sign-off (`runs/kinnow_bcl/kit_eco.rst`) |
+| Hand-off | views of each level and variant | both levels, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner a session), netlist, SDC of both modes; the lane's pin order | `make handoff` on the databases of run 6 (`doc/integration.rst`) |
 
 ## RTL freeze
 
@@ -61,28 +68,25 @@ Closed:
 - Specification, interface and review table; reference model with 23 unit tests; 18 generated bench cases.
 - RTL of both levels at full size, NUM_MULT = 3; benches, coverage and mutants pass at both levels, and every lane mutant that survives is either caught by a bench run or proved equivalent.
 - Constraints of both levels in `func` and `shift`: sdc, constrained and exceptions pass.
-- Lane: SIGNOFF PASS. Its route ECO keeps every wire that a round does not touch; new cells go into gaps that the ECO opens beside their loads by sliding one row's cells, so none is placed across an SRAM from its target (`runs/bcl_lane/route_eco_final.rst`).
-- Lane hand-off views from the signed-off database (`make lane-handoff`).
-- The cause of the router's DRT-1010 faults in earlier ECOs: `extract_parasitics` rewrites the wire encoding of every routed net in its session, so the ECO extracts only in sessions that write no database (`runs/bcl_lane/route_eco_final.rst`).
-- Layer RC fitted to sign-off's extraction of both routed levels (`make layer-rc`, `runs/layer_rc.txt`); the global-route estimate of the 50 longest nets went from 0.74 to 1.03 of extracted on the lane and from 0.45 to 0.97 on the top.
+- Lane: its flow from synthesis to GDS, with a tree that keeps the port registers on their own side of the SRAMs and a route ECO that keeps every wire a round does not touch (`runs/bcl_lane/route_eco_final.rst`, `runs/bcl_lane/r10_study.rst`); SIGNOFF PASS in runs 4, 5 and 6.
+- Top: floorplan, tree, routing with a keep-out under the edge pins, and a route ECO of five rounds: the final lane's LEF first, repair with the kit's rules, and in round 4 the boundary clock window against the final lane (`runs/kinnow_bcl/route_eco.rst`, `runs/kinnow_bcl/port_window.rst`); SIGNOFF PASS in runs 5 and 6.
 - Late kit update: the banned list is read from the installed Liberty (6 cells, none used at either level), the extraction rules and layer RC get +10% on Metal1 to Metal5 by script, and both levels have an ECO stage and an ECO sign-off configuration with a `[frozen]` table; the ECO check fails on its broken copy (`make eco-check-fails`).
-- Top, judged at global route (`runs/kinnow_bcl/closure.rst`): registered clock-gate enables, `test_mode` free in the flow's SDC and buffer trees on the three resets, scan-hop hold buffers, SRAM clocks 1.0 ns ahead, no path from `scan_en` in the flow's SDC, and each lane's own port registers (synthesis had merged 110 of them across the four lanes; the floorplan hook copies them back, 250 copies), which removed the nets into several lanes and the repeater cluster that stalled detailed routing.
-- Top routed to the end (`runs/kinnow_bcl/route_eco.rst`): antenna repair with a 30% margin on the global routes before detailed routing; 0 router violations and 0 antenna violations after three passes. Its first sign-off (eb0d57f) passed drc (0 markers of 862 rules, 8,085 s), lvs, levels and ir.
-- Top route ECO (`make top-route-eco`): three rounds on the routed top with the kit's rules; its extraction matched sign-off's worst setup (-0.196 ns); a buffer beside each `o21ai_1` with a slow edge on a near-critical path took functional setup to +0.14 ns in the ECO's extraction, and the two capacitance pins and the slow clock pin were mended. The final report puts the lanes on the final lane LEF, which sign-off compares.
-- Top: SIGNOFF PASS, 30 checks, recorded run on 4d8f63e (`runs/signoff.csv`).
-- Top hand-off views of the closed top (`make top-handoff`).
-- Shift mode of the top: the shift SDC counts `rst_n`'s release from the clock's edge at the port, as its 8.5 ns bound with `-ignore_clock_latency` intends; flat timing in shift passes (+2.416 ns at slow; -2.110 ns before, from `rst_n` into the lanes' `RESET_B`). The lane's Liberty view has no path from its reset pin to its registers, so only flat timing sees that path.
+- Layer RC fitted to sign-off's extraction of both routed levels (`make layer-rc`, `runs/layer_rc.txt`); the global-route estimate of the 50 longest nets went from 0.74 to 1.03 of extracted on the lane and from 0.45 to 0.97 on the top.
+- The cause of the router's DRT-1010 faults in earlier ECOs: `extract_parasitics` rewrites the wire encoding of every routed net in its session, so the ECO extracts only in sessions that write no database (`runs/bcl_lane/route_eco_final.rst`).
+- Shift mode of the top: the shift SDC counts `rst_n`'s release from the clock's edge at the port, as its 8.5 ns bound with `-ignore_clock_latency` intends. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing sees that path.
 
-Open (`signoff/pending` has no row: both closed levels pass):
+Open:
 
-- Rebuild from committed files (`runs/rebuild.rst`): run 4 rebuilt a lane that passes sign-off and a top routed to GDS on it. Its top sign-off failed routing: the top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane's views obstruct, and two top wires there short with the lane. The top's route ECO now puts the routed top on the final lane's LEF before its rounds (353577f); its first round then routed 1,678 violations down to 0. The fix at the cause, views after the tree that obstruct what the routed lane will, is not made. The lane's kit-update ECO of run 4 did not settle (`runs/bcl_lane/kit_eco.rst`); with leaf groups and drivers' buffers that find no free place on their side of the SRAMs left out (e2e9455) it settles, but its sign-off fails electrical on one of the registers so left, `u_bank_bus.request_data_q[32]` at 302 fF (300 fF limit): the ECO judged that driver on its slew only.
-- R10: flat timing of the closed design puts each lane's boundary registers 0.669 ns apart at slow and 0.334 ns at fast, against 0.3 ns; the lane's own port registers span that much, the top's at most 0.18 ns. Cause: the lane's tree reaches the registers below SRAM 0 from branch points above it, and no layer runs upright over an SRAM, so those wires go round a side channel (880 um routed for 210 um), which the tree builder does not see. Since 89bff45 the lane's flow moves those port registers onto taps on their own side after the tree, and since dbadec6 the route ECO's round `final6` moves a port register still over 0.15 ns late to a nearby net: run 4's lane alone has its port registers 0.175 ns apart at slow and 0.100 ns at fast. Flat timing with the top of run 4 has not run (`runs/bcl_lane/r10_study.rst`, `runs/rebuild.rst`).
-- Kit update of the top: `make top-kit-eco` ran on the 4d8f63e top (functional setup with the updated rules -0.181 ns before, +0.055 ns after, in the ECO's extraction; 29 cells added, 99.97% in place; `runs/kinnow_bcl/kit_eco.rst`); its ECO sign-off ran only in part (12 checks pass, among them slack, electrical, clocks and `[frozen]`; drc, lvs, benches, equivalence, ir and levels not run), so the kit update of the top is not signed off. A full recorded run on commit 359dd23 was cut off in its drc by the machine's shutdown; the checks that had ended before it had passed, lvs among them, but its report was lost with the build folder, so none of it stands. Release 1.0 is not built.
-- Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%. The top check judged the strip's measure until 4d8f63e.
+- Release 1.0: one `make signoff` from a clean checkout and an empty build folder, on the release commit, then the comparison with this README.
+- R10 holds with little margin: 10 ps at `u_lane2` at slow. The route ECO's round 4 takes the lane's port-register latency against an ideal edge at the lane pin, which came out about 0.1 ns short of flat timing at slow; a try with the pin driven by a buffer came out worse (`runs/kinnow_bcl/port_window.rst`).
+- The top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane uses. The route ECO puts the routed top on the final lane's LEF before its rounds, and its first round routes the shorts there away (1,678 violations to 0 in run 4). The fix at the cause, views after the tree that obstruct what the routed lane will, is not made.
+- ECO cells in full bands: the band between the lane's banks 0 and 1 is 97% full, so ECO cells set there can be legalised across an SRAM. The final lane's leaf buffer `clock_group_915467` stands below bank 0 and its one sink above it (the lane passes its clock checks). In the lane's kit ECO, 8, 13 and 1 new hold buffers of its three rounds moved over 20 um, some of them across bank 0. Drivers in that band with no free place beside them are left unbuffered below 95% of their limits (two in run 6). Above that they get buffers at their far loads, and a later round can add a useless one beside such a buffer (`runs/bcl_lane/kit_eco.rst`).
+- The route ECO rounds of the lane and the top keep a round's database while it exists, whatever its inputs; only the kit ECO checks its closed database's content (60ffd28).
+- The ECO routing sessions' "after the round" line at the top is timed with `scan_en` free (about -0.6 ns, its tree into the scan enables); the repair sessions and sign-off hold it at 0.
+- Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
 - R12 passes by number only, since no bump or pad positions are given as sources.
-- Hold buffers and tie cells by chain order (lane 4,566 hold buffers, top 2,637): not started.
-- ECO cells in full bands: the band between the lane's banks 0 and 1 is 97% full, so ECO cells set there can be legalised across an SRAM. In run 4's final lane the route ECO's leaf buffer `clock_group_915467` stands at y = 695.5 um, below bank 0, and its one sink at y = 903.4 um, above it (the lane passes its clock checks); in the kit ECO's round 1 on e2e9455 four hold buffers moved 210 to 292 um that way.
+- Hold buffers and tie cells by chain order (lane 4,463 hold buffers, top 3,237): not started.
 
 ## Layout of the repository
 
@@ -117,7 +121,7 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `make lane-final-noeco` | The routed lane without the ECO, finished in the flow variant `noeco` (a study) |
 | `make lane-abstract`, `make lane-abstract-cts`, `make lane-route-image` | The lane's LEF and one Liberty view a corner, from the final lane or from the lane after its tree; the final lane's picture |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the lane's views after its tree, `make lane-abstract-cts`), and the final lane's GDS; detailed routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
-| `make top-route-eco` | The top's route ECO on the routed top: three rounds of repair with the kit's rules and incremental routing, then the final report and GDS |
+| `make top-route-eco` | The top's route ECO on the routed top: the final lane's LEF, then five rounds of repair with the kit's rules and incremental routing, round 4 with the boundary clock window (R10), then the final report and GDS |
 | `make -j2 signoff` | Every result from committed files: each level to its views and GDS, the recorded sign-off of both levels and both kit-update ECOs, the ECO checks and the project's checks, one item each, two at a time (the two top sign-offs one after the other); an item that passed on sources of the same content (every committed file but `runs/`, `doc/` and this file) is not run again, so a cut-off run resumes across commits that change only records; prints one verdict an item (`build/signoff_summary.txt`) |
 | `make kit-update-files`, `make lane-kit-eco`, `make top-kit-eco` | The late kit update: banned list, changed extraction rules and layer RC into `build/kit_update`, and each level's ECO in the flow variant `eco` |
 | `make lane-eco-check`, `make top-eco-check`, `make eco-check-fails` | The ECO targets that sign-off does not measure (ban, placement kept, SRAMs, pins, outline), and the check's run on a broken copy |
