@@ -71,7 +71,7 @@ Plan review
      - High
      - At most 6.6 ns of un-derated logic per ring stage.
      - Placed timing at the slow corner, worst ring path in the run record, and the +10% capacitance study.
-     - Passed at placement (worst ring stage +1.017 ns, +10% capacitance study in ``runs/bcl_lane/lane_wire_cap.txt``) and in the routed lane's sign-off (setup +0.149 ns over all corners, ``runs/bcl_lane/route.rst``)
+     - Passed at placement (worst ring stage +1.017 ns, +10% capacitance study in ``runs/bcl_lane/lane_wire_cap.txt``) and in the routed lane's sign-off (setup +0.149 ns over all corners, *bcl_lane clock tree, route and route ECO run*)
    * - R10
      - Lane registers clock about 1.5 ns after the top registers that feed them. About 680 boundary bits miss hold by up to 1.1 ns and would need about 1,360 delay cells, which the kit update bans.
      - High
@@ -83,7 +83,7 @@ Plan review
      - Medium
      - Bands of at least 90 um, each reported as its own utilization region.
      - Lane global route with no overflow and the per-region utilization report.
-     - Passed at global route: bands 90 um (band A 60.6%, band B 60.1% placed), 0 overflows on the placed lane and after the tree with the lane's layer capacities (``runs/bcl_lane/route.rst``)
+     - Passed at global route: bands 90 um (band A 60.6%, band B 60.1% placed), 0 overflows on the placed lane and after the tree with the lane's layer capacities (*bcl_lane clock tree, route and route ECO run*)
    * - R12
      - 3% inside the lane plus 3% in the top down to its pins lets a lane cell see 6%.
      - Medium
@@ -95,13 +95,13 @@ Plan review
      - Medium
      - Every lane's pins within the west 150 um of its south edge, the FIFO in the south-east corner clear of lane 3's pins, and a strip of at least 280 um.
      - Top global route with no overflow and the layout picture of the strip.
-     - Passed: top global route 0 overflows, pictures of the strip in ``runs/kinnow_bcl/global_route.rst``
+     - Passed: top global route 0 overflows, pictures of the strip in *kinnow_bcl global route run*
    * - R14
      - SRAM address and data need 0.85 to 1.0 ns of hold at the slow corner. A register at the pins gives about 0.45 ns, so 1,168 inputs would need delay cells, which the kit update bans.
      - High
      - SRAM clock pins are clocked about 0.5 ns ahead of the registers around them, which also helps the 6.42 ns read.
      - Lane timing at every corner with the SRAM clock arrival and the count of hold cells on SRAM inputs.
-     - Passed after the tree: SRAM clocks 1.06 to 1.11 ns ahead of their input registers at slow (0.45 to 0.51 ns at fast), no hold buffer on an SRAM input; a 0.55 ns lead had left 1,135 (``runs/bcl_lane/route.rst``). The lead is larger than the review's 0.5 ns because the data-in hold is 1.02 ns at slow at the bank bus's slews
+     - Passed after the tree: SRAM clocks 1.06 to 1.11 ns ahead of their input registers at slow (0.45 to 0.51 ns at fast), no hold buffer on an SRAM input; a 0.55 ns lead had left 1,135 (*bcl_lane clock tree, route and route ECO run*). The lead is larger than the review's 0.5 ns because the data-in hold is 1.02 ns at slow at the bank bus's slews
 
 Second review
 -------------
@@ -169,4 +169,4 @@ The first routed top's sign-off failed on one structure in the RTL, which was ch
      - High
      - The enable is a register (``set_enable_q``), loaded one cycle ahead from the slice's set hits and from the close's last write. Only the reset term stays outside the register, so the gates open during reset as before.
      - Top bench (every run), coverage and mutants, and functional setup at slow after the tree and at global route.
-     - Passed bench, coverage and mutants. Timing open until sign-off: the adaptation's clock gate enables at global route +2.01 ns at slow, -0.43 ns with 1.7 times the wire capacitance, both at the addend gate (``runs/kinnow_bcl/closure.rst``)
+     - Passed bench, coverage and mutants. Timing open until sign-off: the adaptation's clock gate enables at global route +2.01 ns at slow, -0.43 ns with 1.7 times the wire capacitance, both at the addend gate (*kinnow_bcl closure at placement, clock tree and global route*)

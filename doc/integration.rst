@@ -45,8 +45,8 @@ A view that cannot be made stops the target with an error.
 Each folder also holds ``handoff.txt``, which names the database, the SDC, the extraction rules and the lane views that the views were made from.
 
 All three corners share one extraction rules file, the kit's nominal OpenRCX rules, which the flow reads as ``RCX_RULES`` and sign-off reads from the kit's LibreLane copy (the kit-update script checks that the two are identical).
-The corner SPEFs therefore come from one extraction and differ only in capacitance, which is scaled by 1.12 at slow, 1.0 at typical and 0.88 at fast, the route ECO's scales for its corners (``runs/bcl_lane/route.rst``, Route ECO), with the kit's via resistances.
-For ``eco`` the rules are the kit update's copy, with 10% more capacitance on Metal1 to Metal5 (``runs/bcl_lane/kit_eco.rst``).
+The corner SPEFs therefore come from one extraction and differ only in capacitance, which is scaled by 1.12 at slow, 1.0 at typical and 0.88 at fast, the route ECO's scales for its corners (*bcl_lane clock tree, route and route ECO run*, section Route ECO), with the kit's via resistances.
+For ``eco`` the rules are the kit update's copy, with 10% more capacitance on Metal1 to Metal5 (*bcl_lane late kit update by ECO*).
 
 The lane views that the top's flow and sign-off read (``make lane-abstract``) are made the same way, each corner on its own scaled SPEF.
 The top's views are made the same way, with each lane timed by the lane views of the same variant that the top was built on.
@@ -179,17 +179,17 @@ The lane's timing views are written one corner in each openroad run, because wit
 Clock schedule
 --------------
 
-The lane's insertion delay is 2.57 to 2.76 ns at slow and 1.28 to 1.36 ns at fast, taken as the mean clock arrival of the registers around each SRAM (``runs/bcl_lane/route.rst``).
+The lane's insertion delay is 2.57 to 2.76 ns at slow and 1.28 to 1.36 ns at fast, taken as the mean clock arrival of the registers around each SRAM (*bcl_lane clock tree, route and route ECO run*).
 Without a schedule at the top, the lane's registers would clock about 1.5 ns after the top registers that feed them, and about 680 boundary bits would need delay cells, which the kit update bans (Kinnow-BCL design review, R10).
 The top's tree therefore drives each lane's clock pin early by the lane's insertion delay.
 
 The stock tree builder does most of it.
 A lane view written after the lane's tree carries the tree's shortest and longest path, and the builder drives the lane pins early by the longest one and holds the top's ``clk`` register tree back to match.
-The longest path is longer than the path to the lane's port registers (2.86 against 2.43 ns at slow in the top's first tree run, ``runs/kinnow_bcl/cts.rst``).
+The longest path is longer than the path to the lane's port registers (2.86 against 2.43 ns at slow in the top's first tree run, *kinnow_bcl clock tree run*).
 After the tree the flow measures the lane's port-register latency on the lane database beside its views, one corner at a time, and adds buffers in front of each lane pin, one at a time, while the larger of the slow and fast errors against the top's registers on that lane's ports falls.
 The top's tree procedures are in ``flow/kinnow_bcl/clock_tree.tcl``, ``lane_clock.tcl`` and ``lane_latency.tcl``, and the schedule is written after the tree, after the taps and after repair.
 
-The lane's route ECO moves its port registers after the top's tree has set those buffers, so the top's route ECO sets them again against the final lane (round 4, ``runs/kinnow_bcl/port_window.rst``) and moves any top register on a lane's ports that falls outside the 0.3 ns window onto another leaf of its tree.
+The lane's route ECO moves its port registers after the top's tree has set those buffers, so the top's route ECO sets them again against the final lane (round 4, *kinnow_bcl boundary clock window (R10) in the route ECO*) and moves any top register on a lane's ports that falls outside the 0.3 ns window onto another leaf of its tree.
 After it, flat timing of run 6 (both netlists, sign-off's SPEF) gives:
 
 .. list-table::
@@ -228,7 +228,7 @@ The other clocks of the top follow the same tree:
 
 * The three SRAMs' clock pins are taken off the tree while it is built and hung on taps of their own, 1.0 ns ahead of their clock's register mean at slow (Kinnow-BCL specification, section Clock structure).
 * ``axi_clk``'s registers are brought onto ``clk``'s mean at slow by a chain of buffers at the ``axi_clk`` root: 4.522 against 4.337 ns (``runs/kinnow_bcl/top_cts_schedule.txt``).
-* The readout capture registers stay on the register tree, 0.014 ns ahead of the ``clk`` mean at slow (``runs/kinnow_bcl/route.rst``), so the readout budgets count from the mean as the table above states.
+* The readout capture registers stay on the register tree, 0.014 ns ahead of the ``clk`` mean at slow (*kinnow_bcl clock tree, route and final run*), so the readout budgets count from the mean as the table above states.
 
 
 Power and IR drop
@@ -247,7 +247,7 @@ The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane a
    * - Inside each lane
      - 2%
      - 0.193% (2.32 mV)
-     - Lane sign-off, run 6 (README, Targets and results)
+     - Lane sign-off, run 6 (the README, section Targets and results)
    * - Top, at the lanes' supply pins
      - 1%
      - 0.053% (0.64 mV VDD, 0.63 mV VSS)
@@ -267,8 +267,8 @@ It becomes a real figure once the bump or pad positions are given as sources, an
 What was checked
 ----------------
 
-* Run 6 (``make signoff`` on the sources of e36cb9d, ``runs/rebuild.rst``): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks), and so does the top's kit-update ECO on the lane's (SIGNOFF PASS, 31 checks: setup +0.141 ns at slow, hold +0.047 ns at fast, with the updated rules).
-* Flat timing of both levels passes in both modes at both corners, R10 among them (README, Targets and results), and so does the IR-drop sum. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing times ``rst_n`` into the lanes.
+* Run 6 (``make signoff`` on the sources of e36cb9d, *Rebuild from committed files (make -j2 signoff)*): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks), and so does the top's kit-update ECO on the lane's (SIGNOFF PASS, 31 checks: setup +0.141 ns at slow, hold +0.047 ns at fast, with the updated rules).
+* Flat timing of both levels passes in both modes at both corners, R10 among them (the README, section Targets and results), and so does the IR-drop sum. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing times ``rst_n`` into the lanes.
 * Scan flush of both levels' final netlists, with broken copies that fail (Kinnow-BCL verification, section "Netlist checks").
 * ``make handoff`` wrote every view of both levels for both variants from the databases of run 6: GDS, LEF, a Liberty view and a SPEF at each corner, the netlist, both SDC files, and the lane's pin order, checked pin for pin against the lane database. A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target (tried on the placed lane).
 * Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

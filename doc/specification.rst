@@ -328,22 +328,22 @@ Clock structure
 ``clk`` reaches every lane through the lane's clock pin, and the lane's own tree then reaches its registers and SRAMs.
 The port registers on both sides of the lane boundary must see the clock within 0.3 ns of each other (Kinnow-BCL design review, R10), so the top's tree drives each lane's clock pin early by the lane's insertion delay.
 The stock tree builder does most of this from the lane's view written after the lane's tree: it drives the lane pins early by the view's longest clock path and holds the top's ``clk`` register tree back to match.
-That path is longer than the one to the lane's port registers (2.86 against 2.43 ns at slow in the top's first tree run, ``runs/kinnow_bcl/cts.rst``).
+That path is longer than the one to the lane's port registers (2.86 against 2.43 ns at slow in the top's first tree run, *kinnow_bcl clock tree run*).
 After the tree the flow therefore measures the lane's port-register latency on the lane database beside the views, at slow and at fast, and adds buffers in front of each lane pin while the larger of the two corners' errors against the top's registers on that lane's ports falls.
-The lane's route ECO moves its port registers again after these buffers are set, so the top's route ECO sets them once more against the final lane (round 4, ``flow/kinnow_bcl/port_window.tcl``): each lane pin gets the number of buffers that brings the middle of the lane's port registers nearest the median of the top's registers on its ports at both corners, and a top register left outside the 0.3 ns window moves to a nearby leaf of its own tree, or under a new leaf fed from that tree (``runs/kinnow_bcl/port_window.rst``).
+The lane's route ECO moves its port registers again after these buffers are set, so the top's route ECO sets them once more against the final lane (round 4, ``flow/kinnow_bcl/port_window.tcl``): each lane pin gets the number of buffers that brings the middle of the lane's port registers nearest the median of the top's registers on its ports at both corners, and a top register left outside the 0.3 ns window moves to a nearby leaf of its own tree, or under a new leaf fed from that tree (*kinnow_bcl boundary clock window (R10) in the route ECO*).
 No layer runs upright over an SRAM, so a lane tree wire between points below and above an SRAM goes round it through a side channel, which the tree builder does not see: the port registers under such wires came 0.2 to 0.3 ns late.
-After the tree, and before the SRAM clocks are hung on it, the lane's flow moves each port register under such a wire, or outside 0.06 ns of the others' median at slow, onto a tap of its own tree on its own side of the SRAM (``flow/bcl_lane/port_clock.tcl``); at global route the port registers then span 0.281 ns at slow and 0.177 ns at fast, against 0.469 and 0.334 ns before (``runs/bcl_lane/r10_study.rst``).
+After the tree, and before the SRAM clocks are hung on it, the lane's flow moves each port register under such a wire, or outside 0.06 ns of the others' median at slow, onto a tap of its own tree on its own side of the SRAM (``flow/bcl_lane/port_clock.tcl``); at global route the port registers then span 0.281 ns at slow and 0.177 ns at fast, against 0.469 and 0.334 ns before (*bcl_lane port registers and R10, a study on the signed-off lane*).
 
-Inside the lane the SRAM clock pins are taken off the tree while it is built and hung afterwards on a tap through a ``sg13g2_buf_4`` beside each pin, 1.1 ns ahead of the registers that drive the SRAM's inputs at slow (``runs/runs.rst``).
-At the bank bus's slews the SRAM's data-in hold is 1.02 ns at slow, and the lead pays it without delay cells: the routed lane has its SRAM clocks 1.06 to 1.11 ns ahead at slow and 0.45 to 0.51 ns at fast, and no hold buffer on an SRAM input, where a lead of 0.55 ns had left 1,135 (``runs/bcl_lane/route.rst``).
+Inside the lane the SRAM clock pins are taken off the tree while it is built and hung afterwards on a tap through a ``sg13g2_buf_4`` beside each pin, 1.1 ns ahead of the registers that drive the SRAM's inputs at slow (*Runs*).
+At the bank bus's slews the SRAM's data-in hold is 1.02 ns at slow, and the lead pays it without delay cells: the routed lane has its SRAM clocks 1.06 to 1.11 ns ahead at slow and 0.45 to 0.51 ns at fast, and no hold buffer on an SRAM input, where a lead of 0.55 ns had left 1,135 (*bcl_lane clock tree, route and route ECO run*).
 
 At the top the three SRAMs' clock pins are handled the same way, on taps 1.0 ns ahead of their clock's register mean at slow, since the SRAMs' address and data hold is 0.85 ns there.
-A lead of about 0.5 ns (0.43 to 0.54 ns in the routed top of commit 6f8ca75, ``runs/kinnow_bcl/route.rst``) left the hold repair at global route 194 buffers to place at the centroid SRAM's inputs, and the route overflowed there (``runs/kinnow_bcl/closure.rst``).
+A lead of about 0.5 ns (0.43 to 0.54 ns in the routed top of commit 6f8ca75, *kinnow_bcl clock tree, route and final run*) left the hold repair at global route 194 buffers to place at the centroid SRAM's inputs, and the route overflowed there (*kinnow_bcl closure at placement, clock tree and global route*).
 The call FIFO's ``link_clk`` port cannot lead, because ``link_clk``'s register tree is only about 0.9 ns deep at slow; it takes the root's first tap.
 ``axi_clk`` is ``clk`` divided by two outside the block, so its registers must tick with ``clk``'s.
 The builder holds back only the ``clk`` register tree, and a chain of buffers at the ``axi_clk`` root brings that clock's register mean onto ``clk``'s at slow (4.522 against 4.337 ns, ``runs/kinnow_bcl/top_cts_schedule.txt``).
 The readout capture registers stay on the register tree, so that ``rd_ready`` and the readout inputs keep their budgets counted from the mean clock arrival.
-An early tap for them came out 1.3 ns ahead of the mean at global route, which failed the port-register skew limit and cost 0.36 ns of setup at the readout inputs; on the tree they are 0.014 ns ahead at slow (``runs/kinnow_bcl/route.rst``).
+An early tap for them came out 1.3 ns ahead of the mean at global route, which failed the port-register skew limit and cost 0.36 ns of setup at the readout inputs; on the tree they are 0.014 ns ahead at slow (*kinnow_bcl clock tree, route and final run*).
 
 A view of the placed lane carries no tree, and the top's tree then takes the lanes as plain sinks of the register tree, with R10 not judged.
-Flat timing of the routed design judges R10 register by register (``make flat-timing``; figures in the README, Targets and results).
+Flat timing of the routed design judges R10 register by register (``make flat-timing``; figures in the README, section Targets and results).

@@ -156,7 +156,7 @@ The item "top flow to GDS" then failed in 4 s: the GDS merge found no ``6_final.
 Cause: in run 1, before commit c32d1e4, that item had run although the lane had failed; its final report stopped on the missing final lane LEF, and its ``6_report.log``, which ORFS takes as the report's target, stayed as done.
 ``make top-final`` now removes that log when ``6_final.def`` is missing (commit 54df960); a clean build does not meet the case.
 
-The lane's sign-off and kit-update ECO had started when the run was stopped for the lane tree change of commit 89bff45 (``bcl_lane/r10_study.rst``); the lane's sign-off was then run alone on the same build (``make so-lane-signoff SIGNOFF_LANE_JOBS=4``, next section).
+The lane's sign-off and kit-update ECO had started when the run was stopped for the lane tree change of commit 89bff45 (*bcl_lane port registers and R10, a study on the signed-off lane*); the lane's sign-off was then run alone on the same build (``make so-lane-signoff SIGNOFF_LANE_JOBS=4``, next section).
 
 Lane sign-off of run 3 (38f922c)
 --------------------------------
@@ -200,7 +200,7 @@ Its figures are in the worktree's ``runs/signoff.csv`` of that run; the committe
 Run 4, commit 89bff45
 ---------------------
 
-``make -j2 signoff`` from an empty build folder, with the lane's port registers moved after the tree (``bcl_lane/r10_study.rst``).
+``make -j2 signoff`` from an empty build folder, with the lane's port registers moved after the tree (*bcl_lane port registers and R10, a study on the signed-off lane*).
 The lane's tree reproduced variant c of the R10 study exactly at eight threads (2,155 hold buffers, 0 overflow, 2,169,403 um; port registers 0.281 / 0.177 ns apart at global route, slow / fast).
 Mutant proofs (364 s) and the lane's flow to its views after the tree (556 s) pass; the lane's detailed route ended with 0 violations in 14 min 51 s.
 
@@ -249,9 +249,9 @@ Commit a92e52b adds one (``flow/kinnow_bcl/rows.tcl``): a placement blockage one
 On it the top's flow ran again from its rows: ``make so-top-route`` passed in 3,888 s, the detailed route 39 min on eight threads, 0 violations after the first pass, 8 antenna diodes, 0 after the second; global route 0 overflow, worst setup -0.32 ns after its repair (estimated; -0.28 ns in run 3).
 
 After the round ``final`` (16 leaf groups added) the lane's port registers span 2.639 to 2.960 ns at slow (0.321 ns) and 0.156 ns at fast (``make lane-port-arrival`` on ``5_2_eco_final.odb``).
-One register sets the slow spread: ``u_input.port_q[14]`` at 2.960 ns, on the leaf at the top of the west channel that found no tap on its own side after the tree (``bcl_lane/r10_study.rst``); every other port register lies at or below 2.804 ns.
+One register sets the slow spread: ``u_input.port_q[14]`` at 2.960 ns, on the leaf at the top of the west channel that found no tap on its own side after the tree (*bcl_lane port registers and R10, a study on the signed-off lane*); every other port register lies at or below 2.804 ns.
 
-The lane's route ECO then went on, on commit dbadec6 from the round ``final6`` on (the earlier rounds are unchanged by it), whose round ``final6`` moves a port register that lands over 0.15 ns after the median to a nearby net (``bcl_lane/r10_study.rst``).
+The lane's route ECO then went on, on commit dbadec6 from the round ``final6`` on (the earlier rounds are unchanged by it), whose round ``final6`` moves a port register that lands over 0.15 ns after the median to a nearby net (*bcl_lane port registers and R10, a study on the signed-off lane*).
 ``make so-lane-flow`` passed in 6,824 s (rounds ``final2`` to ``final7``, the final stage, views and picture).
 
 .. list-table::
@@ -319,7 +319,7 @@ Setup +0.121 ns at slow (``u_prepare.held_counts_q[8]`` to ``photons_q[8]``), +1
 Clock slew 131.64 ps at typical (150 ps limit); port skew 0.425 ns at slow (0.5 ns limit).
 IR drop 0.194% on VDD (2.32 mV) and 0.185% on VSS; power 56.26 mW at typical on ``case=fit``; drc 1,109 s.
 
-The lane's kit-update ECO on this lane did not settle: after round 1's route setup +0.006 ns and hold -0.447 ns, after round 2's -1.383 ns and -0.027 ns (ECO extraction, updated rules), and round 3's repair added 470 hold buffers for 403 endpoints; it was stopped there (``bcl_lane/kit_eco.rst``).
+The lane's kit-update ECO on this lane did not settle: after round 1's route setup +0.006 ns and hold -0.447 ns, after round 2's -1.383 ns and -0.027 ns (ECO extraction, updated rules), and round 3's repair added 470 hold buffers for 403 endpoints; it was stopped there (*bcl_lane late kit update by ECO*).
 
 The top's sign-off of run 4 failed routing: two Metal3 shorts between ``g_port[3].u_port.wf_ready`` and ``u_lane3`` at (2,953.658, 310.010) and (2,954.400, 310.010) um, that is 1.2 and 1.9 um inside the lane's west side.
 The lane's views after the tree, on which the top is placed and routed, obstruct Metal3 from 2.4 um inside the lane's sides; the routed lane's views, which sign-off reads, from 0.335 um.
@@ -341,7 +341,7 @@ The top's sign-off on 353577f was stopped with the machine in its drc; it has no
 Run 5, sources of b51dea6
 -------------------------
 
-``make -j2 signoff`` on commit b51dea6 over the same build folder (started 17:52 UTC). b51dea6 changes only the kit ECO's rule for drivers with no free place beside them (``bcl_lane/kit_eco.rst``); make found every flow stage of both closed levels up to date but the top route ECO's last round, which ran again.
+``make -j2 signoff`` on commit b51dea6 over the same build folder (started 17:52 UTC). b51dea6 changes only the kit ECO's rule for drivers with no free place beside them (*bcl_lane late kit update by ECO*); make found every flow stage of both closed levels up to date but the top route ECO's last round, which ran again.
 The lane's kit ECO ran from its round 1 (its round databases were deleted by hand, so that all three rounds ran on the new rule).
 
 .. list-table::
@@ -424,7 +424,7 @@ Commit e36cb9d adds a round 4 to the top's route ECO (``flow/kinnow_bcl/port_win
 Run 6, sources of e36cb9d
 -------------------------
 
-Round 4 and 5 of the top's route ECO ran first (``make top-route-eco`` on e36cb9d, rounds 1 to 3 kept; ``kinnow_bcl/port_window.rst``), then ``make -j2 signoff`` on commit e36cb9d over the same build folder (started 20:48 UTC).
+Round 4 and 5 of the top's route ECO ran first (``make top-route-eco`` on e36cb9d, rounds 1 to 3 kept; *kinnow_bcl boundary clock window (R10) in the route ECO*), then ``make -j2 signoff`` on commit e36cb9d over the same build folder (started 20:48 UTC).
 make found every flow stage up to date but the last round of each ECO: the top route ECO's round 5 and the lane kit ECO's round 3 ran again, with the same figures.
 It ran in three parts, all on the same sources and so on the same items' key:
 
@@ -475,7 +475,7 @@ Top sign-off of run 6: SIGNOFF PASS, 30 checks.
 Functional setup +0.106 ns at slow, +1.453 typical, +1.909 fast; hold +0.177 / +0.103 / +0.040 ns; shift setup +4.934 ns at slow.
 Clock slew 66.56 ps at typical; port skew 0.135 ns; IR drop 0.114% (1.37 mV); power 265.9 mW; 37,843 cells placed; drc 0 markers in 2,758 s.
 
-Flat timing passes every check in both modes at both corners, R10 among them (``kinnow_bcl/port_window.rst``):
+Flat timing passes every check in both modes at both corners, R10 among them (*kinnow_bcl boundary clock window (R10) in the route ECO*):
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 12,602
      - not run
      - 845.28 x 1,629.18
-     - ``bcl_lane/place.rst``, Studies
+     - *bcl_lane placement run*, table Studies
    * - Sized with scan twins and ties, 28 um channels
      - bcl_lane
      - Clock tree (flow SDC)
@@ -39,7 +39,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 4,863
      - not run
      - 845.28 x 1,874.88
-     - ``bcl_lane/place.rst``, Studies
+     - *bcl_lane placement run*, table Studies
    * - 45 um channels
      - bcl_lane
      - Clock tree (flow SDC)
@@ -49,7 +49,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 1,612
      - not run
      - 879.36 x 1,803.06
-     - ``bcl_lane/place.rst``, Studies
+     - *bcl_lane placement run*, table Studies
    * - 56 um channels
      - bcl_lane
      - Clock tree (flow SDC)
@@ -59,7 +59,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 2,304
      - not run
      - 901.44 x 1,757.70
-     - ``bcl_lane/place.rst``, Studies
+     - *bcl_lane placement run*, table Studies
    * - 84 um channels, 2:1 die (kept)
      - bcl_lane
      - Placement
@@ -69,7 +69,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 2,377
      - not run
      - 957.60 x 1,655.64
-     - ``bcl_lane/place.rst``
+     - *bcl_lane placement run*
    * - Placed-lane abstract, four lanes
      - kinnow_bcl
      - Placement
@@ -79,7 +79,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not run
      - not run
      - 3,893.76 x 1,946.70
-     - ``kinnow_bcl/place.rst``
+     - *kinnow_bcl placement run*
    * - Rebuilt lane, kit-update cells banned from synthesis and repair
      - bcl_lane
      - Placement
@@ -89,7 +89,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - not run
      - 957.60 x 1,655.64
-     - ``bcl_lane/place.rst``
+     - *bcl_lane placement run*
    * - Lane tree, SRAM clocks 0.55 ns early
      - bcl_lane
      - Clock tree (flow SDC)
@@ -99,7 +99,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 1,788 (common capacities)
      - not run
      - 957.60 x 1,655.64
-     - ``bcl_lane/route.rst``
+     - *bcl_lane clock tree, route and route ECO run*
    * - Lane tree, SRAM clocks 1.1 ns early (kept)
      - bcl_lane
      - Clock tree (flow SDC)
@@ -109,7 +109,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 1,301 with default clock rules; 0 with the lane's capacities
      - not run
      - 957.60 x 1,655.64
-     - ``bcl_lane/route.rst``
+     - *bcl_lane clock tree, route and route ECO run*
    * - Lane fenced bands and channels (study)
      - bcl_lane
      - Global placement failed (GPL-0307)
@@ -129,7 +129,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 957.60 x 1,655.64
-     - ``bcl_lane/route.rst``
+     - *bcl_lane clock tree, route and route ECO run*
    * - Lane route ECO in the router's session (dropped)
      - bcl_lane
      - Final
@@ -139,7 +139,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 by the router; sign-off 25,635 minimum-area faults
      - 957.60 x 1,655.64
-     - ``bcl_lane/route.rst``
+     - *bcl_lane clock tree, route and route ECO run*
    * - Lane route without the ECO (landed, variant ``noeco``)
      - bcl_lane
      - Final, sign-off
@@ -149,7 +149,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (sign-off drc passes)
      - 957.60 x 1,655.64
-     - ``bcl_lane/route.rst``
+     - *bcl_lane clock tree, route and route ECO run*
    * - Lane route ECO, one round of tree and timing edits together (study)
      - bcl_lane
      - Detailed route
@@ -159,7 +159,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 957.60 x 1,655.64
-     - ``bcl_lane/route.rst``, Route ECO
+     - *bcl_lane clock tree, route and route ECO run*, section Route ECO
    * - Lane route ECO, second round of both (study)
      - bcl_lane
      - Detailed route
@@ -169,7 +169,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 957.60 x 1,655.64
-     - ``bcl_lane/route.rst``, Route ECO
+     - *bcl_lane clock tree, route and route ECO run*, section Route ECO
    * - Lane route ECO, tree round then timing round (landed)
      - bcl_lane
      - Final, sign-off
@@ -179,7 +179,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (sign-off drc passes)
      - 957.60 x 1,655.64
-     - ``bcl_lane/route.rst``, Sign-off
+     - *bcl_lane clock tree, route and route ECO run*, section Sign-off
    * - Top placed on the lane's post-tree views
      - kinnow_bcl
      - Placement
@@ -189,7 +189,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 12,521 (common capacities)
      - not run
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/place.rst``
+     - *kinnow_bcl placement run*
    * - Top tree, lanes early by their insertion delay
      - kinnow_bcl
      - Clock tree (flow SDC, functional)
@@ -199,7 +199,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0 with Metal3 and Metal5 at 0.1
      - not run
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/cts.rst``, ``kinnow_bcl/global_route.rst``
+     - *kinnow_bcl clock tree run* and *kinnow_bcl global route run*
    * - Top routed on the lane's post-tree views
      - kinnow_bcl
      - Final, sign-off
@@ -209,7 +209,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 by the router
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/route.rst``
+     - *kinnow_bcl clock tree, route and final run*
    * - Top routed on the final lane's views (landed)
      - kinnow_bcl
      - Final, sign-off
@@ -219,7 +219,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 by the router; sign-off drc did not end
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/route.rst``
+     - *kinnow_bcl clock tree, route and final run*
    * - Top closure 1: bypass seen, reset trees, lane drivers, registered set enables
      - kinnow_bcl
      - Global route (sign-off SDC, functional; shift in the record)
@@ -229,7 +229,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - not run
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/closure.rst``
+     - *kinnow_bcl closure at placement, clock tree and global route*
    * - Top closure 2: trunk buffers, enable drivers beside the clock gates
      - kinnow_bcl
      - Global route (sign-off SDC, functional; shift -0.214)
@@ -239,7 +239,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - not run
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/closure.rst``
+     - *kinnow_bcl closure at placement, clock tree and global route*
    * - Top closure 3: enable drivers follow the clock gates after the tree
      - kinnow_bcl
      - Global route failed (GRT-0116 after the stage's hold repair); tree judged (sign-off SDC, functional; shift -0.292)
@@ -249,7 +249,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - failed
      - not run
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/closure.rst``
+     - *kinnow_bcl closure at placement, clock tree and global route*
    * - Top closure 4: synchroniser flops beside the rst_n pin (dropped)
      - kinnow_bcl
      - Clock tree (sign-off SDC, functional; shift -0.291)
@@ -259,7 +259,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not run
      - not run
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/closure.rst``
+     - *kinnow_bcl closure at placement, clock tree and global route*
    * - Lane route ECO, final rounds keeping the routing (``final`` to ``final5``)
      - bcl_lane
      - Routed, sign-off (three corners, both modes)
@@ -269,7 +269,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (router); sign-off drc 0
      - 957.60 x 1,655.64
-     - ``bcl_lane/route_eco_final.rst``
+     - *bcl_lane route ECO, final rounds that keep the routing*
    * - Top on the registered enables, full present flow
      - kinnow_bcl
      - Global route failed (GRT-0116 after the stage's hold repair, 194 buffers at the centroid SRAM's pins)
@@ -279,7 +279,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - failed
      - not run
      - 3,908.64 x 1,954.26
-     - README, Open
+     - the README, section Closed and open
    * - Lane kit-update ECO, three rounds
      - bcl_lane
      - Routed, ECO sign-off (updated rules)
@@ -289,7 +289,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (router)
      - 957.60 x 1,655.64
-     - ``bcl_lane/kit_eco.rst``
+     - *bcl_lane late kit update by ECO*
    * - Lane with per-bank write registers (RTL withdrawn)
      - bcl_lane
      - Global route failed (GRT-0116)
@@ -299,7 +299,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 3,435 (509 with the lowest reserve tried)
      - not run
      - 957.60 x 1,655.64
-     - ``bcl_lane/bank_write_register.rst``
+     - *bcl_lane per-bank write register, tried and withdrawn*
    * - Lane with band fence, per-bank write registers
      - bcl_lane
      - Global placement failed (GPL-0307)
@@ -309,7 +309,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not run
      - not run
      - 957.60 x 1,655.64
-     - ``bcl_lane/bank_write_register.rst``
+     - *bcl_lane per-bank write register, tried and withdrawn*
    * - Top on the placed lane's views (variant ``t7``, study)
      - kinnow_bcl
      - Clock tree
@@ -339,7 +339,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (router)
      - 957.60 x 1,655.64
-     - ``bcl_lane/route_eco_final.rst``
+     - *bcl_lane route ECO, final rounds that keep the routing*
    * - Top, full present flow on the lane's views after its tree
      - kinnow_bcl
      - Detailed route (second pass after antenna repair unfinished)
@@ -349,7 +349,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 after the first pass (stalled at 88 shorts on one repeater cluster for three iterations)
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/closure.rst``
+     - *kinnow_bcl closure at placement, clock tree and global route*
    * - Lane, route ECO rounds ``final3`` to ``final5`` and sign-off
      - bcl_lane
      - Final (sign-off: electrical and clocks missed)
@@ -359,7 +359,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (sign-off)
      - 957.60 x 1,655.64
-     - ``bcl_lane/route_eco_final.rst``
+     - *bcl_lane route ECO, final rounds that keep the routing*
    * - Lane, route ECO rounds ``final6`` and ``final7`` (gaps opened by sliding cells), sign-off on d7ef4ed
      - bcl_lane
      - Final, SIGNOFF PASS
@@ -369,7 +369,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (sign-off)
      - 957.60 x 1,655.64
-     - ``bcl_lane/route_eco_final.rst``
+     - *bcl_lane route ECO, final rounds that keep the routing*
    * - Lane, R10 trial 1: port-register leaf buffers fed from their branch (scratch variant of the d7ef4ed lane, study)
      - bcl_lane
      - ECO round routed; rejected (flat spread 0.740 ns at slow)
@@ -379,7 +379,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not taken
      - not taken
      - 957.60 x 1,655.64
-     - ``bcl_lane/r10_study.rst``
+     - *bcl_lane port registers and R10, a study on the signed-off lane*
    * - Lane, R10 trial 2: the same fed from the nearest net of the domain (study)
      - bcl_lane
      - Cut off in detailed routing by the machine's shutdown
@@ -389,7 +389,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - not taken
      - not taken
      - 957.60 x 1,655.64
-     - ``bcl_lane/r10_study.rst``
+     - *bcl_lane port registers and R10, a study on the signed-off lane*
    * - Lane, R10 trial 3a: port registers moved after the tree, window 0.08 ns, 10 tries (study, placed lane of 38f922c)
      - bcl_lane
      - Global route; spread 0.241 / 0.178 ns at global route, slow / fast
@@ -399,7 +399,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0, 2,174,860 um
      - not routed
      - 957.60 x 1,655.64
-     - ``bcl_lane/r10_study.rst``
+     - *bcl_lane port registers and R10, a study on the signed-off lane*
    * - Lane, R10 trial 3b: port registers moved after the tree, a with dummy loads taken with their leaf (study, placed lane of 38f922c)
      - bcl_lane
      - Global route; spread 0.372 / 0.167 ns at global route, slow / fast
@@ -409,7 +409,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0, 2,171,397 um
      - not routed
      - 957.60 x 1,655.64
-     - ``bcl_lane/r10_study.rst``
+     - *bcl_lane port registers and R10, a study on the signed-off lane*
    * - Lane, R10 trial 3c: port registers moved after the tree, window 0.06 ns, 20 tries (committed in 89bff45, placed lane of 38f922c)
      - bcl_lane
      - Global route; spread 0.281 / 0.177 ns at global route, slow / fast
@@ -419,7 +419,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0, 2,169,403 um
      - not routed
      - 957.60 x 1,655.64
-     - ``bcl_lane/r10_study.rst``
+     - *bcl_lane port registers and R10, a study on the signed-off lane*
    * - Lane, R10 trial 3d: port registers moved after the tree, c with 800 um reach and a 0.05 ns window (study, placed lane of 38f922c)
      - bcl_lane
      - Global route; spread 0.338 / 0.159 ns at global route, slow / fast
@@ -429,7 +429,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0, 2,172,405 um
      - not routed
      - 957.60 x 1,655.64
-     - ``bcl_lane/r10_study.rst``
+     - *bcl_lane port registers and R10, a study on the signed-off lane*
    * - Top, repeaters spread after global route (variant ``t9``, study)
      - kinnow_bcl
      - Global route
@@ -439,7 +439,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - not run
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/closure.rst``
+     - *kinnow_bcl closure at placement, clock tree and global route*
    * - Top, full present flow, detailed route again
      - kinnow_bcl
      - Detailed route, stopped (second pass after antenna repair)
@@ -449,7 +449,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 33, unchanged through a 66-minute iteration
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/closure.rst``
+     - *kinnow_bcl closure at placement, clock tree and global route*
    * - Lane kit-update ECO on the signed-off lane (three rounds), sign-off on 770daab
      - bcl_lane
      - Final, SIGNOFF OPEN (electrical, one SRAM read output)
@@ -459,7 +459,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (sign-off)
      - 957.60 x 1,655.64
-     - ``bcl_lane/kit_eco.rst``
+     - *bcl_lane late kit update by ECO*
    * - Top, each lane with its own port registers (variant ``t10``)
      - kinnow_bcl
      - Detailed route: first pass 0 violations in 42 minutes; second pass (after 107 diodes) not ended
@@ -469,7 +469,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - not ended
      - 3,908.64 x 1,954.26
-     - ``kinnow_bcl/closure.rst``
+     - *kinnow_bcl closure at placement, clock tree and global route*
    * - Lane kit-update ECO, round 3 again with a buffer at one SRAM read output, sign-off on 33a81f4
      - bcl_lane
      - Final, SIGNOFF PASS (30 checks)
@@ -479,7 +479,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (sign-off)
      - 957.60 x 1,655.64
-     - ``bcl_lane/kit_eco.rst``
+     - *bcl_lane late kit update by ECO*
    * - Top, antenna repair with a margin before detailed routing (``t11``, renamed ``base``), sign-off on eb0d57f
      - kinnow_bcl
      - Final, SIGNOFF FAIL (26 passed; slack, electrical, clocks, lane LEF)
@@ -489,7 +489,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 after three passes, 1 h 18 min on eight threads; sign-off drc 0
      - 3,931.20 x 1,965.60
-     - ``kinnow_bcl/route_eco.rst``
+     - *kinnow_bcl detailed route, sign-off and route ECO*
    * - Top route ECO, three rounds on the routed top, sign-off on 4d8f63e
      - kinnow_bcl
      - Final, SIGNOFF PASS (30 checks)
@@ -499,7 +499,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 3,931.20 x 1,965.60
-     - ``kinnow_bcl/route_eco.rst``
+     - *kinnow_bcl detailed route, sign-off and route ECO*
    * - Top kit-update ECO (three rounds) on the top of 4d8f63e
      - kinnow_bcl
      - Final; ECO sign-off not run in full
@@ -509,7 +509,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 3,931.20 x 1,965.60
-     - ``kinnow_bcl/kit_eco.rst``
+     - *kinnow_bcl late kit update by ECO*
 
    * - Run 4, lane: port registers moved after the tree, route ECO rounds ``clock`` to ``final7`` (``final6`` moves ``u_input.port_q[14]``), sign-off on the sources of a43cc85
      - bcl_lane
@@ -520,7 +520,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 957.60 x 1,655.64
-     - ``rebuild.rst``
+     - *Rebuild from committed files (make -j2 signoff)*
    * - Run 4, top: keep-out under the edge pins (a92e52b), routed on the lane's views after the tree, route ECO, sign-off on the sources of a43cc85
      - kinnow_bcl
      - Final, SIGNOFF FAIL (routing: two Metal3 shorts at ``u_lane3``; drc stopped, 26 other checks passed)
@@ -530,7 +530,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 (router); 2 in sign-off's routing check
      - 3,931.20 x 1,965.60
-     - ``rebuild.rst``
+     - *Rebuild from committed files (make -j2 signoff)*
    * - Run 4, lane kit-update ECO (a43cc85)
      - bcl_lane
      - Stopped in round 3's repair (470 hold buffers)
@@ -540,7 +540,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0 after rounds 1 and 2
      - 957.60 x 1,655.64
-     - ``bcl_lane/kit_eco.rst``
+     - *bcl_lane late kit update by ECO*
    * - Run 5, lane kit-update ECO: a driver near a limit with no free place beside it gets buffers at its far loads (b51dea6)
      - bcl_lane
      - ECO, SIGNOFF PASS (30 checks)
@@ -550,7 +550,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 957.60 x 1,655.64
-     - ``bcl_lane/kit_eco.rst``
+     - *bcl_lane late kit update by ECO*
    * - Run 5, ``make -j2 signoff`` on the sources of b51dea6: lane, top and both kit-update ECOs
      - both
      - Lane, top, lane ECO and top ECO SIGNOFF PASS (29, 30, 30, 31 checks); flat timing fails R10 (0.316 to 0.625 ns at slow)
@@ -560,7 +560,7 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 3,931.20 x 1,965.60
-     - ``rebuild.rst``, ``kinnow_bcl/kit_eco.rst``
+     - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl late kit update by ECO*
    * - Top route ECO round 4, boundary clock window (e36cb9d), on run 5's top
      - kinnow_bcl
      - Routed; flat timing in the ECO's extraction: R10 spread 0.216 to 0.288 ns at slow
@@ -570,16 +570,16 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 0
      - 3,931.20 x 1,965.60
-     - ``kinnow_bcl/port_window.rst``
+     - *kinnow_bcl boundary clock window (R10) in the route ECO*
    * - Run 6, ``make signoff`` on the sources of e36cb9d: route ECO rounds 4 and 5 at the top (boundary clock window), both levels and both kit-update ECOs
      - both
-     - Lane, top, lane ECO and top ECO sign-off, flat timing (R10 0.218 to 0.290 ns at slow) and every project check: see ``rebuild.rst``
+     - Lane, top, lane ECO and top ECO sign-off, flat timing (R10 0.218 to 0.290 ns at slow) and every project check: see *Rebuild from committed files (make -j2 signoff)*
      - top +0.106 (sign-off, slow)
      - 0
      - top +0.040 (sign-off, fast)
      - 0
      - 0
      - 3,931.20 x 1,965.60
-     - ``rebuild.rst``, ``kinnow_bcl/port_window.rst``
+     - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl boundary clock window (R10) in the route ECO*
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.

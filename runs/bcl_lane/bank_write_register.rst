@@ -18,7 +18,7 @@ The changed netlist placed differently, and global route after the tree overflow
      - Layer adjustments (Metal2, Metal3, Metal4, Metal5)
      - Overflow
      - Wire (um)
-   * - Frozen RTL, this session (``base``)
+   * - Frozen RTL (``base``)
      - 0.5, 0.4, 0, 0.15
      - 0
      - 2,169,691

@@ -17,7 +17,7 @@ ECO
 ---
 
 An extraction session reads the closed lane with the updated rules.
-Then three rounds of a repair session and a routing session follow, each as in the lane's final route ECO rounds (``route_eco_final.rst``): banned cells swapped in place, clock drivers strengthened, far clock leaves grouped in the first round only, slew and capacitance fixed at their drivers, slow stages upsized, setup and hold repaired with the ban as dont-use.
+Then three rounds of a repair session and a routing session follow, each as in the lane's final route ECO rounds (*bcl_lane route ECO, final rounds that keep the routing*): banned cells swapped in place, clock drivers strengthened, far clock leaves grouped in the first round only, slew and capacitance fixed at their drivers, slow stages upsized, setup and hold repaired with the ban as dont-use.
 Only new and resized cells move, and only the nets that a round touched are routed again.
 The last round places the fill cells, and the flow's final report and GDS follow.
 
@@ -167,7 +167,7 @@ The first run of the same items, with the row still in place, failed electrical 
 On run 4's lane
 ---------------
 
-``make lane-kit-eco`` on the lane of run 4 (rebuilt by commit a43cc85, ``rebuild.rst``), ECO extraction with the updated rules, slow / fast worst slack:
+``make lane-kit-eco`` on the lane of run 4 (rebuilt by commit a43cc85, *Rebuild from committed files (make -j2 signoff)*), ECO extraction with the updated rules, slow / fast worst slack:
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ Below 95% of every limit it is left out, as before.
 Above that, its loads over 100 um away get a ``buf_8`` among each group of them (150 um groups, FLW-1000), and the driver keeps its near loads.
 The lane's route ECO does not use the rule, so the closed lane is unchanged.
 
-``make lane-kit-eco`` from round 1 on b51dea6, run 5 (``make -j2 signoff``, ``rebuild.rst``), 24 minutes; ECO extraction with the updated rules, slow / fast worst slack:
+``make lane-kit-eco`` from round 1 on b51dea6, run 5 (``make -j2 signoff``, *Rebuild from committed files (make -j2 signoff)*), 24 minutes; ECO extraction with the updated rules, slow / fast worst slack:
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 bcl_lane clock tree, route and route ECO run
 ============================================
 
-The lane was taken from the placement of ``place.rst`` through the clock tree, global and detailed routing (``make lane-route``), the two rounds of the route ECO (``make lane-eco``), fill and the final report and GDS (``make lane-final``), on eight threads.
+The lane was taken from the placement recorded in *bcl_lane placement run* through the clock tree, global and detailed routing (``make lane-route``), the two rounds of the route ECO (``make lane-eco``), fill and the final report and GDS (``make lane-final``), on eight threads.
 Timing here is the flow's: slow and fast corners, 5% derates, the functional SDC with ``scan_en`` and ``test_mode`` free, as the flow times them; extracted figures use the platform's RC rules (OpenRCX). Sign-off's own figures are in the sign-off section.
 
 Clock tree
@@ -42,7 +42,7 @@ Route ECO
 
 - Round ``timing`` (repair only, on the routed and extracted tree, margins 0.05 ns): 684 hold buffers (drive 2 and up, no delay cell), 9 buffers and 12 resized cells from repair_design; before its route setup +0.102 ns, hold +0.050 ns; after it setup -0.127 ns and hold -0.057 ns in the functional mode (the flow's own figure, -0.368 ns, includes ``scan_en``'s tree, which the functional mode holds at 0).
 - Router: 0 violations after each round; antenna repair 28, 2, 1, then 0 nets in the timing round.
-- Studies, each in this session's log folder: one round with both kinds of edit ended at hold -0.204 ns; a second such round moved 7 more gates and ended at setup -0.247 ns, hold -0.287 ns. Keeping the untouched nets' wires failed: the router read 1,578 of them back with diagonal segments (DRT-1010) and, with those released too, counted 165,000 violations at 80% of its first pass.
+- Studies, each in its own log folder of that run: one round with both kinds of edit ended at hold -0.204 ns; a second such round moved 7 more gates and ended at setup -0.247 ns, hold -0.287 ns. Keeping the untouched nets' wires failed: the router read 1,578 of them back with diagonal segments (DRT-1010) and, with those released too, counted 165,000 violations at 80% of its first pass.
 - The fault that had stayed through 20 router iterations in earlier ECO runs was a cell resized in place (``a21oi_1`` to ``a21oi_2``) overlapping its locked neighbour; resized cells are now legalised with the new ones (``route_eco::unlock_resized``).
 
 Final lane

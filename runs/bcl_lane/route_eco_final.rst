@@ -1,7 +1,7 @@
 bcl_lane route ECO, final rounds that keep the routing
 ======================================================
 
-The recorded lane sign-off of the two-round route ECO (``route.rst``) missed on four classes: setup -0.127 ns at slow on four ``u_prepare`` endpoints, hold -0.057 ns at fast on seven scan hops, clock-pin slew up to 263 ps at typical on 14 pins, and slew up to 1.27 ns on the SRAM read and write enables with capacitance up to 409 fF on the bank bus's write-data registers.
+The recorded lane sign-off of the two-round route ECO (*bcl_lane clock tree, route and route ECO run*) missed on four classes: setup -0.127 ns at slow on four ``u_prepare`` endpoints, hold -0.057 ns at fast on seven scan hops, clock-pin slew up to 263 ps at typical on 14 pins, and slew up to 1.27 ns on the SRAM read and write enables with capacitance up to 409 fF on the bank bus's write-data registers.
 Each earlier round routed the whole lane again, which moved the tree's wires by about 0.1 ns, so every round left new misses behind.
 This record covers the rounds ``final`` to ``final5`` that now follow the rounds ``clock`` and ``timing`` in ``make lane-eco`` (``LANE_ECO_ROUNDS``): each repairs on the extracted lane and routes only the nets that it touched.
 All figures are the flow's own (``FLW-0970``, slow and fast corners, extracted with the platform's rules at 1.12 and 0.88 times nominal capacitance, functional SDC with ``scan_en`` and ``test_mode`` free) unless the line says sign-off.
@@ -9,7 +9,7 @@ All figures are the flow's own (``FLW-0970``, slow and fast corners, extracted w
 Routing that keeps wires
 ------------------------
 
-The first attempt in ``route.rst`` failed because the router read 1,578 untouched nets back with diagonal segments (DRT-1010).
+The first attempt recorded in *bcl_lane clock tree, route and route ECO run* failed because the router read 1,578 untouched nets back with diagonal segments (DRT-1010).
 The cause: ``extract_parasitics`` rewrites the wire encoding of every routed net in the session that runs it.
 On ``5_2_eco_timing.odb``, extraction alone changed the decoded wire of all 35,312 routed nets.
 A repair session that extracted and then wrote its database handed those rewritten wires to the router, and the first ``final`` trial stopped on 16 of them::

@@ -1,12 +1,12 @@
 kinnow_bcl closure at placement, clock tree and global route
 ============================================================
 
-The recorded sign-off of the routed top (``route.rst``) failed on four classes: functional setup into the accumulator sets' clock gates, setup and recovery of the reset bypass in the shift mode, capacitance on the lane configuration nets, and hold on three scan hops into the sums store.
+The recorded sign-off of the routed top (*kinnow_bcl clock tree, route and final run*) failed on four classes: functional setup into the accumulator sets' clock gates, setup and recovery of the reset bypass in the shift mode, capacitance on the lane configuration nets, and hold on three scan hops into the sums store.
 This record gives the cause and the fix of each and judges the fixes at placement, after the clock tree and at global route of the flow variant ``top6``.
 Detailed routing was not started, so no figure below is sign-off's.
 
 The runs were ``make top-place``, ``make top-cts`` and ``make top-grt`` with ``FLOW_VARIANT=top6 TOP_NUM_CORES=4 NUM_CORES=4``, on the lane's views in ``bcl_lane/base``.
-The variant was run four times as the fixes came in (rows in ``runs.rst``), each from placement on the same synthesis and floorplan; the committed hooks are those of the third run, with the scan-hop step below added.
+The variant was run four times as the fixes came in (rows in *Runs*), each from placement on the same synthesis and floorplan; the committed hooks are those of the third run, with the scan-hop step below added.
 Each stage was judged by ``make top-closure FLOW_VARIANT=top6 CLOSURE_STAGE=<stage>`` (``flow/kinnow_bcl/closure_timing.tcl``).
 It loads one corner a session, reads the committed SDC of a sign-off mode with that mode's case analysis (the flow's own SDC leaves ``scan_en`` and ``test_mode`` free) and, at global route, routes the database again with the flow's layers and reserve.
 The landed run (variant ``base``) was judged by the same target, with its reports written outside the variant.

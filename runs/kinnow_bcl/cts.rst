@@ -1,9 +1,9 @@
 kinnow_bcl clock tree run
 =========================
 
-This record is of the top of commit 83d93f0 (RTL before the setup fixes, lane views after the lane's tree); the top of the present RTL, its tree and its global route are recorded in ``route.rst``.
+This record is of the top of commit 83d93f0 (RTL before the setup fixes, lane views after the lane's tree); the top of the present RTL, its tree and its global route are recorded in *kinnow_bcl clock tree, route and final run*.
 
-The tree was built by ``make top-cts TOP_NUM_CORES=4 LANE_ABSTRACT_DIR=build/flow/results/ihp-sg13g2/bcl_lane/base/abstract_cts`` on the placement of ``place.rst``, with the lane views written after the lane's tree (``make lane-abstract-cts``).
+The tree was built by ``make top-cts TOP_NUM_CORES=4 LANE_ABSTRACT_DIR=build/flow/results/ihp-sg13g2/bcl_lane/base/abstract_cts`` on the placement recorded in *kinnow_bcl placement run*, with the lane views written after the lane's tree (``make lane-abstract-cts``).
 Hooks: ``flow/kinnow_bcl/cts_pre.tcl``, ``cts_post.tcl``, ``clock_tree.tcl``, ``lane_latency.tcl``.
 Timing is the flow's: placement parasitics, propagated clocks, slow and fast corners, 5% derates, the functional SDC sourced again after the tree.
 The schedule at each corner after repair is ``top_cts_schedule.txt`` (written by ``cts_post.tcl``).

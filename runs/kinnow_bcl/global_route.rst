@@ -1,9 +1,9 @@
 kinnow_bcl global route run
 ===========================
 
-This record is of the top of commit 83d93f0 (RTL before the setup fixes, lane views after the lane's tree); the top of the present RTL, its tree and its global route are recorded in ``route.rst``.
+This record is of the top of commit 83d93f0 (RTL before the setup fixes, lane views after the lane's tree); the top of the present RTL, its tree and its global route are recorded in *kinnow_bcl clock tree, route and final run*.
 
-The top was routed globally by ``make top-grt TOP_NUM_CORES=4 LANE_ABSTRACT_DIR=build/flow/results/ihp-sg13g2/bcl_lane/base/abstract_cts`` on the clock tree of ``cts.rst``.
+The top was routed globally by ``make top-grt TOP_NUM_CORES=4 LANE_ABSTRACT_DIR=build/flow/results/ihp-sg13g2/bcl_lane/base/abstract_cts`` on the clock tree recorded in *kinnow_bcl clock tree run*.
 Hooks: ``flow/kinnow_bcl/pre_global_route.tcl`` (common layer capacities and padding, then the top's reserve from ``pre_global_route_capacity.tcl``, then the antenna diodes).
 The pictures ``global_route.png``, ``global_route_strip_west.png`` and ``global_route_strip_east.png`` come from ``make top-grt-images``, which routes ``5_1_grt.odb`` again with the same reserve and shows the router's congestion map (green free, red full; SRAMs and lanes are red because they are blocked).
 

@@ -2,7 +2,7 @@ kinnow_bcl late kit update by ECO
 =================================
 
 ``make top-kit-eco`` applied the kit update to the closed top (``base/6_final.odb`` after the route ECO, commit 4d8f63e's flow) in the flow variant ``eco``, holding the lane's ECO views and layout (``bcl_lane/eco``), four threads.
-The rounds are the lane's (``runs/bcl_lane/kit_eco.rst``), with two settings of the top's own (8a33bad): ``scan_en`` and ``test_mode`` held at 0 as in sign-off's functional mode, and a buffer or a stronger cell at each slow edge on a path with less than 0.1 ns of setup.
+The rounds are the lane's (*bcl_lane late kit update by ECO*), with two settings of the top's own (8a33bad): ``scan_en`` and ``test_mode`` held at 0 as in sign-off's functional mode, and a buffer or a stronger cell at each slow edge on a path with less than 0.1 ns of setup.
 The first run without them started from the top before the route ECO and repaired against ``scan_en``'s tree (-1.048 ns in the flow's SDC); it was stopped in its first round.
 
 Cause
@@ -52,7 +52,7 @@ drc, lvs, the benches, equivalence, ir and levels were not run on the ECO'd top.
 Run 5
 -----
 
-``make top-kit-eco`` in run 5 (``make -j2 signoff`` on the sources of b51dea6, ``runs/rebuild.rst``), on the top of run 4 after its route ECO and holding the lane ECO of the same run, 1,589 s.
+``make top-kit-eco`` in run 5 (``make -j2 signoff`` on the sources of b51dea6, *Rebuild from committed files (make -j2 signoff)*), on the top of run 4 after its route ECO and holding the lane ECO of the same run, 1,589 s.
 Functional figures of the repair sessions (ECO extraction, updated rules, ``scan_en`` and ``test_mode`` at 0):
 
 .. list-table::
@@ -87,8 +87,8 @@ A partial run of 17 checks beforehand (``--only`` without drc and the benches, i
 Run 6
 -----
 
-The closed top of run 6 carries the route ECO's rounds 4 and 5 (``port_window.rst``).
-In that run's first ``make signoff`` the top kit ECO kept rounds 1 and 2 from run 5, made on the closed top before them; the ECO was run again from round 1 (``runs/rebuild.rst``), 1,656 s:
+The closed top of run 6 carries the route ECO's rounds 4 and 5 (*kinnow_bcl boundary clock window (R10) in the route ECO*).
+In that run's first ``make signoff`` the top kit ECO kept rounds 1 and 2 from run 5, made on the closed top before them; the ECO was run again from round 1 (*Rebuild from committed files (make -j2 signoff)*), 1,656 s:
 
 .. list-table::
    :header-rows: 1

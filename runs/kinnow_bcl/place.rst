@@ -120,5 +120,5 @@ What was not run or does not pass
 ---------------------------------
 
 Setup misses by 0.015 ns at one counter endpoint; with +10% wire capacitance the design misses by 0.401 ns.
-The clock tree and global routing are in ``cts.rst``; detailed routing and the power analysis are not part of this run.
+The clock tree and global routing are in *kinnow_bcl clock tree run*; detailed routing and the power analysis are not part of this run.
 ``signoff run --early`` passes only because its timing check leaves out slack; the whole run is still to come.

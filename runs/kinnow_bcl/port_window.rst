@@ -2,7 +2,7 @@ kinnow_bcl boundary clock window (R10) in the route ECO
 =======================================================
 
 R10 asks that each lane's port registers and the top's registers on that lane's ports tick within 0.3 ns of each other.
-``make flat-timing`` of run 5 (sources of b51dea6, ``rebuild.rst``) failed it at every lane at slow and at two lanes at fast, though the lane's own port registers spanned only 0.175 ns.
+``make flat-timing`` of run 5 (sources of b51dea6, *Rebuild from committed files (make -j2 signoff)*) failed it at every lane at slow and at two lanes at fast, though the lane's own port registers spanned only 0.175 ns.
 
 Cause
 -----
@@ -105,6 +105,6 @@ That step removed a buffer at ``u_lane2`` and added one at ``u_lane0`` only, and
 Result, sign-off
 ----------------
 
-``make flat-timing`` in run 6 (sources of e36cb9d, ``runs/rebuild.rst``), on both levels' sign-off netlists and SPEF, passes every check, R10 at every lane and both corners.
+``make flat-timing`` in run 6 (sources of e36cb9d, *Rebuild from committed files (make -j2 signoff)*), on both levels' sign-off netlists and SPEF, passes every check, R10 at every lane and both corners.
 Spread at slow 0.277, 0.271, 0.290 and 0.218 ns for ``u_lane0`` to ``u_lane3``, at fast 0.181, 0.227, 0.179 and 0.130 ns; within 2 ps of the ECO extraction's figures above.
 The top's sign-off of the same run passes (setup +0.106 ns at slow, hold +0.040 ns at fast, port skew 0.135 ns).
