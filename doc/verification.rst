@@ -681,4 +681,3 @@ Each check was seen to fail on a bad input.
      - No routed database: ``TOP_ODB=6_final.odb``
      - ``FAIL top checks did not run: no database build/flow/results/ihp-sg13g2/kinnow_bcl/base/6_final.odb``, exit 2
 
-Not run yet: the arrival spread on legal databases with both clock trees, every script on the routed databases and sign-off's output, and the routed utilization.
