@@ -581,5 +581,35 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 3,931.20 x 1,965.60
      - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl boundary clock window (R10) in the route ECO*
+   * - Study: lane chains by clock gate, nearest-neighbour order with a 40 um penalty on a gate change (patch, not in the release flow)
+     - bcl_lane
+     - Signed off apart from ``record`` (29 checks pass; setup +0.584 ns, hold +0.051 ns); 1,593 hold buffers against 4,463
+     - +0.584 (sign-off, slow)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 957.60 x 1,655.64
+     - *bcl_lane scan chain order and shared tie cells, a study*
+   * - Study: the same with tie cells shared within 20 um (patch, not in the release flow)
+     - bcl_lane
+     - Route ECO stopped in round ``final5`` (RSZ-0074); 1,443 tie cells against 5,617
+     - -0.734 (flow, after ``final4``)
+     - not read
+     - +0.050 (same)
+     - 0
+     - 0
+     - 957.60 x 1,655.64
+     - *bcl_lane scan chain order and shared tie cells, a study*
+   * - Study: the top with both changes, to its tree
+     - kinnow_bcl
+     - Tree: 1,314 hold buffers against 2,896, 710 tie cells against 3,082
+     - -1.12 (estimated)
+     - not read
+     - +0.06 (repaired)
+     - not run
+     - not run
+     - 3,931.20 x 1,965.60
+     - *bcl_lane scan chain order and shared tie cells, a study*
 
 Cell area at placement: lane 522,172 um2 in 943,125 um2 of free area (55.4%), top 30,811 cells in 61.8% of the strip's rows.
