@@ -593,10 +593,10 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - *bcl_lane scan chain order and shared tie cells, a study*
    * - Study: the same with tie cells shared within 20 um (patch, not in the release flow)
      - bcl_lane
-     - Route ECO stopped in round ``final5`` (RSZ-0074); 1,443 tie cells against 5,617
-     - -0.734 (flow, after ``final4``)
-     - not read
-     - +0.050 (same)
+     - Route ECO stopped in round ``final5`` (RSZ-0074); finished from ``final4``: sign-off fails electrical on one clock buffer's fanout (9 of 8) and record, 28 checks pass; 1,443 tie cells against 5,617
+     - +0.336 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off)
      - 0
      - 0
      - 957.60 x 1,655.64

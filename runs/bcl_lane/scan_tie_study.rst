@@ -61,11 +61,11 @@ Results
    * - Hold buffers added by the route ECO
      - 2,297
      - 625
-     - 583 in rounds ``clock`` to ``final4``
+     - 583 (rounds ``clock`` to ``final4``)
    * - Hold buffers, final
      - 4,463
      - 1,593
-     - not finished
+     - 1,615 (after ``final4``)
    * - Tie cells (area)
      - 5,617 (40,766 um2)
      - 5,616
@@ -77,7 +77,7 @@ Results
    * - Utilization after the route ECO: lane, band A, band B
      - 68.3%, 98.7%, 79.7%
      - 64.2%, 87.2%, 73.7%
-     - not finished
+     - 61.0%, 79.3% (after ``final4``)
    * - Global route: overflow, wire
      - 0, 2,169,403 um
      - 0, 2,021,090 um
@@ -126,8 +126,12 @@ Only ``record`` fails, because four figures differ from the recorded lane by mor
 Option 4's route ECO did not converge.
 After each round's repair the flow estimated setup at +0.04 to +0.09 ns, and after each route it read -0.53 (``timing``), +0.04 (``final``), -0.69, -0.73 and -0.73 ns (``final2`` to ``final4``); hold stayed at +0.05 ns.
 Round ``final5``'s repair then stopped on ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout12952/X' and net 'net12947' ... found route to 2 pins, expected 8``.
-We did not examine the failing path or the broken global route, so option 4 has no sign-off.
-The flow's figures are taken with ``scan_en`` free, as in the baseline's rounds, so part of the miss may lie on the scan enable's tree, which sign-off's functional mode holds at 0.
+The flow's figures are taken with ``scan_en`` free, as in the baseline's rounds.
+Timed on ``5_2_eco_final4.odb`` with ``scan_en`` and ``test_mode`` at 0, as sign-off's functional mode holds them, setup is +0.336 ns and hold +0.050 ns, so the whole miss lies on the scan enable's tree.
+The broken global route of ``net12947`` was not examined.
+
+We finished option 4 from round ``final4`` (``make lane-final`` with ``LANE_ECO_ROUNDS`` ending at ``final4``) and ran its sign-off the same way: 28 checks pass, drc and slack among them (setup +0.336 ns, hold +0.050 ns, cell area 575,180 um2, power 51.78 mW, wire 1,546,900 um).
+``electrical`` fails on one pin in every corner and mode, the clock delay buffer ``delaybuf_17_clk`` driving 9 pins against a fanout limit of 8, which the later rounds' tree edits would have met; ``record`` fails on its figures, as for option 3.
 
 The lane's scan flush (``make lane-scan-flush`` on the study's ``6_final.odb``: four chains of 1,184 and 1,185 flops, the broken copy fails) and the floorplan and scan targets (``make lane-check``, 44 checks) pass on option 3.
 
@@ -165,4 +169,4 @@ Not adopted
 
 Adopting either change builds a different lane and top, so both levels would need closing again: the lane's views, the top's route ECO with the boundary clock window (R10), both kit-update ECOs and every sign-off.
 That is the next step after Release 1.0.
-Not run in this study: the top's flow past its tree, flat timing, the kit-update ECO on either option, and the end of option 4's route ECO and its sign-off.
+Not run in this study: the top's flow past its tree, flat timing, the kit-update ECO on either option, and option 4's rounds after ``final4``.
