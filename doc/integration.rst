@@ -190,7 +190,7 @@ After the tree the flow measures the lane's port-register latency on the lane da
 The top's tree procedures are in ``flow/kinnow_bcl/clock_tree.tcl``, ``lane_clock.tcl`` and ``lane_latency.tcl``, and the schedule is written after the tree, after the taps and after repair.
 
 The lane's route ECO moves its port registers after the top's tree has set those buffers, so the top's route ECO sets them again against the final lane (round 4, *kinnow_bcl boundary clock window (R10) in the route ECO*) and moves any top register on a lane's ports that falls outside the 0.3 ns window onto another leaf of its tree.
-After it, flat timing of run 6 (both netlists, sign-off's SPEF) gives:
+After it, flat timing of run 7, the release run (both netlists, sign-off's SPEF), gives:
 
 .. list-table::
    :header-rows: 1
@@ -202,26 +202,26 @@ After it, flat timing of run 6 (both netlists, sign-off's SPEF) gives:
      - Spread slow / fast (ns)
    * - ``u_lane0``
      - 3
-     - 4.116 to 4.368
+     - 4.117 to 4.368
      - 4.091 to 4.266
-     - 0.277 / 0.181
+     - 0.277 / 0.180
    * - ``u_lane1``
      - 2
      - 4.215 to 4.485
      - 4.222 to 4.396
-     - 0.271 / 0.227
+     - 0.270 / 0.227
    * - ``u_lane2``
      - 3
      - 4.236 to 4.498
-     - 4.351 to 4.526
+     - 4.352 to 4.526
      - 0.290 / 0.179
    * - ``u_lane3``
      - 3
      - 4.219 to 4.422
      - 4.263 to 4.437
-     - 0.218 / 0.130
+     - 0.219 / 0.130
 
-Across the boundary setup is +1.992 ns at slow and hold +0.112 ns at fast.
+Across the boundary setup is +1.992 ns at slow and hold +0.111 ns at fast.
 A chip that places the block must keep the lane pins' buffers and the top's tree as they are, since R10 holds with 10 ps to spare at ``u_lane2``.
 
 The other clocks of the top follow the same tree:
@@ -247,19 +247,19 @@ The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane a
    * - Inside each lane
      - 2%
      - 0.193% (2.32 mV)
-     - Lane sign-off, run 6 (the README, section Targets and results)
+     - Lane sign-off, run 7 (the README, section Targets and results)
    * - Top, at the lanes' supply pins
      - 1%
      - 0.053% (0.64 mV VDD, 0.63 mV VSS)
-     - ``make ir-sum``, run 6
+     - ``make ir-sum``, run 7
    * - Top, its own cells
      - 3%
      - 0.114% (1.37 mV)
-     - Top sign-off, run 6
+     - Top sign-off, run 7
    * - Sum at each lane's pins
      - 3%
      - 0.247% on VDD, 0.238% on VSS
-     - ``make ir-sum``, run 6
+     - ``make ir-sum``, run 7
 
 Sign-off feeds the top's grid at every TopMetal2 strap, so the top's share is small.
 It becomes a real figure once the bump or pad positions are given as sources, and until then R12 passes by number only.
@@ -267,8 +267,8 @@ It becomes a real figure once the bump or pad positions are given as sources, an
 What was checked
 ----------------
 
-* Run 6 (``make signoff`` on the sources of e36cb9d, *Rebuild from committed files (make -j2 signoff)*): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks), and so does the top's kit-update ECO on the lane's (SIGNOFF PASS, 31 checks: setup +0.141 ns at slow, hold +0.047 ns at fast, with the updated rules).
+* Run 7, the release run (``make signoff`` from a clean checkout of f102c02 into an empty build folder, *Rebuild from committed files (make -j2 signoff)*): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks), and so does the top's kit-update ECO on the lane's (SIGNOFF PASS, 31 checks: setup +0.137 ns at slow, hold +0.052 ns at fast, with the updated rules).
 * Flat timing of both levels passes in both modes at both corners, R10 among them (the README, section Targets and results), and so does the IR-drop sum. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing times ``rst_n`` into the lanes.
 * Scan flush of both levels' final netlists, with broken copies that fail (Kinnow-BCL verification, section "Netlist checks").
-* ``make handoff`` wrote every view of both levels for both variants from the databases of run 6: GDS, LEF, a Liberty view and a SPEF at each corner, the netlist, both SDC files, and the lane's pin order, checked pin for pin against the lane database. A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target (tried on the placed lane).
+* ``make handoff`` wrote every view of both levels for both variants from the databases of run 7: GDS, LEF, a Liberty view and a SPEF at each corner, the netlist, both SDC files, and the lane's pin order, checked pin for pin against the lane database. A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target (tried on the placed lane).
 * Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

@@ -638,6 +638,10 @@ The IR sum ran on a hand-made pair of sign-off folders (``report.json`` with an 
      - Exit 0. Every check passes: spread 0.277, 0.271, 0.290 and 0.218 ns at slow, 0.181, 0.227, 0.179 and 0.130 ns at fast; ``func`` slow setup +0.105 ns, fast hold +0.050 ns; across a lane boundary setup +1.992 ns, hold +0.112 ns; ``shift`` slow setup +2.431 ns. Hold buffers 3,237 at the top and 4,463 in each lane, no delay cell
    * - IR sum in run 6
      - Exit 0. Eight ``PASS`` lines, the worst ``u_lane0 VDD: top 0.64 mV 0.053%, lane 2.32 mV 0.193%, sum 0.247%``
+   * - Flat timing in run 7, the release run (f102c02 from an empty build folder), both levels' sign-off output (184,393 cells)
+     - Exit 0. Every check passes: spread 0.277, 0.270, 0.290 and 0.219 ns at slow, 0.180, 0.227, 0.179 and 0.130 ns at fast; ``func`` slow setup +0.103 ns, fast hold +0.050 ns; across a lane boundary setup +1.992 ns, hold +0.111 ns; ``shift`` slow setup +2.440 ns. Hold buffers 3,236 at the top and 4,463 in each lane, no delay cell
+   * - IR sum, top check and both scan flushes in run 7
+     - Exit 0. IR sum as in run 6 (worst 0.247%); top utilization 47.5% of the sheet's free area with 497,975 um2 of cells; lane chains of 1,184 and 1,185 flops and top chains 4 to 7 pass, each broken copy fails
 
 Each check was seen to fail on a bad input.
 

@@ -511,3 +511,86 @@ Against the closed top it counts 29 cells added, 38 resized, 32 moved and 232 ne
 ``make signoff``'s summary of run 6 (``build/signoff_summary.txt``): every one of its 21 items PASS on the sources of e36cb9d.
 ``runs/signoff.csv`` holds the four recorded sign-offs of run 6.
 The top's pictures (``kinnow_bcl/route.png``, ``route_congestion.png``) are those of run 6's top.
+
+Run 7, Release 1.0, commit f102c02
+----------------------------------
+
+``make -j2 signoff`` from a clean checkout of f102c02 (a worktree of its own) into an empty build folder, started 23:03 UTC and ended six hours later at 05:04 UTC.
+The sources key of every item is 70c5f57d555d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Verdict
+     - Time (s)
+   * - lane mutant proofs, lane flow to views after the tree
+     - PASS
+     - 293, 425
+   * - top flow to detailed route
+     - PASS
+     - 3,228
+   * - lane flow to final views (route, nine route ECO rounds, final stage, views)
+     - PASS
+     - 11,000
+   * - top flow to GDS (final stage, five route ECO rounds, final report, GDS, pictures)
+     - PASS
+     - 3,309
+   * - lane kit-update ECO, top kit-update ECO
+     - PASS
+     - 1,639, 1,808
+   * - lane sign-off
+     - PASS (SIGNOFF PASS, 29 checks)
+     - 1,143
+   * - top sign-off
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 3,075
+   * - lane ECO sign-off
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 1,063
+   * - top ECO sign-off
+     - PASS (SIGNOFF PASS, 31 checks)
+     - 3,183
+   * - reset X check, lane and top ECO placement kept and ban, ECO check on a broken copy, both floorplan and scan targets, both scan flushes, IR-drop sum
+     - PASS
+     - 36, 3, 4, 8, 27, 43, 75, 148, 2
+   * - flat timing
+     - PASS
+     - 237
+
+The lane's databases of every stage compare equal (``cmp``) to run 4's, from ``4_cts.odb`` and ``5_1_grt.odb`` through each route ECO round to ``6_final.odb``, its netlist and its views, and so do the lane kit-update ECO's ``6_final.odb`` and netlist.
+The GDS files differ only in their time stamps.
+The top's databases match run 4's up to the detailed route, whose log differs only in its times, and its route ECO's rounds 1 and 2 match run 6's.
+Its round 3 does not: in run 5 round 3 was the last round and so was filled, and run 6 kept that filled database when rounds 4 and 5 were added, since a round's database is kept while it exists.
+Run 7's round 3 is not filled, so rounds 4 and 5 start from a different database.
+They made the same edits (the same delay buffers at each lane pin, 5 registers moved and 37 under 7 new leaves, one new feed 338 against 339 um long), and the top's sign-off figures are within a few ps of run 6's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top sign-off
+     - Run 6
+     - Run 7
+   * - Functional setup at slow, typical, fast (ns)
+     - +0.106, +1.453, +1.909
+     - +0.103, +1.453, +1.909
+   * - Hold at slow, typical, fast (ns)
+     - +0.177, +0.103, +0.040
+     - +0.177, +0.111, +0.040
+   * - Placed cells, wire length
+     - 37,843, 2,806,242 um
+     - 37,842, 2,806,067 um
+   * - Port skew, IR drop, power at typical
+     - 0.135 ns, 0.114%, 265.93 mW
+     - 0.136 ns, 0.114%, 265.93 mW
+   * - drc
+     - 0 markers, 2,758 s
+     - 0 markers, 3,070 s (beside the studies of *bcl_lane scan chain order and shared tie cells, a study*)
+
+The lane's and the lane ECO's sign-off figures equal run 6's but for the bench's run time.
+Flat timing: R10 spreads 0.277, 0.270, 0.290 and 0.219 ns at slow and 0.180, 0.227, 0.179 and 0.130 ns at fast; functional setup +0.103 ns at slow, hold +0.050 ns at fast; shift setup +2.440 ns at slow.
+The top kit-update ECO read -0.225 ns before it and +0.137 ns before its last round with the updated rules (run 6: -0.226 and +0.141 ns), and kept 37,811 of 37,842 cells in place with 29 added.
+Top ECO sign-off of run 7: SIGNOFF PASS, 31 checks. With the updated rules, functional setup +0.137 ns at slow, +1.388 typical, +1.869 fast; hold +0.173 / +0.117 / +0.052 ns; shift setup +4.770 ns at slow; clock slew 71.20 ps at typical; port skew 0.147 ns; IR drop 0.118%; power 269.7 mW; drc 0 markers in 3,178 s.
+
+``make handoff`` then wrote every view of both levels and both variants from run 7's databases (rc 0, about 14 minutes on two threads, beside the top's sign-off).
+``runs/signoff.csv`` holds the four recorded sign-offs of run 7, and the top's pictures are run 7's.

@@ -114,3 +114,11 @@ In that run's first ``make signoff`` the top kit ECO kept rounds 1 and 2 from ru
 
 The recorded ECO sign-off of run 6 (``signoff run signoff/kinnow_bcl_eco.toml --record -j 6``, sources of e36cb9d) is SIGNOFF PASS with 31 checks, in 2,812 s (drc 2,806 s, 0 markers).
 Functional setup +0.141 ns at slow, +1.389 typical, +1.869 fast; hold +0.173 / +0.109 / +0.047 ns; shift setup +4.777 ns at slow; power 269.7 mW.
+
+Run 7
+-----
+
+The release run's closed top differs from run 6's from the route ECO's round 3 on (*Rebuild from committed files (make -j2 signoff)*, section Run 7), so its kit ECO ran on a slightly different top.
+It read -0.225 ns with the updated rules before the ECO and +0.137 ns before its last round, in 1,808 s; its rounds added 26, 2 and 1 cells and resized 36, 1 and 0.
+``make top-eco-check``: no banned instance; 37,811 of 37,842 cells in place (99.92%), 6 resized in place, 31 moved, 29 added.
+Top ECO sign-off of run 7: SIGNOFF PASS, 31 checks. With the updated rules, functional setup +0.137 ns at slow, +1.388 typical, +1.869 fast; hold +0.173 / +0.117 / +0.052 ns; shift setup +4.770 ns at slow; clock slew 71.20 ps at typical; port skew 0.147 ns; IR drop 0.118%; power 269.7 mW; drc 0 markers in 3,178 s.

@@ -108,3 +108,6 @@ Result, sign-off
 ``make flat-timing`` in run 6 (sources of e36cb9d, *Rebuild from committed files (make -j2 signoff)*), on both levels' sign-off netlists and SPEF, passes every check, R10 at every lane and both corners.
 Spread at slow 0.277, 0.271, 0.290 and 0.218 ns for ``u_lane0`` to ``u_lane3``, at fast 0.181, 0.227, 0.179 and 0.130 ns; within 2 ps of the ECO extraction's figures above.
 The top's sign-off of the same run passes (setup +0.106 ns at slow, hold +0.040 ns at fast, port skew 0.135 ns).
+
+Run 7, the release run from an empty build folder on f102c02, rebuilt the same edits on a round 3 database without fill (*Rebuild from committed files (make -j2 signoff)*).
+Its flat timing gives 0.277, 0.270, 0.290 and 0.219 ns at slow and 0.180, 0.227, 0.179 and 0.130 ns at fast, so ``u_lane2`` keeps 10 ps of margin at slow.

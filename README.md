@@ -6,28 +6,32 @@ For every laser frame it fits the decay ratio of each well's four time-gate phot
 It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6 MHz: a top level `kinnow_bcl` with three SRAMs and four copies of the hardened lane `bcl_lane`, each with four 512x64 SRAMs.
 
 ![Routed lane, run 4](runs/bcl_lane/route.png)
-![Routed top, run 6](runs/kinnow_bcl/route.png)
+![Routed top, run 7](runs/kinnow_bcl/route.png)
 
 ## Status
 
-Run 6 is `make -j2 signoff` on the sources of commit e36cb9d, over a build folder that run 4 filled from empty on commit a43cc85; make ran again each stage whose sources had changed since (*Rebuild from committed files (make -j2 signoff)*).
-Every item passed: the lane, the top and both kit-update ECOs are SIGNOFF PASS, and flat timing, the IR-drop sum and every project check pass.
-Commit 60ffd28, after it, only makes the kit ECO run all its rounds again when the closed database changes (run 6 had to do that by hand), so the next `make signoff` runs every item again.
-Release 1.0 needs one `make signoff` from a clean checkout and an empty build folder; it has not run.
+**Release 1.0** is the sources of commit f102c02 (sources key 70c5f57d555d); the commits after it change only records and documents, which no item of `make signoff` reads.
+Run 7 is `make -j2 signoff` from a clean checkout of f102c02 into an empty build folder, started 23:03 UTC and ended six hours later at 05:04 UTC.
+Every one of its 21 items passed: the lane, the top and both kit-update ECOs are SIGNOFF PASS, and flat timing (R10 among them), the IR-drop sum and every project check pass.
+The figures below come from run 7, and `runs/signoff.csv` holds its four recorded sign-offs.
 
-| Item of `make signoff` | Run 6, sources of e36cb9d | Run 5, sources of b51dea6 |
+Run 7 rebuilt the lane, its route ECO and its kit-update ECO byte for byte as runs 4 and 6 had (the databases compare equal), and the top up to its route ECO's round 3.
+The top then came out slightly different from run 6's, since run 6's rounds 4 and 5 had started from a round 3 database that run 5 had filled (round 3 was then the last round), so run 6's top could not be rebuilt from committed files.
+Run 7's top is the one a clean checkout builds; its sign-off figures are within a few ps of run 6's (functional setup +0.103 against +0.106 ns at slow).
+
+| Item of `make signoff` | Run 7, Release 1.0 (f102c02, empty build folder) | Run 6, sources of e36cb9d |
 |---|---|---|
 | Lane flow, top flow to GDS, lane and top kit-update ECO | PASS | PASS |
 | Lane sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 | Top sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | Lane ECO sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Top ECO sign-off | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks (on the top before the route ECO's round 4) |
-| Flat timing | PASS (R10: 0.218 to 0.290 ns at slow) | FAIL (R10: 0.316 to 0.625 ns at slow) |
+| Top ECO sign-off | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| Flat timing | PASS (R10: 0.219 to 0.290 ns at slow) | PASS (R10: 0.218 to 0.290 ns at slow) |
 | IR-drop sum, ECO checks, floorplan and scan targets, scan flushes, reset X check, mutant proofs | PASS | PASS |
 
 ## Targets and results
 
-Figures come from run 6 unless a row names another run.
+Figures come from run 7 unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,16 +39,16 @@ Figures come from run 6 unless a row names another run.
 | Lane, routed | sign-off slack not negative, three corners, both modes | Setup +0.121 ns at slow, +1.938 typical, +2.669 fast; hold +0.103 slow, +0.077 typical, +0.050 fast; shift setup +25.389 ns at slow | lane sign-off |
 | Lane clocks | leaf slew 150 ps at typical; port registers within 0.5 ns of the mean | clock slew 131.64 ps at typical; port skew 0.425 ns at slow | lane sign-off |
 | Lane electrical | Liberty and SDC limits | pass at every corner in both modes (19 of 19 items) | lane sign-off |
-| Top, routed | as the lane | Functional setup +0.106 ns at slow, +1.453 typical, +1.909 fast; hold +0.177 slow, +0.103 typical, +0.040 fast; shift setup +4.934 ns at slow; clock slew 66.56 ps at typical, port skew 0.135 ns; electrical, clocks, drc (0 markers, 2,758 s), lvs and levels pass | top sign-off |
-| Detailed routing, top | 0 violations | 0 after the first pass with the keep-out under the edge pins (a92e52b), 8 antenna diodes, 0 after the second, 39 min (run 4); each of the route ECO's five rounds ends at 0 | `make top-route`, `make top-route-eco` (*Rebuild from committed files (make -j2 signoff)*) |
-| Hierarchy, flat | both netlists and parasitics together | Functional setup +0.105 ns at slow, hold +0.050 ns at fast; across a lane boundary setup +1.992 ns, hold +0.112 ns; shift setup +2.431 ns at slow | `make flat-timing` |
-| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.277, 0.271, 0.290 and 0.218 ns at slow for `u_lane0` to `u_lane3`, 0.181, 0.227, 0.179 and 0.130 ns at fast (run 5, before the route ECO's round 4: 0.316 to 0.625 ns at slow) | `make flat-timing` (*kinnow_bcl boundary clock window (R10) in the route ECO*) |
+| Top, routed | as the lane | Functional setup +0.103 ns at slow, +1.453 typical, +1.909 fast; hold +0.177 slow, +0.111 typical, +0.040 fast; shift setup +4.934 ns at slow; clock slew 66.56 ps at typical, port skew 0.136 ns; electrical, clocks, drc (0 markers, 3,070 s), lvs and levels pass | top sign-off |
+| Detailed routing, top | 0 violations | 0 after the first pass with the keep-out under the edge pins (a92e52b), 8 antenna diodes, 0 after the second, 35 min on eight threads; each of the route ECO's five rounds ends at 0 | `make top-route`, `make top-route-eco` (*Rebuild from committed files (make -j2 signoff)*) |
+| Hierarchy, flat | both netlists and parasitics together | Functional setup +0.103 ns at slow, hold +0.050 ns at fast; across a lane boundary setup +1.992 ns, hold +0.111 ns; shift setup +2.440 ns at slow | `make flat-timing` |
+| Lane clock early at the top (R10) | boundary registers within 0.3 ns | 0.277, 0.270, 0.290 and 0.219 ns at slow for `u_lane0` to `u_lane3`, 0.180, 0.227, 0.179 and 0.130 ns at fast (run 5, before the route ECO's round 4: 0.316 to 0.625 ns at slow) | `make flat-timing` (*kinnow_bcl boundary clock window (R10) in the route ECO*) |
 | SRAM clocks early in the lane (R14) | no hold cells on SRAM inputs | 1.06 to 1.11 ns lead at slow, no hold buffer on an SRAM input | *bcl_lane clock tree, route and route ECO run* |
 | Global route | no overflow (R11, R13) | lane 0 after its tree; top 0 | *bcl_lane route ECO, final rounds that keep the routing*, *kinnow_bcl closure at placement, clock tree and global route* |
 | Sustained rate | 9,000 frames/s over 8,192 wells | 14,361 frames/s (8,192 cycles per frame) | top sign-off's bench run `workload` |
 | Lane cells | 17,000 estimate, 34,000 ceiling | 22,740 synthesised (NUM_MULT = 3); 36,632 placed | lane sign-off |
-| Top's own cells | 12,000 estimate, 24,000 ceiling | 25,942 synthesised with scan twins; 37,843 placed | top sign-off |
-| Whole block | about 80,000 cells, 19 SRAMs | 184,394 cells in the flat hierarchy; 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` |
+| Top's own cells | 12,000 estimate, 24,000 ceiling | 25,942 synthesised with scan twins; 37,842 placed | top sign-off |
+| Whole block | about 80,000 cells, 19 SRAMs | 184,393 cells in the flat hierarchy; 19 SRAMs (16 in the lanes, 3 at the top) | `make flat-timing` |
 | Outline | 2:1, long edge south; lane at most 1,650,000 um2, top at most 7,850,000 um2 | 3,931.20 x 1,965.60 um (7,727,167 um2); lane 957.60 x 1,655.64 um (1,585,440 um2) | both sign-offs (goals) |
 | Lane utilization | 52% of free area at the start | 55.4% placed | *bcl_lane placement run* |
 | Top utilization | 54% of free area at the start | 47.5% of the free area (core less lanes, SRAMs and halos), cells without buffers; 56.5% of the strip's free area, where all rows are | `make top-check` |
@@ -54,8 +58,8 @@ Figures come from run 6 unless a row names another run.
 | Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 19/20; its survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; top function run of 1d16188 |
 | Scan | chains flushed on the final netlists | lane 4 chains (1,184 and 3 x 1,185 flops); top chains 4 to 7 (2,116, 2,116, 180 and 152 flops) and chains 0 to 3 through all four lanes; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 36,625 of 36,632 cells in place (99.98%), 184 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.043 ns at slow, hold +0.050 ns at fast | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off (*bcl_lane late kit update by ECO*) |
-| Kit update, top | as the lane | No banned instance; 37,811 of 37,843 cells in place (99.92%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.226 ns before the ECO, +0.141 ns before its last round (the ECO's extraction). ECO sign-off SIGNOFF PASS, 31 checks: setup +0.141 ns at slow, hold +0.047 ns at fast, electrical, clocks, drc and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check`, top ECO sign-off (*kinnow_bcl late kit update by ECO*) |
-| Hand-off | views of each level and variant | both levels, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner in each OpenROAD run), netlist, SDC of both modes; the lane's pin order | `make handoff` on the databases of run 6 (*Integration notes*) |
+| Kit update, top | as the lane | No banned instance; 37,811 of 37,842 cells in place (99.92%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.225 ns before the ECO, +0.137 ns before its last round (the ECO's extraction). ECO sign-off SIGNOFF PASS, 31 checks: setup +0.137 ns at slow, hold +0.052 ns at fast, electrical, clocks, drc and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check`, top ECO sign-off (*kinnow_bcl late kit update by ECO*) |
+| Hand-off | views of each level and variant | both levels, closed and kit ECO: GDS, LEF, Liberty and SPEF for slow, typical and fast (one corner in each OpenROAD run), netlist, SDC of both modes; the lane's pin order | `make handoff` on the databases of run 7 (*Integration notes*) |
 
 ## RTL freeze
 
@@ -65,11 +69,12 @@ Figures come from run 6 unless a row names another run.
 
 Closed:
 
+- Release 1.0: `make signoff` from a clean checkout and an empty build folder (run 7) passes every item, and its figures are those of this README.
 - Specification, interface and review table; reference model with 23 unit tests; 18 generated bench cases.
 - RTL of both levels at full size, NUM_MULT = 3; benches, coverage and mutants pass at both levels, and every lane mutant that survives is either caught by a bench run or proved equivalent.
 - Constraints of both levels in `func` and `shift`: sdc, constrained and exceptions pass.
-- Lane: its flow from synthesis to GDS, with a tree that keeps the port registers on their own side of the SRAMs and a route ECO that keeps every wire a round does not touch (*bcl_lane route ECO, final rounds that keep the routing*, *bcl_lane port registers and R10, a study on the signed-off lane*); SIGNOFF PASS in runs 4, 5 and 6.
-- Top: floorplan, tree, routing with a keep-out under the edge pins, and a route ECO of five rounds: the final lane's LEF first, repair with the kit's rules, and in round 4 the boundary clock window against the final lane (*kinnow_bcl detailed route, sign-off and route ECO*, *kinnow_bcl boundary clock window (R10) in the route ECO*); SIGNOFF PASS in runs 5 and 6.
+- Lane: its flow from synthesis to GDS, with a tree that keeps the port registers on their own side of the SRAMs and a route ECO that keeps every wire a round does not touch (*bcl_lane route ECO, final rounds that keep the routing*, *bcl_lane port registers and R10, a study on the signed-off lane*); SIGNOFF PASS in runs 4 to 7.
+- Top: floorplan, tree, routing with a keep-out under the edge pins, and a route ECO of five rounds: the final lane's LEF first, repair with the kit's rules, and in round 4 the boundary clock window against the final lane (*kinnow_bcl detailed route, sign-off and route ECO*, *kinnow_bcl boundary clock window (R10) in the route ECO*); SIGNOFF PASS in runs 5, 6 and 7.
 - Late kit update: the banned list is read from the installed Liberty (6 cells, none used at either level), the extraction rules and layer RC get +10% on Metal1 to Metal5 by script, and both levels have an ECO stage and an ECO sign-off configuration with a `[frozen]` table; the ECO check fails on its broken copy (`make eco-check-fails`).
 - Layer RC fitted to sign-off's extraction of both routed levels (`make layer-rc`, `runs/layer_rc.txt`); the global-route estimate of the 50 longest nets went from 0.74 to 1.03 of extracted on the lane and from 0.45 to 0.97 on the top.
 - The cause of the router's DRT-1010 faults in earlier ECOs: `extract_parasitics` rewrites the wire encoding of every routed net in its session, so the ECO extracts only in sessions that write no database (*bcl_lane route ECO, final rounds that keep the routing*).
@@ -77,16 +82,15 @@ Closed:
 
 Open:
 
-- Release 1.0: one `make signoff` from a clean checkout and an empty build folder, on the release commit, then the comparison with this README.
 - R10 holds with little margin: 10 ps at `u_lane2` at slow. The route ECO's round 4 takes the lane's port-register latency against an ideal edge at the lane pin, which came out about 0.1 ns short of flat timing at slow; a try with the pin driven by a buffer came out worse (*kinnow_bcl boundary clock window (R10) in the route ECO*).
 - The top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane uses. The route ECO puts the routed top on the final lane's LEF before its rounds, and its first round routes the shorts there away (1,678 violations to 0 in run 4). The fix at the cause, views after the tree that obstruct what the routed lane will, is not made.
-- ECO cells in full bands: the band between the lane's banks 0 and 1 is 97% full, so ECO cells set there can be legalised across an SRAM. The final lane's leaf buffer `clock_group_915467` stands below bank 0 and its one sink above it (the lane passes its clock checks). In the lane's kit ECO, 8, 13 and 1 new hold buffers of its three rounds moved over 20 um, some of them across bank 0. Drivers in that band with no free place beside them are left unbuffered below 95% of their limits (two in run 6). Above that they get buffers at their far loads, and a later round can add a useless one beside such a buffer (*bcl_lane late kit update by ECO*).
-- The route ECO rounds of the lane and the top keep a round's database while it exists, whatever its inputs; only the kit ECO checks its closed database's content (60ffd28).
+- ECO cells in full bands: the band between the lane's banks 0 and 1 is 98.7% full after the route ECO (`scripts/utilization.tcl`), so ECO cells set there can be legalised across an SRAM. The final lane's leaf buffer `clock_group_915467` stands below bank 0 and its one sink above it (the lane passes its clock checks). In the lane's kit ECO, 8, 13 and 1 new hold buffers of its three rounds moved over 20 um, some of them across bank 0. Drivers in that band with no free place beside them are left unbuffered below 95% of their limits (two in runs 6 and 7). Above that they get buffers at their far loads, and a later round can add a useless one beside such a buffer (*bcl_lane late kit update by ECO*).
+- The route ECO rounds of the lane and the top keep a round's database while it exists, whatever its inputs; only the kit ECO checks its closed database's content (60ffd28). Run 6's top was built so: its rounds 4 and 5 started from run 5's filled round 3, and only run 7 from an empty folder gave the top that the committed flow builds.
 - The ECO routing sessions' "after the round" line at the top is timed with `scan_en` free (about -0.6 ns, its tree into the scan enables); the repair sessions and sign-off hold it at 0.
 - Top utilization by the strip's measure: 56.5% of the strip's free area, over 54%; by the hand-off sheet's free area 47.5%.
 - The flow's placement, tree and global route still use the platform's layer RC; the fitted RC is used by the ECOs' estimates only.
 - R12 passes by number only, since no bump or pad positions are given as sources.
-- Hold buffers and tie cells by chain order (lane 4,463 hold buffers, top 3,237): not started.
+- Hold buffers and tie cells (lane 4,463 hold buffers and 5,617 tie cells, top 3,236 hold buffers and 3,082 tie cells): a study, not in the release flow. Chains in nearest-neighbour order with a 40 um penalty on a change of clock gate cut the lane's hold buffers to 1,593 and band A to 87.2%, and that lane passes every sign-off check but `record` (setup +0.584 ns, cell area -6%, power -8%). Tie cells shared within 20 um as well cut the lane's tie cells to 1,443 and its cell area by 11%; that lane's route ECO stopped in round `final5` on RSZ-0074, and finished from round `final4` it passes 28 sign-off checks but misses one clock buffer's fanout (9 of 8). At the top's tree both changes cut hold buffers from 2,896 to 1,314. Adopting them means closing both levels again (*bcl_lane scan chain order and shared tie cells, a study*, patch `runs/bcl_lane/scan_tie_study.patch`).
 
 ## Layout of the repository
 
