@@ -62,7 +62,7 @@ Clocks
 Reset
 -----
 
-* ``rst_n`` is asynchronous and active low, and serves all three domains. Hold it low for at least four ``axi_clk`` cycles and four ``link_clk`` cycles (40 ns at the functional clocks).
+* ``rst_n`` is asynchronous and active low, and serves all three domains. Hold it low for at least 40 ns. Every register that has a reset is cleared asynchronously and released by its domain's synchroniser.
 * After release the lanes initialise their state memories in 512 ``clk`` cycles, and ``rd_ready`` stays low until they are done.
 * A reset marks every centroid word unwritten. The host must write all 160 centroid words again before enable takes effect.
 

@@ -26,7 +26,7 @@ Clocks and reset
      - Call stream clock, 100 MHz, asynchronous to ``clk``.
    * - ``rst_n``
      - in
-     - Asynchronous reset, active low, for all three domains. Minimum assertion: 4 ``axi_clk`` cycles and 4 ``link_clk`` cycles (40 ns at the functional clocks).
+     - Asynchronous reset, active low, for all three domains. Minimum assertion: 40 ns. Every register that has a reset is cleared asynchronously and released by its domain's synchroniser.
    * - ``test_mode``
      - in
      - 0 in functional operation. 1 bypasses the reset synchronisers for scan.
@@ -43,8 +43,8 @@ Clocks and reset
 ``rst_n`` is released synchronously in each domain by a two-stage synchroniser.
 One reset serves all domains, so the domains are always reset together.
 While ``rst_n`` is low and for two cycles of each clock after its release, ``rd_ready``, ``call_valid`` and every AXI4-Lite ready and valid output are low, so no port accepts or offers a transfer while the logic behind it is in reset.
-After the release the four lanes write an initial state word to all 2,048 of their addresses, which takes 512 ``clk`` cycles plus at most 8.
-``rd_ready`` stays low until every lane has finished (``STATUS.init_done``).
+After the release the four lanes write an initial state word to all 2,048 of their addresses, which takes 512 ``clk`` cycles.
+``rd_ready`` stays low until every lane has finished (``STATUS.init_done``), and rises at most 520 ``clk`` cycles after ``rst_n`` rises.
 The centroid and sums memories are not initialised.
 A reset marks every centroid word as unwritten, and enable cannot take effect until the host has written all 160 centroid words again (see ``CTRL`` and ``STATUS``).
 
@@ -76,12 +76,12 @@ Beats are taken as follows.
 
 * While ``init_done`` is low, ``rd_ready`` is low.
 * While the block is not running (``CTRL.enable`` low, or high but no ``rd_sof`` seen since it was set), beats are taken and discarded, and no counter moves. This lets a readout that was cut off by a reset in mid-frame drain up to its next ``rd_sof``.
-* A beat with ``rd_sof`` while ``CTRL.enable`` is high starts a frame. The frame counter (9 bits, from 0 after the block starts running) advances on every frame start but the first.
+* A beat with ``rd_sof`` starts a frame if ``CTRL.enable`` is high when the beat is taken. The frame counter (9 bits, from 0 after the block starts running) advances on every frame start but the first.
 * A beat of the running frame is taken when both of its target lanes can accept a well-frame.
 * A beat after beat 4,095 without ``rd_sof`` is an overrun beat: it is taken, discarded and counted in ``OVERRUN``.
 * A ``rd_sof`` before beat 4,096 ends a short frame, which is counted in ``SHORT_FRAMES``. Its wells never seen keep their state.
-* At every frame start the ingest holds the new frame's beat 0 (``rd_ready`` low) until no lane holds a well-frame of the frame parity that the new frame will use, writes that configuration copy, and then takes the beat. After a short frame it also waits until the lanes are empty, the open region is closed and flushed to the sums memory, both centroid sets in every lane are invalidated and region 0 is loaded again. Only short frames and the first frame after enable cost cycles here.
-* When ``CTRL.enable`` is cleared, the running frame continues until its end (beat 4,095) or the next ``rd_sof``, and the block then stops running.
+* At every frame start the ingest holds the new frame's beat 0 at the head of its four-beat input queue (``rd_ready`` falls once the queue is full) until no lane holds a well-frame of the frame parity that the new frame will use, writes that configuration copy, and then passes the beat to the lanes. After a short frame it also waits until the lanes are empty, the open region is closed and flushed to the sums memory, both centroid sets in every lane are invalidated and region 0 is loaded again. Only short frames and the first frame after enable cost cycles here.
+* When ``CTRL.enable`` is cleared, the running frame continues until its end (beat 4,095) or the next ``rd_sof``. The enable as it stands when beat 4,095 or the ``rd_sof`` is taken decides the stop. The block then stops running once the ingest has handled that beat and, after a short frame, its flush has finished. ``STATUS.running`` and ``STALLS`` follow this.
 
 Call output (``call_``, east edge, ``link_clk``)
 -------------------------------------------------
@@ -94,7 +94,7 @@ Call output (``call_``, east edge, ``link_clk``)
      - Description
    * - ``call_valid``
      - out
-     - A call is offered. Driven straight from a register.
+     - A call is offered. ``call_valid`` stays high until the call is taken. Driven straight from a register.
    * - ``call_ready``
      - in
      - The call is taken when ``call_valid`` and ``call_ready`` are both high.
@@ -127,6 +127,7 @@ When the FIFO is full the lanes stop taking calls, their queues fill, the lanes 
 Each ``clk`` cycle in which a beat is offered and not taken while running counts in ``STALLS``.
 The order of calls is the order in which they leave the arbiter.
 Calls of one lane leave in the order of their pulse ends in that lane, and calls of different lanes in the same cycle leave in round-robin order starting after the lane served last.
+Calls that one beat makes in two lanes need not reach the arbiter in the same cycle, so the order between lanes is otherwise free.
 
 AXI4-Lite slave (``s_axi_``, west edge, ``axi_clk``)
 -----------------------------------------------------
@@ -194,7 +195,7 @@ A read and a write that are both pending are served write first.
      - ``CLAMP``
      - RW
      - 0x0FC0_0040
-     - [11:0] r_min (2^-12 units, 64). [27:16] r_max (4,032).
+     - [11:0] r_min (2^-12 units, 64). [27:16] r_max (4,032). r_min must not exceed r_max.
    * - 0x018
      - ``ADAPT``
      - RW
@@ -264,7 +265,12 @@ A read and a write that are both pending are served write first.
 Counters are 32 bits and wrap.
 A counter shows an event one ``clk`` cycle after it, and a counter clear also drops the events of the clear's own cycles.
 Configuration registers (``GATE``, ``THRESH``, ``MINPH``, ``CLAMP``) are copied into the lanes at each frame start, so a write takes effect for whole frames only, from the next frame start on.
+The copy is made just before beat 0 leaves the input queue.
+That is a few cycles after its ``rd_sof`` is taken (more after a short frame or at the first frame after enable), or later while the call output stops the lanes.
+A write answered before the ``rd_sof`` is taken applies to that frame, and a write answered after it applies to that frame or the next.
 ``ADAPT`` and ``CTRL.adapt`` are read by the adaptation unit at each region close.
+A close follows the region's last beat by some cycles, or more while the call output stops the lanes.
+A write answered before that beat is taken applies to the close, and a write answered later applies to that close or the next.
 
 Centroid access ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~

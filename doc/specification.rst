@@ -222,6 +222,7 @@ Each set's registers sit behind their own clock gate, which is open in a cycle i
 The gate's enable is a register that is decoded one cycle ahead, from the slice's set hits and from the last write of a close, so that the gate's latch sees nothing but that register and the reset.
 A feature record with ``ft_dim`` = 0 adds to class ``ft_class`` of the set for ``ft_region``; a dim record only counts toward closing.
 A region closes when every lane has delivered its 64 records of that region, or at a short frame once the lanes have drained.
+A region with no record is not closed, so its ``SUMS`` words keep its last closed pass.
 At close the five classes are written to the sums SRAM (word region*8+c: [15:0] count, [39:16] L sum, [63:40] I sum) and the set is cleared.
 If ``CTRL.adapt`` is set, the update engine then steps each class with a non-zero count:
 
