@@ -186,8 +186,10 @@ so-ir-sum: so-top-signoff so-lane-signoff
 # The same checks on the kit-update ECO: its databases, views and sign-off outputs
 SIGNOFF_ECO = FLOW_VARIANT=$(ECO_VARIANT) CHECK_WORK=$(PROJECT_DIR)/build/checks_eco \
   HIER_TOP_OUT=$(SIGNOFF_OUT)/kinnow_bcl_eco HIER_LANE_OUT=$(SIGNOFF_OUT)/bcl_lane_eco
+# The ECO keeps the closed lane's pins, so its check reads the closed lane's pin order
 so-lane-check-eco: so-lane-kit-eco
-	$(call signoff_item,lane-check-eco,lane floorplan and scan targets of the ECO,$(SUBMAKE) lane-check LANE_CHECK_ODB=6_final.odb $(SIGNOFF_ECO))
+	$(call signoff_item,lane-check-eco,lane floorplan and scan targets of the ECO,cp -p $(LANE_RESULTS)/bcl_lane.pin_order.tsv $(LANE_ECO_RESULTS)/ && \
+	  $(SUBMAKE) lane-check LANE_CHECK_ODB=6_final.odb $(SIGNOFF_ECO))
 so-top-check-eco: so-top-kit-eco
 	$(call signoff_item,top-check-eco,top floorplan and scan targets of the ECO,$(SUBMAKE) top-check $(SIGNOFF_ECO))
 so-lane-scan-flush-eco: so-lane-kit-eco

@@ -77,7 +77,7 @@ Beats are taken as follows.
 * While ``init_done`` is low, ``rd_ready`` is low.
 * While the block is not running (``CTRL.enable`` low, or high but no ``rd_sof`` seen since it was set), beats are taken and discarded, and no counter moves. This lets a readout that was cut off by a reset in mid-frame drain up to its next ``rd_sof``.
 * A beat with ``rd_sof`` starts a frame if ``CTRL.enable`` is high when the beat is taken. The frame counter (9 bits, from 0 after the block starts running) advances on every frame start but the first.
-* A beat of the running frame is taken when both of its target lanes can accept a well-frame.
+* A beat of the running frame is passed from the input queue to the lanes when both of its target lanes can accept a well-frame.
 * A beat after beat 4,095 without ``rd_sof`` is an overrun beat: it is taken, discarded and counted in ``OVERRUN``.
 * A ``rd_sof`` before beat 4,096 ends a short frame, which is counted in ``SHORT_FRAMES``. Its wells never seen keep their state.
 * At every frame start the ingest holds the new frame's beat 0 at the head of its four-beat input queue (``rd_ready`` falls once the queue is full) until no lane holds a well-frame of the frame parity that the new frame will use, writes that configuration copy, and then passes the beat to the lanes. After a short frame it also waits until the lanes are empty, the open region is closed and flushed to the sums memory, both centroid sets in every lane are invalidated and region 0 is loaded again. Only short frames and the first frame after enable cost cycles here.
