@@ -1,6 +1,7 @@
 // Readout ingest: pin capture, skid queue, frame control and dispatch into the lane slices.
-// Beats are captured at the pins and queued; the dispatcher splits each beat of a running
-// frame into two well-frames, lanes 0 and 1 on even beats and lanes 2 and 3 on odd beats.
+// Beats are captured at the pins and queued with CTRL.enable as it stood when each was taken,
+// and frame control decides starts and stops with that bit. The dispatcher splits each beat of a
+// running frame into two well-frames, lanes 0 and 1 on even beats and lanes 2 and 3 on odd beats.
 // At a frame start it holds beat 0 until no lane holds a well-frame of the new frame's parity
 // and that configuration copy is written; at a start of running and after a short frame it
 // first drains the lanes, flushes the adaptation and has the centroid sets cleared and reloaded.
@@ -64,8 +65,9 @@ module bcl_top_ingest (
 
   // CTRL.enable, registered in the clk domain: the register file sits in the axi_clk tree, and a
   // path from it through frame control into the counters loses the skew between the two trees.
-  // The enable is sampled only at a rd_sof or at the end of a frame, so one clk cycle of extra
-  // latency is not visible at the interface.
+  // A beat is pushed one cycle after the pins take it, so enable_q then holds the enable of the
+  // take cycle. The write answer rises with the register, so this is the enable that the host
+  // saw when the beat was taken, and the beat carries it through the queue.
   logic enable_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,31 +103,33 @@ module bcl_top_ingest (
   // Skid queue
   logic                push;
   logic                pop;
-  logic [64:0]         head;
+  logic [65:0]         head;
   logic                head_valid;
   logic [QUEUE_LOG2:0] queue_count;
   logic [QUEUE_LOG2:0] queue_count_next;
+  logic                head_enable;
   logic                head_sof;
   logic [63:0]         head_data;
 
   assign push = pin_valid_q && pin_ready_q;
 
   bcl_top_queue #(
-    .WIDTH     (65),
+    .WIDTH     (66),
     .DEPTH_LOG2(QUEUE_LOG2)
   ) u_skid (
     .clk      (clk),
     .rst_n    (rst_n),
     .push     (push),
-    .push_data({pin_sof_q, pin_data_q}),
+    .push_data({enable_q, pin_sof_q, pin_data_q}),
     .pop      (pop),
     .head     (head),
     .not_empty(head_valid),
     .count    (queue_count)
   );
 
-  assign head_sof  = head[64];
-  assign head_data = head[63:0];
+  assign head_enable = head[65];
+  assign head_sof    = head[64];
+  assign head_data   = head[63:0];
 
   // Ready promises room for this cycle's beat and the one already at the pins
   assign queue_count_next = queue_count + (QUEUE_LOG2 + 1)'(push) - (QUEUE_LOG2 + 1)'(pop);
@@ -216,11 +220,14 @@ module bcl_top_ingest (
     flush_request = 1'b0;
     clear_request = 1'b0;
     unique case (state_q)
+      // centroids_valid is read at the head, not carried. Between resets it only rises, and no
+      // later than the answer to the 160th centroid write, so any rd_sof taken after that answer
+      // finds it high here as well.
       S_IDLE: begin
-        if (head_valid && !(head_sof && enable_q && centroids_valid)) begin
+        if (head_valid && !(head_sof && head_enable && centroids_valid)) begin
           pop = 1'b1;
         end
-        count_frame = head_valid && head_sof && enable_q && centroids_valid;
+        count_frame = head_valid && head_sof && head_enable && centroids_valid;
       end
       S_DRAIN: begin
         flush_request = drained;
@@ -235,7 +242,7 @@ module bcl_top_ingest (
         if (head_valid) begin
           if (head_sof) begin
             count_short = !complete_q;
-            count_frame = enable_q;
+            count_frame = head_enable;
           end else if (complete_q) begin
             pop           = 1'b1;
             count_overrun = 1'b1;
@@ -320,7 +327,7 @@ module bcl_top_ingest (
         S_RUN: begin
           if (head_valid && head_sof) begin
             if (complete_q) begin
-              if (enable_q) begin
+              if (head_enable) begin
                 frame_q <= frame_q + 1'b1;
                 state_q <= S_PARITY;
               end else begin
@@ -328,16 +335,17 @@ module bcl_top_ingest (
                 state_q   <= S_IDLE;
               end
             end else begin
-              // Short frame: drain and flush, then restart at region 0 or stop
-              stop_q  <= !enable_q;
-              frame_q <= frame_q + 9'(enable_q);
+              // Short frame: drain and flush, then restart at region 0 or stop. The rd_sof stays
+              // at the head, so after a stop S_IDLE finds its enable low again and discards it.
+              stop_q  <= !head_enable;
+              frame_q <= frame_q + 9'(head_enable);
               state_q <= S_DRAIN;
             end
           end else if (dispatch) begin
             beat_q <= beat_q + 1'b1;
             if (beat_q == 12'd4095) begin
               complete_q <= 1'b1;
-              if (!enable_q) begin
+              if (!head_enable) begin
                 running_q <= 1'b0;
                 state_q   <= S_IDLE;
               end
