@@ -255,7 +255,9 @@ AXI4-Lite
 ---------
 
 The slave runs on ``axi_clk``, which is ``clk`` divided by two and timed with it.
-Configuration registers are read by the ``clk`` domain directly, except ``CTRL.enable``, which the ingest registers on ``clk`` first, because its paths through frame control would otherwise cross between the two clock trees; the enable is sampled only at a ``rd_sof`` or a frame's end, so the extra ``clk`` cycle is not seen at the interface.
+Configuration registers are read by the ``clk`` domain directly, except ``CTRL.enable``, which the ingest registers on ``clk`` first, because its paths through frame control would otherwise cross between the two clock trees.
+Each beat enters the ingest's input queue one cycle after the pins take it, together with the registered enable of the cycle in which it was taken, and frame control decides a start or a stop with that bit.
+The extra ``clk`` cycle is therefore not seen at the interface.
 Counters live in the ``clk`` domain and are read directly.
 Each cycle's count pulses are registered before they are added, so a counter shows an event one ``clk`` cycle later.
 Accesses to the centroid and sums SRAMs are passed to the ``clk`` domain as a request toggle, which an edge detector turns into one request, because an ``axi_clk`` pulse lasts two ``clk`` cycles; a toggle returns the answer.
