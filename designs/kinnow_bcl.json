@@ -89,7 +89,8 @@
       "+case=backpressure +link_ps=25000 +seed=4",
       "+case=drain",
       "+case=carry",
-      "+case=workload"
+      "+case=workload",
+      "+case=enable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -634,5 +634,117 @@ def top_workload(folder):
     return case.write_files(folder)
 
 
+# top_enable
+
+
+# Idle cycles between a stopping rd_sof and the write that sets enable again; the write is answered
+# about 8 cycles after the idle
+ENABLE_DELAYS = (0, 45, 90, 135, 168, 240)
+# 260 beats: the short frame ends just after region 1 closes, so the stop waits for that region's
+# update as well as the flush, about 200 cycles in all
+SWEEP_WELLS = 520
+# Calls that fill the call FIFO while call_ready is low, then the lane 2 well-frames at a frame's end
+# that end pulses. The count is tuned to the depths of the call path and the lane's input queue:
+# lane 2 stops with the frame's last odd beat still in the ingest queue and room behind it for the
+# next rd_sof. One call more still fits; two more fill the queue, and the bench then waits for a
+# beat that is never taken.
+HELD_CALLS = 501
+STOP_CALLS = 24
+
+
+def lit_wells(source, count, lit):
+    """Gate count words of wells 0 to count - 1: the bright dye 0 or 2 in the wells of lit, else background."""
+    return [source.dye_frame(2 * (well & 1)) if well in lit else source.background_frame() for well in range(count)]
+
+
+def stopping_wells(first, beats):
+    """Wells that end pulses while call_ready is low: HELD_CALLS wells from first on, and the lane 2
+    wells of the last STOP_CALLS odd beats of a frame of the given beats."""
+    last = 2 * beats
+    return set(range(first, first + HELD_CALLS)) | {well for well in range(last - 4 * STOP_CALLS, last) if well % 4 == 2}
+
+
+def top_enable(folder):
+    """Enable decided as it stood when the beat was taken. Each part uses its own wells for its
+    calls, so that every well's frame numbers rise with at most one restart over the whole case."""
+    case = TopCase("top_enable")
+    source = Source(1021)
+    case.wait_init()
+    case.write(ADAPT, 2)
+    setup(case, ctrl=ENABLE | ADAPT_ON, words=config_words(min_len=1))
+    quiet = [source.background_frame() for _ in range(WELLS)]
+
+    # Enable cleared in mid-frame and set again at several distances after the rd_sof that ends the
+    # frame early: that rd_sof stops the block, so it and the beats up to the next rd_sof are
+    # discarded. The last 100 wells hold one pulse throughout, so every call of a frame has arrived
+    # before enable is set again; the wells before them open a pulse in one frame and end it in the next.
+    held = set(range(SWEEP_WELLS - 100, SWEEP_WELLS))
+    for number, delay in enumerate(ENABLE_DELAYS):
+        lit = held | {well for well in range(SWEEP_WELLS - 100) if well % len(ENABLE_DELAYS) == number}
+        short = lit_wells(source, SWEEP_WELLS, lit)
+        case.frame(short[:SWEEP_WELLS // 2])
+        case.write(CTRL, ADAPT_ON)
+        case.frame(short[SWEEP_WELLS // 2:], sof=False)
+        dropped = lit_wells(source, 400, held)
+        case.frame(dropped[:2])
+        case.idle(delay)
+        case.write(CTRL, ENABLE | ADAPT_ON)
+        case.frame(dropped[2:], sof=False)
+    case.frame(lit_wells(source, SWEEP_WELLS, held))
+    case.wait_calls()
+    case.counters()
+
+    # The same with the lanes stopped by the call output during the short frame's flush: the
+    # rd_sof that stopped the block is still discarded when enable is set 3,000 cycles later
+    case.frame(lit_wells(source, 3000, stopping_wells(0, 1500)))
+    case.wait_calls()
+    case.ready(0)
+    case.frame(quiet[:1400])
+    case.write(CTRL, ADAPT_ON)
+    case.frame(quiet[1400:3000], sof=False)
+    case.frame(quiet[:2])
+    case.idle(3000)
+    case.write(CTRL, ENABLE | ADAPT_ON)
+    case.ready(255)
+    case.frame(quiet[2:600], sof=False)
+    case.wait_calls()
+    case.counters()
+
+    # A rd_sof taken with enable high behind beats that the stopped lanes hold back starts its
+    # frame, although enable is cleared before it leaves the input queue
+    case.frame(lit_wells(source, 2000, stopping_wells(600, 1000)))
+    case.wait_calls()
+    case.ready(0)
+    case.frame(quiet[:2000])
+    case.frame(quiet[:2])
+    case.idle(3000)
+    case.write(CTRL, ADAPT_ON)
+    case.ready(255)
+    case.frame(quiet[2:800], sof=False)
+    case.frame(quiet[:2])
+    case.wait_calls()
+    case.counters()
+
+    # Beat 4,095 taken with enable low and held back the same way stops the block, and so does the
+    # next rd_sof, also taken with enable low, although enable is set before either leaves the queue
+    case.write(CTRL, ENABLE | ADAPT_ON)
+    case.frame(lit_wells(source, WELLS, stopping_wells(1200, 4096)))
+    case.wait_calls()
+    case.ready(0)
+    case.frame(quiet[:4096])
+    case.write(CTRL, ADAPT_ON)
+    case.frame(quiet[4096:], sof=False)
+    case.frame(quiet[:2])
+    case.idle(3000)
+    case.write(CTRL, ENABLE | ADAPT_ON)
+    case.ready(255)
+    case.frame(quiet[2:800], sof=False)
+    case.frame(quiet[:60])
+    case.frame(quiet[:20])
+    case.wait_calls()
+    case.counters()
+    return case.write_files(folder)
+
+
 TOP_CASES = [top_reset, top_config, top_pulses, top_adapt, top_short, top_stale, top_axi, top_backpressure, top_drain,
-             top_carry, top_workload]
+             top_carry, top_workload, top_enable]
