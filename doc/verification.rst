@@ -25,7 +25,7 @@ The model lives in ``model/`` and needs Python 3.11 with numpy for the unit test
    * - ``lane_case.py``, ``lane_stream.py``, ``lane_cases.py``
      - Lane case writer, region-ordered feeding with centroid prefetch, and the seven lane cases.
    * - ``top_case.py``, ``top_cases.py``
-     - Top case writer and the eleven top cases.
+     - Top case writer and the twelve top cases.
    * - ``gen_cases.py``
      - Writes every case file into ``tests/cases``.
 
@@ -53,6 +53,8 @@ Where the specification leaves a choice, the model takes the following behaviour
      - Only host writes to words of class 0 to 4 count toward the 160. A centroid write with no strobe set writes nothing.
    * - ``rd_sof`` with enable low
      - A running frame that is not complete counts as a short frame and is flushed. The block stops and discards the beat.
+   * - ``CTRL.enable`` at a ``rd_sof`` and at beat 4,095
+     - Taken as it stood when that beat was taken, which in stimulus order is after every write of an earlier op and before any write of a later one.
    * - Lane configuration after reset
      - Both copies hold the register reset values. Every lane case writes both copies after each reset, before the next well-frame.
 
@@ -198,6 +200,7 @@ The generator keeps every expected value independent of timing.
 * ``BEATS`` counts beats as they enter the lanes, so a read in mid-frame follows 100 idle cycles.
 * ``STALLS`` and memory words never written are read print only.
 * The op after an op 0x9 is a centroid or sums window read, or a write of the value that the word already holds.
+* Between clearing resets, the calls of each well carry rising frame numbers with at most one restart. The bench allows a restart for every reset and for every write that sets ``CTRL.enable``, but it reads that write's strobes after they have been scrambled, so it counts such a write only some of the time.
 
 Cases
 -----
@@ -333,6 +336,14 @@ R1 to R6, S4 and S5 name the rows of the Design review that a case covers.
      - 991
      - 37,742
      - Four full frames of 8,192 wells at full rate with ``fit_tol`` 0 and ``call_ready`` always high. The bench prints ``FIGURE frames_per_s``.
+   * - ``top_enable``
+     - ``+case=enable``
+     - 17,601
+     - 2,014
+     - 56,918
+     - ``CTRL.enable`` as it stood when a ``rd_sof`` or beat 4,095 was taken. First, six frames of 260 beats each have enable cleared in their middle and are cut short by a ``rd_sof`` taken with enable low. Enable is set again 8, 52, 98, 142, 176 and 248 cycles after that ``rd_sof`` was taken, five of them within the 195 to 215 cycles that the stop takes, and the block must discard the ``rd_sof`` and the beats after it every time. Three parts follow with ``call_ready`` held low, so that 501 calls fill the call FIFO and lane 2 then stops with the frame's last odd beat still in the ingest queue. In the first, the block stops at a ``rd_sof`` taken with enable low, and enable is set 3,000 cycles later. In the second, a ``rd_sof`` taken with enable high waits behind that beat while enable is cleared, and its frame must run. In the third, a whole frame has enable cleared in its middle, and its beat 4,095 and the next ``rd_sof`` wait while enable is set again. The block must stop at the frame's end, discard the next frame and start again with the one after it. The count of 501 calls suits the present depths of the call path and the lane input. Two calls more fill the ingest queue, and the bench then waits for a beat that is never taken.
+
+On an ingest that takes ``CTRL.enable`` as it stands when a beat reaches the head of its input queue, ``top_enable`` fails with ``read of 020 (line 3207) gave 0000000c, response 0; expected 00000007, response 0``, and each of its four parts fails on its own (``FRAMES`` reads 12, 3, 2 and 5 where 7, 2, 3 and 4 are right).
 
 Mutants
 -------
@@ -393,6 +404,28 @@ Mutants 1, 18 and 101 still count as survivors there, because sign-off cannot pr
      - 19 of 20, mutant 105 set aside by sign-off's rule and redrawn
      - 100% (508 of 508), 100% (186 of 186)
      - 8, 1.6 s of simulation together
+
+At the top, ``signoff run signoff/kinnow_bcl.toml -j 4 --only lock,design,bench,coverage,mutants`` gives the figures below.
+Both runs draw the same 50 mutants, and the four survivors are the same: mutant 4 in the in-flight check of lane 0's input, 14 in the upper half of a counter, 19 (``request_seen_q`` of the host bridge without its reset) and 25 in a multiplier of lane 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Lines, branches
+     - Bench runs
+   * - Release 1.0 (8ad7708)
+     - 26 of 30
+     - 20 of 20
+     - 100% (1,396 of 1,396), 99.46% (556 of 559)
+     - 11, 11.4 s of simulation together
+   * - With ``top_enable``
+     - 26 of 30
+     - 20 of 20
+     - 100% (1,396 of 1,396), 99.46% (556 of 559)
+     - 12, 12.5 s of simulation together
 
 Mutant 90, port register reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
