@@ -270,5 +270,7 @@ What was checked
 * Run 7, the release run (``make signoff`` from a clean checkout of f102c02 into an empty build folder, *Rebuild from committed files (make -j2 signoff)*): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks), and so does the top's kit-update ECO on the lane's (SIGNOFF PASS, 31 checks: setup +0.137 ns at slow, hold +0.052 ns at fast, with the updated rules).
 * Flat timing of both levels passes in both modes at both corners, R10 among them (the README, section Targets and results), and so does the IR-drop sum. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing times ``rst_n`` into the lanes.
 * Scan flush of both levels' final netlists, with broken copies that fail (Kinnow-BCL verification, section "Netlist checks").
+* In run 7, flat timing, the IR-drop sum, the scan flushes and the floorplan and scan targets ran on the closed design only. The kit-update ECO, which is handed back, had its two sign-offs and its placement and ban checks, but none of these. ``make signoff`` now runs each of them on the ECO as well (items ``flat-timing-eco``, ``ir-sum-eco``, ``lane-scan-flush-eco``, ``top-scan-flush-eco``, ``lane-check-eco``, ``top-check-eco``); their first run is part of run 8, which is not complete.
+* The sources with the ingest's enable repair (commit 9bd84c1) are not yet signed off: their layout and sign-off are run 8.
 * ``make handoff`` wrote every view of both levels for both variants from the databases of run 7: GDS, LEF, a Liberty view and a SPEF at each corner, the netlist, both SDC files, and the lane's pin order, checked pin for pin against the lane database. A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target (tried on the placed lane).
 * Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

@@ -594,3 +594,70 @@ Top ECO sign-off of run 7: SIGNOFF PASS, 31 checks. With the updated rules, func
 
 ``make handoff`` then wrote every view of both levels and both variants from run 7's databases (rc 0, about 14 minutes on two threads, beside the top's sign-off).
 ``runs/signoff.csv`` holds the four recorded sign-offs of run 7, and the top's pictures are run 7's.
+
+Run 8, sources of 5818bc8 (not complete)
+----------------------------------------
+
+Run 8 lays out the ingest's enable repair (commit 9bd84c1) and runs the project's checks on the kit-update ECO for the first time (items ``*-eco``).
+The build folder was empty at its start, since the earlier runs' folder was lost.
+Its items ran in two invocations of ``make signoff`` over one build folder:
+
+* ``make -j2 so-mutant-proofs so-lane-cts so-lane-flow`` in a checkout of 74745d9, from 18:56 UTC. These are lane items, and the lane's sources of 74745d9 and 5818bc8 are the same (lane sources key bdab90ed48a6), so the second invocation took their verdicts.
+* ``make -j3 signoff`` in a clean checkout of 5818bc8 after ``scripts/commit_dates.sh``, started at 22:44 UTC, once ``lane-flow`` had passed.
+
+To keep the top from waiting for the lane, its flow to detailed route was run by hand (``make top-route`` in a checkout of 9947273, whose RTL, constraints and flow files are those of 5818bc8) from 19:09 to 20:50 UTC.
+The item ``top-route`` then found every stage up to date and passed in 1 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Verdict
+     - Time (s)
+   * - lane mutant proofs, lane flow to views after the tree (first invocation)
+     - PASS
+     - 388, 557
+   * - lane flow to final views (route, nine route ECO rounds, final stage, views; first invocation)
+     - PASS
+     - 13,134
+   * - top flow to detailed route (by hand, then the item)
+     - PASS
+     - about 6,100 by hand; 1
+   * - top flow to GDS (final stage, five route ECO rounds, final report, GDS, pictures)
+     - PASS
+     - 3,142
+   * - lane kit-update ECO, top kit-update ECO
+     - PASS
+     - 1,692, 2,255
+   * - lane sign-off, lane ECO sign-off
+     - PASS (SIGNOFF PASS, 29 and 30 checks)
+     - 1,150, 1,142
+   * - top sign-off
+     - running at this stop (started 23:40 UTC)
+     - 
+   * - top ECO sign-off
+     - running at this stop (started 00:17 UTC)
+     - 
+   * - reset X check, ECO check on a broken copy, lane and top ECO placement kept and ban, both floorplan and scan targets, both scan flushes
+     - PASS
+     - 50, 11, 4, 4, 37, 54, 99, 222
+   * - lane and top floorplan and scan targets of the ECO, lane and top scan flush of the ECO
+     - PASS
+     - 37, 58, 102, 228
+   * - flat timing, IR-drop sum
+     - waiting for the top sign-off at this stop
+     - 
+   * - flat timing of the ECO, IR-drop sum of the ECO
+     - not run at this stop (they wait for the top ECO sign-off)
+     - 
+
+The lane came out as in run 7: every figure of its sign-off and of its ECO sign-off equals run 7's (setup +0.121 and +0.043 ns at slow, hold +0.050 ns at fast, 644,259 and 646,422 um2 of cells), its kit-update ECO kept 36,625 of 36,632 cells in place and added 184, and its picture compares equal to the committed one.
+Its flow took 13,134 s against 11,000 s in run 7; the route ECO's rounds took 14 to 39 minutes each but the last three (9, 3 and 5 minutes).
+
+The top's global route has 0 overflow; in sign-off's modes its functional setup there is -0.409 ns at slow (``make top-closure`` at ``5_1_grt``), on ``u_update``'s divider paths as before.
+Detailed routing took 54 minutes on eight threads and ended with 0 violations after three passes, with 54 and then 8 antenna violations repaired by diodes between them (run 7: 8 after the first pass).
+The route ECO read -0.611 ns on the extracted routed top with ``scan_en`` at 0, and its repair sessions read -0.285, -0.404, +0.216 and +0.208 ns before rounds 2 to 5.
+The top check reads 47.5% of the free area without buffers, and the top's chains 4 to 7 hold 2,118, 2,118, 180 and 152 flops (the queue's four new flops on chains 4 and 5).
+The top kit-update ECO read -0.265 ns with the updated rules before it and -0.051 ns before its last round (run 7: -0.225 and +0.137 ns); it kept 37,124 of 37,130 cells in place and added 12, with no banned instance.
+The routed top of run 8 and its global-route congestion map are ``runs/kinnow_bcl/route_run8.png`` and ``route_congestion_run8.png`` (``make top-route-images``); the README keeps run 7's pictures.
+Run 8 was stopped with the session while the top's sign-off and the top ECO's sign-off were running; they, flat timing and the IR-drop sum on both variants resume from these items in the same build folder.

@@ -10,24 +10,30 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 
 ## Status
 
-**Release 1.0** is the sources of commit f102c02 (sources key 70c5f57d555d); the commits after it change only records and documents, which no item of `make signoff` reads.
+**Release 1.0** is the sources of commit f102c02 (sources key 70c5f57d555d), and it is the last release that is signed off.
 Run 7 is `make -j2 signoff` from a clean checkout of f102c02 into an empty build folder, started 23:03 UTC and ended six hours later at 05:04 UTC.
-Every one of its 21 items passed: the lane, the top and both kit-update ECOs are SIGNOFF PASS, and flat timing (R10 among them), the IR-drop sum and every project check pass.
-The figures below come from run 7, and `runs/signoff.csv` holds its four recorded sign-offs.
+Every one of its 21 items passed: the lane, the top and both kit-update ECOs are SIGNOFF PASS, and on the closed design flat timing (R10 among them), the IR-drop sum and every project check pass.
+Those checks did not run on the kit-update ECO in run 7.
+The figures below come from run 7 unless a row says otherwise, and `runs/signoff.csv` holds its four recorded sign-offs.
 
-Run 7 rebuilt the lane, its route ECO and its kit-update ECO byte for byte as runs 4 and 6 had (the databases compare equal), and the top up to its route ECO's round 3.
-The top then came out slightly different from run 6's, since run 6's rounds 4 and 5 had started from a round 3 database that run 5 had filled (round 3 was then the last round), so run 6's top could not be rebuilt from committed files.
-Run 7's top is the one a clean checkout builds; its sign-off figures are within a few ps of run 6's (functional setup +0.103 against +0.106 ns at slow).
+**Not yet signed off: the sources of commit 5818bc8** (sources key 132b36f24f4b, lane sources key bdab90ed48a6).
+They hold the ingest's enable repair (commit 9bd84c1, see RTL freeze) with its bench case `top_enable`, and `make signoff` now also runs flat timing, the IR-drop sum, both scan flushes and both floorplan and scan target checks on the kit-update ECO.
+The lane's sources are unchanged since Release 1.0.
+Their benches, coverage and mutants pass (table below).
+Run 8 is their `make signoff` (*Rebuild from committed files (make -j2 signoff)*, section Run 8); it started at 18:56 UTC on an empty build folder. When these figures were written (00:35 UTC) the lane, its kit-update ECO and both their sign-offs had passed with run 7's figures, the top's flow and kit-update ECO had passed, and every project check on the closed design and on the ECO that had run had passed; the top's sign-off, the top ECO's sign-off and flat timing and the IR-drop sum on both variants were still running or waiting, so these sources are not signed off.
 
-| Item of `make signoff` | Run 7, Release 1.0 (f102c02, empty build folder) | Run 6, sources of e36cb9d |
+| Item of `make signoff` | Run 7, Release 1.0 (f102c02, empty build folder) | Run 8, sources of 5818bc8 (not complete) |
 |---|---|---|
-| Lane flow, top flow to GDS, lane and top kit-update ECO | PASS | PASS |
-| Lane sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| Top sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Lane ECO sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| Top ECO sign-off | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
-| Flat timing | PASS (R10: 0.219 to 0.290 ns at slow) | PASS (R10: 0.218 to 0.290 ns at slow) |
-| IR-drop sum, ECO checks, floorplan and scan targets, scan flushes, reset X check, mutant proofs | PASS | PASS |
+| Lane flow, lane kit-update ECO | PASS | PASS; every lane sign-off figure equals run 7's |
+| Top flow to GDS, top kit-update ECO | PASS | PASS |
+| Lane sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks: setup +0.121 ns, hold +0.050 ns |
+| Lane ECO sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks: setup +0.043 ns, hold +0.050 ns |
+| Top sign-off | SIGNOFF PASS, 30 checks | running at this stop |
+| Top ECO sign-off | SIGNOFF PASS, 31 checks | running at this stop |
+| Flat timing, IR-drop sum (closed design) | PASS (R10: 0.219 to 0.290 ns at slow) | waiting for the top sign-off |
+| ECO checks, floorplan and scan targets, scan flushes (closed design), reset X check, mutant proofs | PASS | PASS |
+| Floorplan and scan targets, scan flushes, on the kit-update ECO | no item | PASS at both levels |
+| Flat timing, IR-drop sum, on the kit-update ECO | no item | not run (they wait for the top ECO sign-off) |
 
 ## Targets and results
 
@@ -54,8 +60,8 @@ Figures come from run 7 unless a row names another run.
 | Top utilization | 54% of free area at the start | 47.5% of the free area (core less lanes, SRAMs and halos), cells without buffers; 56.5% of the strip's free area, where all rows are | `make top-check` |
 | Static IR drop | 3% per rail (lane 2%) | lane 0.193% (2.32 mV); top 0.114% (1.37 mV); sum at each lane's pins 0.247% on VDD and 0.238% on VSS (top 0.053%), with every TopMetal2 strap of the top as a source | lane and top sign-off, `make ir-sum` |
 | Power | on the workload | lane 56.26 mW at typical on the bench run `case=fit`; whole block 265.9 mW at typical on `case=workload` | lane and top sign-off |
-| Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% | lane sign-off; top function run of 1d16188 |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 19/20; its survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20 | lane sign-off; top function run of 1d16188 |
+| Coverage | 90% lines and branches | lane 100/100%, top 100/99.46% (1,396 of 1,396 lines, 556 of 559 branches, 12 bench runs with `top_enable`) | lane sign-off; top `signoff run --only lock,design,bench,coverage,mutants` on the sources of 5818bc8 |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28/30 and 19/20; its survivors are proved equivalent (`make mutant-proofs`); top 26/30 and 20/20, the same draw and survivors as on Release 1.0 | lane sign-off; top function run on the sources of 5818bc8 |
 | Scan | chains flushed on the final netlists | lane 4 chains (1,184 and 3 x 1,185 flops); top chains 4 to 7 (2,116, 2,116, 180 and 152 flops) and chains 0 to 3 through all four lanes; broken copies fail | `make lane-scan-flush`, `make top-scan-flush` |
 | Kit update, lane | no banned instance; sign-off at unchanged limits; 95% of cells keep their place; no SRAM, pin or outline moved | No banned instance (6 banned masters, none used); 36,625 of 36,632 cells in place (99.98%), 184 added; SRAMs, 216 pins and outline unchanged. ECO sign-off SIGNOFF PASS, 30 checks: setup +0.043 ns at slow, hold +0.050 ns at fast | `make lane-kit-eco`, `make lane-eco-check`, lane ECO sign-off (*bcl_lane late kit update by ECO*) |
 | Kit update, top | as the lane | No banned instance; 37,811 of 37,842 cells in place (99.92%), 29 added; SRAMs, 231 pins and outline unchanged. Functional setup with the updated rules -0.225 ns before the ECO, +0.137 ns before its last round (the ECO's extraction). ECO sign-off SIGNOFF PASS, 31 checks: setup +0.137 ns at slow, hold +0.052 ns at fast, electrical, clocks, drc and `[frozen]` pass | `make top-kit-eco`, `make top-eco-check`, top ECO sign-off (*kinnow_bcl late kit update by ECO*) |
@@ -63,14 +69,17 @@ Figures come from run 7 unless a row names another run.
 
 ## RTL freeze
 
-- RTL freeze: commit a54ea46. One change since, with its reason from a report: the accumulator sets' clock-gate enables come from a register decoded a cycle ahead (commit 1d16188), because the top's sign-off failed functional setup by 1.27 ns on those enables (design review, row A1).
+- RTL freeze: commit a54ea46. Two changes since, each with its reason from a report:
+  - the accumulator sets' clock-gate enables come from a register decoded a cycle ahead (commit 1d16188), because the top's sign-off failed functional setup by 1.27 ns on those enables (design review, row A1);
+  - the ingest carries `CTRL.enable` with each beat through its input queue and decides a start or a stop with the enable of the cycle in which the beat was taken (commit 9bd84c1), because it read the enable when the beat reached the head of the queue, which a stopped call output can delay without bound: a `rd_sof` taken with enable low could start a frame, one taken with enable high could be discarded, and a frame could run on past a beat 4,095 taken with enable low. The bench case `top_enable` fails on the earlier ingest.
 
 ## Closed and open
 
 Closed:
 
 - Release 1.0: `make signoff` from a clean checkout and an empty build folder (run 7) passes every item, and its figures are those of this README.
-- Specification, interface and review table; reference model with 23 unit tests; 18 generated bench cases.
+- Specification, interface and review table; reference model with 23 unit tests; 19 generated bench cases.
+- The ingest's enable repair at the RTL: a `rd_sof` or beat 4,095 is decided by `CTRL.enable` as it stood when the beat was taken. The bench case `top_enable` covers a stop whose `rd_sof` used to be taken again as a start, a started frame that used to be dropped, and a frame's end that used to run on; it fails on the earlier ingest and passes now, with all twelve top bench runs, coverage and mutants.
 - RTL of both levels at full size, NUM_MULT = 3; benches, coverage and mutants pass at both levels, and every lane mutant that survives is either caught by a bench run or proved equivalent.
 - Constraints of both levels in `func` and `shift`: sdc, constrained and exceptions pass.
 - Lane: its flow from synthesis to GDS, with a tree that keeps the port registers on their own side of the SRAMs and a route ECO that keeps every wire a round does not touch (*bcl_lane route ECO, final rounds that keep the routing*, *bcl_lane port registers and R10, a study on the signed-off lane*); SIGNOFF PASS in runs 4 to 7.
@@ -82,6 +91,8 @@ Closed:
 
 Open:
 
+- The sources of 5818bc8, with the ingest repair, are not signed off, and the project's checks have not yet run on a kit-update ECO: both are run 8, which had not ended when these figures were written.
+- `top_enable` reaches its last three parts by filling the call FIFO with 501 calls, which suits the present depths of the call path and the lane input; two calls more fill the ingest queue and the bench then waits for a beat that is never taken. The locked top bench reads an enable write's strobes after scrambling them, so it allows a restart of a well's frame numbers for such a write only some of the time; the cases therefore keep at most one restart between clearing resets (Kinnow-BCL verification, section Cases).
 - R10 holds with little margin: 10 ps at `u_lane2` at slow. The route ECO's round 4 takes the lane's port-register latency against an ideal edge at the lane pin, which came out about 0.1 ns short of flat timing at slow; a try with the pin driven by a buffer came out worse (*kinnow_bcl boundary clock window (R10) in the route ECO*).
 - The top is placed and routed on the lane's views after its tree, which leave Metal3 and Metal4 open in a 2 um band inside the lane's sides that the routed lane uses. The route ECO puts the routed top on the final lane's LEF before its rounds, and its first round routes the shorts there away (1,678 violations to 0 in run 4). The fix at the cause, views after the tree that obstruct what the routed lane will, is not made.
 - ECO cells in full bands: the band between the lane's banks 0 and 1 is 98.7% full after the route ECO (`scripts/utilization.tcl`), so ECO cells set there can be legalised across an SRAM. The final lane's leaf buffer `clock_group_915467` stands below bank 0 and its one sink above it (the lane passes its clock checks). In the lane's kit ECO, 8, 13 and 1 new hold buffers of its three rounds moved over 20 um, some of them across bank 0. Drivers in that band with no free place beside them are left unbuffered below 95% of their limits (two in runs 6 and 7). Above that they get buffers at their far loads, and a later round can add a useless one beside such a buffer (*bcl_lane late kit update by ECO*).
@@ -126,7 +137,7 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `make lane-abstract`, `make lane-abstract-cts`, `make lane-route-image` | The lane's LEF and one Liberty view a corner, from the final lane or from the lane after its tree; the final lane's picture |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-route-images` | The top through each stage on the lane views of `LANE_ABSTRACT_DIR` (default: the lane's views after its tree, `make lane-abstract-cts`), and the final lane's GDS; detailed routing on `TOP_ROUTE_CORES` = 8 threads, the rest on `TOP_NUM_CORES` = 4 |
 | `make top-route-eco` | The top's route ECO on the routed top: the final lane's LEF, then five rounds of repair with the kit's rules and incremental routing, round 4 with the boundary clock window (R10), then the final report and GDS |
-| `make -j2 signoff` | Every result from committed files: each level to its views and GDS, the recorded sign-off of both levels and both kit-update ECOs, the ECO checks and the project's checks, one item each, two at a time (the two top sign-offs one after the other); an item that passed on sources of the same content (every committed file but `runs/`, `doc/` and this file) is not run again, so a cut-off run resumes across commits that change only records; prints one verdict an item (`build/signoff_summary.txt`) |
+| `make -j2 signoff` | Every result from committed files: each level to its views and GDS, the recorded sign-off of both levels and both kit-update ECOs, the ECO checks, and the project's checks on the closed design and again on the ECO (items `*-eco`), one item each, two at a time; an item that passed on sources of the same content is not run again, so a cut-off run resumes. A lane item's sources are the lane's own files (`SIGNOFF_LANE_FILES` in the Makefile), every other item's are every committed file but `runs/`, `doc/` and this file; prints one verdict an item (`build/signoff_summary.txt`) |
 | `make kit-update-files`, `make lane-kit-eco`, `make top-kit-eco` | The late kit update: banned list, changed extraction rules and layer RC into `build/kit_update`, and each level's ECO in the flow variant `eco` |
 | `make lane-eco-check`, `make top-eco-check`, `make eco-check-fails` | The ECO targets that sign-off does not measure (ban, placement kept, SRAMs, pins, outline), and the check's run on a broken copy |
 | `make layer-rc` | Layer RC fitted to both levels' sign-off extraction (`flow/common/layer_rc.tcl`, `runs/layer_rc.txt`) |
