@@ -15,18 +15,21 @@ include $(PROJECT_DIR)/flow/bcl_lane/lane.mk
 
 # The top's ECO holds the lane's ECO views and layout
 TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(ECO_VARIANT)
-# Setup margin 0.1 ns: the repair's estimate of the nets it changes came out about 0.055 ns kinder
-# than their extraction after routing, so three rounds with no margin ended at -0.050 ns on
-# u_update's divider. A change of these settings runs every round again.
+# Setup margin 0.1 ns, and stronger cells on slow edges ahead of the repair (kit_eco_top.tcl): the
+# repair's estimate of the nets it changes came out 0.06 to 0.17 ns kinder than their extraction
+# after routing, so three rounds with no margin ended at -0.050 ns on u_update's divider. A change
+# of these settings or of the hook's content runs every round again.
+TOP_KIT_ECO_TCL = $(PROJECT_DIR)/flow/kinnow_bcl/kit_eco_top.tcl
 TOP_KIT_ECO_SETTINGS = ECO_SETUP_MARGIN=0.1
+TOP_KIT_ECO_STAMP = $(TOP_KIT_ECO_SETTINGS) $(notdir $(TOP_KIT_ECO_TCL)) $(shell sha1sum < $(TOP_KIT_ECO_TCL) | cut -c1-12)
 .PHONY: top-kit-eco
 top-kit-eco: kit-update-files
 	mkdir -p $(TOP_ECO_RESULTS)
-	if [ "$$(cat $(TOP_ECO_RESULTS)/6_kit_settings 2>/dev/null)" != "$(TOP_KIT_ECO_SETTINGS)" ]; then \
+	if [ "$$(cat $(TOP_ECO_RESULTS)/6_kit_settings 2>/dev/null)" != "$(TOP_KIT_ECO_STAMP)" ]; then \
 	  echo "Kit ECO settings changed: every round runs again"; rm -f $(TOP_ECO_RESULTS)/6_kit_[0-9]*; \
-	  echo "$(TOP_KIT_ECO_SETTINGS)" > $(TOP_ECO_RESULTS)/6_kit_settings; fi
+	  echo "$(TOP_KIT_ECO_STAMP)" > $(TOP_ECO_RESULTS)/6_kit_settings; fi
 	$(call kit_eco,$(TOP) LANE_ABSTRACT_DIR=$(LANE_ECO_RESULTS) LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds LANE_FINAL_LEF=$(LANE_ECO_RESULTS)/bcl_lane.lef \
-	  $(TOP_KIT_ECO_SETTINGS) ECO_CASE_ZERO="scan_en test_mode" ECO_SLOW_STAGES=1,$(TOP_ECO_RESULTS),$(PROJECT_DIR)/flow/kinnow_bcl/pre_global_route_capacity.tcl)
+	  $(TOP_KIT_ECO_SETTINGS) ECO_CASE_ZERO="scan_en test_mode" ECO_SLOW_STAGES=1,$(TOP_ECO_RESULTS),$(TOP_KIT_ECO_TCL))
 
 # Top route ECO (flow variant base): the routed top first takes the final lane's LEF
 # (flow/kinnow_bcl/eco_lane_view.tcl), so that its routes meet the routed lane's obstructions; then
