@@ -17,8 +17,9 @@ include $(PROJECT_DIR)/flow/bcl_lane/lane.mk
 TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(ECO_VARIANT)
 # Setup margin 0.1 ns, and stronger cells on slow edges ahead of the repair (kit_eco_top.tcl): the
 # repair's estimate of the nets it changes came out 0.06 to 0.17 ns kinder than their extraction
-# after routing, so three rounds with no margin ended at -0.050 ns on u_update's divider. A change
-# of these settings or of the hook's content runs every round again.
+# after routing, so three rounds with no margin ended at -0.050 ns on u_update's divider. The hook
+# also sets stronger delay buffers at three lane clock pins for R10. A change of these settings or
+# of the hook's content runs every round again.
 TOP_KIT_ECO_TCL = $(PROJECT_DIR)/flow/kinnow_bcl/kit_eco_top.tcl
 TOP_KIT_ECO_SETTINGS = ECO_SETUP_MARGIN=0.1
 TOP_KIT_ECO_STAMP = $(TOP_KIT_ECO_SETTINGS) $(notdir $(TOP_KIT_ECO_TCL)) $(shell sha1sum < $(TOP_KIT_ECO_TCL) | cut -c1-12)
