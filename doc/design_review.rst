@@ -77,7 +77,7 @@ Plan review
      - High
      - The top's tree drives each lane's clock pin early by the lane's insertion delay per corner, so boundary registers on both sides are within 0.3 ns.
      - Flat timing of both levels with the arrival spread of boundary registers and the hold-buffer count.
-     - Open: flat timing of the routed top of 4d8f63e with the signed-off lane (``make flat-timing``) puts the boundary registers within 0.334 ns at fast and 0.669 ns at slow, because the lane's own port registers span that much (the top's span at most 0.18 ns); in the functional mode across the boundary setup +1.918 ns at slow and hold +0.090 ns at fast; 2,637 hold buffers at the top and 4,566 in each lane, no delay cell
+     - Passed: flat timing of run 11 puts the boundary registers within 0.268 ns at slow and 0.163 ns at fast on the closed design, with 2,597 hold buffers at the top and 4,463 in each lane and no delay cell, and within 0.279 ns at slow on the kit-update ECO, whose top's kit ECO sets stronger delay buffers at three lane pins (*kinnow_bcl late kit update by ECO*, section Boundary clock window on the ECO)
    * - R11
      - A 50 um band holds 24,800 um2 of capture registers, ties and hold cells in 31,400 um2 (79%) between two facing rows of 350 pins.
      - Medium
@@ -89,7 +89,7 @@ Plan review
      - Medium
      - Lane limit 2%, the top's drop at the lanes' supply pins at most 1%, the top's own cells 3%.
      - Both levels' IR checks and the project's script that adds the two drops.
-     - Passed by number, input open: ``make ir-sum`` on both levels' sign-off runs gives 0.183% at every lane's pins (lane 2.19 mV, top 0.00 mV); the top's own drop is 0.133% (1.59 mV), but sign-off feeds it at every TopMetal2 strap, so its drop at the lanes' pins reads zero until the bump or pad positions are given as sources
+     - Passed by number, input open: ``make ir-sum`` in run 11 gives 0.247% at every lane's pins on VDD (lane 2.32 mV, top 0.64 mV), 0.253% on the kit-update ECO; the top's own drop is 0.080% (0.96 mV), but sign-off feeds it at every TopMetal2 strap, so its share at the lanes' pins stays small until the bump or pad positions are given as sources
    * - R13
      - With a 240 um strip the FIFO's pin edge is 20 um from lane 3's port edge, where about 33,000 um2 of port registers and FIFO control would have to sit.
      - Medium
@@ -101,7 +101,7 @@ Plan review
      - High
      - SRAM clock pins are clocked about 0.5 ns ahead of the registers around them, which also helps the 6.42 ns read.
      - Lane timing at every corner with the SRAM clock arrival and the count of hold cells on SRAM inputs.
-     - Passed after the tree: SRAM clocks 1.06 to 1.11 ns ahead of their input registers at slow (0.45 to 0.51 ns at fast), no hold buffer on an SRAM input; a 0.55 ns lead had left 1,135 (*bcl_lane clock tree, route and route ECO run*). The lead is larger than the review's 0.5 ns because the data-in hold is 1.02 ns at slow at the bank bus's slews
+     - Passed after the tree: SRAM clocks 1.06 to 1.11 ns ahead of their input registers at slow (0.45 to 0.51 ns at fast), no hold buffer on an SRAM input; a 0.55 ns lead had left 1,135 (*bcl_lane clock tree, route and route ECO run*). The lead is larger than the review's 0.5 ns because the data-in hold is 1.02 ns at slow at the bank bus's slews. The lane's route ECO later adds 14 hold buffers (``sg13g2_buf_2``) on bank 3's ``A_DIN`` pins (``runs/bcl_lane/sram_input_hold.txt``)
 
 Second review
 -------------

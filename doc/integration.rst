@@ -190,7 +190,7 @@ After the tree the flow measures the lane's port-register latency on the lane da
 The top's tree procedures are in ``flow/kinnow_bcl/clock_tree.tcl``, ``lane_clock.tcl`` and ``lane_latency.tcl``, and the schedule is written after the tree, after the taps and after repair.
 
 The lane's route ECO moves its port registers after the top's tree has set those buffers, so the top's route ECO sets them again against the final lane (round 4, *kinnow_bcl boundary clock window (R10) in the route ECO*) and moves any top register on a lane's ports that falls outside the 0.3 ns window onto another leaf of its tree.
-After it, flat timing of run 7, the release run (both netlists, sign-off's SPEF), gives:
+After it, flat timing of run 11 (both netlists, sign-off's SPEF) gives, for the closed design and for the kit-update ECO:
 
 .. list-table::
    :header-rows: 1
@@ -200,29 +200,35 @@ After it, flat timing of run 7, the release run (both netlists, sign-off's SPEF)
      - Top's registers on its ports, slow (ns)
      - Lane's port registers, slow (ns)
      - Spread slow / fast (ns)
+     - ECO: spread slow / fast (ns)
    * - ``u_lane0``
      - 3
-     - 4.117 to 4.368
-     - 4.091 to 4.266
-     - 0.277 / 0.180
+     - 4.122 to 4.316
+     - 4.126 to 4.301
+     - 0.194 / 0.133
+     - 0.247 / 0.105
    * - ``u_lane1``
      - 2
-     - 4.215 to 4.485
-     - 4.222 to 4.396
-     - 0.270 / 0.227
+     - 4.125 to 4.309
+     - 4.218 to 4.393
+     - 0.268 / 0.110
+     - 0.214 / 0.114
    * - ``u_lane2``
      - 3
-     - 4.236 to 4.498
-     - 4.352 to 4.526
-     - 0.290 / 0.179
+     - 4.244 to 4.491
+     - 4.331 to 4.506
+     - 0.262 / 0.163
+     - 0.279 / 0.163
    * - ``u_lane3``
-     - 3
-     - 4.219 to 4.422
-     - 4.263 to 4.437
-     - 0.219 / 0.130
+     - 5
+     - 4.370 to 4.521
+     - 4.445 to 4.619
+     - 0.249 / 0.103
+     - 0.233 / 0.120
 
-Across the boundary setup is +1.992 ns at slow and hold +0.111 ns at fast.
-A chip that places the block must keep the lane pins' buffers and the top's tree as they are, since R10 holds with 10 ps to spare at ``u_lane2``.
+Across the boundary setup is +2.214 ns at slow and hold +0.087 ns at fast (ECO: +1.792 and +0.095 ns).
+R10 holds on the closed design with 32 ps to spare and on the kit-update ECO with 21 ps. The ECO's lanes come about 0.1 ns later at slow than the closed design's, so its top's kit ECO sets stronger delay buffers at the clock pins of ``u_lane1`` to ``u_lane3`` (*kinnow_bcl late kit update by ECO*, section Boundary clock window on the ECO): the delay buffers at the lane pins differ between the two variants.
+A chip that places the block must keep the lane pins' buffers and the top's tree as they are.
 
 The other clocks of the top follow the same tree:
 
@@ -246,20 +252,20 @@ The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane a
      - Run
    * - Inside each lane
      - 2%
-     - 0.193% (2.32 mV)
-     - Lane sign-off, run 7 (the README, section Targets and results)
+     - 0.193% (2.32 mV); ECO 0.199% (2.39 mV)
+     - Lane sign-offs, run 8 (the README, section Targets and results)
    * - Top, at the lanes' supply pins
      - 1%
-     - 0.053% (0.64 mV VDD, 0.63 mV VSS)
-     - ``make ir-sum``, run 7
+     - 0.053% (0.64 mV VDD, 0.63 mV VSS); ECO 0.054% (0.65 mV VDD, 0.64 mV VSS)
+     - ``make ir-sum``, run 11
    * - Top, its own cells
      - 3%
-     - 0.114% (1.37 mV)
-     - Top sign-off, run 7
+     - 0.080% (0.96 mV); ECO 0.081% (0.97 mV)
+     - Top sign-offs, run 11
    * - Sum at each lane's pins
      - 3%
-     - 0.247% on VDD, 0.238% on VSS
-     - ``make ir-sum``, run 7
+     - 0.247% on VDD, 0.238% on VSS; ECO 0.253% and 0.245%
+     - ``make ir-sum``, run 11
 
 Sign-off feeds the top's grid at every TopMetal2 strap, so the top's share is small.
 It becomes a real figure once the bump or pad positions are given as sources, and until then R12 passes by number only.
@@ -267,10 +273,8 @@ It becomes a real figure once the bump or pad positions are given as sources, an
 What was checked
 ----------------
 
-* Run 7, the release run (``make signoff`` from a clean checkout of f102c02 into an empty build folder, *Rebuild from committed files (make -j2 signoff)*): the lane, the top and the lane's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30 and 30 checks), and so does the top's kit-update ECO on the lane's (SIGNOFF PASS, 31 checks: setup +0.137 ns at slow, hold +0.052 ns at fast, with the updated rules).
-* Flat timing of both levels passes in both modes at both corners, R10 among them (the README, section Targets and results), and so does the IR-drop sum. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing times ``rst_n`` into the lanes.
-* Scan flush of both levels' final netlists, with broken copies that fail (Kinnow-BCL verification, section "Netlist checks").
-* In run 7, flat timing, the IR-drop sum, the scan flushes and the floorplan and scan targets ran on the closed design only. The kit-update ECO, which is handed back, had its two sign-offs and its placement and ban checks, but none of these. ``make signoff`` now runs each of them on the ECO as well (items ``flat-timing-eco``, ``ir-sum-eco``, ``lane-scan-flush-eco``, ``top-scan-flush-eco``, ``lane-check-eco``, ``top-check-eco``); their first run is part of run 8, which is not complete.
-* The sources with the ingest's enable repair (commit 9bd84c1) are not yet signed off: their layout and sign-off are run 8.
-* ``make handoff`` wrote every view of both levels for both variants from the databases of run 7: GDS, LEF, a Liberty view and a SPEF at each corner, the netlist, both SDC files, and the lane's pin order, checked pin for pin against the lane database. A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target (tried on the placed lane).
+* Run 11 (``make signoff`` in a clean checkout of 457b622 over the build folder of runs 8 to 10, which took the lane's items from run 8; *Rebuild from committed files (make -j2 signoff)*): the lane, the top, the lane's kit-update ECO and the top's kit-update ECO pass sign-off (SIGNOFF PASS, 29, 30, 30 and 31 checks; the top ECO with setup +0.212 ns at slow and hold +0.082 ns at fast under the updated rules).
+* On the closed design and on the ECO alike, flat timing in both modes at both corners (R10 among them), the IR-drop sum, the scan flush of both levels' final netlists (with broken copies that fail; Kinnow-BCL verification, section "Netlist checks") and both floorplan and scan target checks pass. The lane's Liberty view has no path from its reset pin to its registers, so only flat timing times ``rst_n`` into the lanes (shift setup +2.249 ns at slow, ECO +2.147 ns).
+* The reset X check reads the RTL and the synthesised netlists, which the ECO keeps.
+* ``make handoff`` wrote every view of both levels for both variants from the databases of run 11: GDS, LEF, a Liberty view and a SPEF at each corner, the netlist, both SDC files, and the lane's pin order, checked pin for pin against the lane database. A pin order with one pin moved, a SPEF of an unrouted database and a GDS of a stage other than the final one each stop the target (tried on the placed lane).
 * Nothing compares the Liberty views with the layout's own timing, and sign-off does not judge this either.

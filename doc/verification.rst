@@ -675,6 +675,14 @@ The IR sum ran on a hand-made pair of sign-off folders (``report.json`` with an 
      - Exit 0. Every check passes: spread 0.277, 0.270, 0.290 and 0.219 ns at slow, 0.180, 0.227, 0.179 and 0.130 ns at fast; ``func`` slow setup +0.103 ns, fast hold +0.050 ns; across a lane boundary setup +1.992 ns, hold +0.111 ns; ``shift`` slow setup +2.440 ns. Hold buffers 3,236 at the top and 4,463 in each lane, no delay cell
    * - IR sum, top check and both scan flushes in run 7
      - Exit 0. IR sum as in run 6 (worst 0.247%); top utilization 47.5% of the sheet's free area with 497,975 um2 of cells; lane chains of 1,184 and 1,185 flops and top chains 4 to 7 pass, each broken copy fails
+   * - Flat timing in run 10 (sources of 4da3ce3), both levels' sign-off output (183,681 cells)
+     - Exit 0. Every check passes: spread 0.194, 0.268, 0.262 and 0.249 ns at slow, 0.133, 0.110, 0.163 and 0.103 ns at fast; ``func`` slow setup +0.121 ns, fast hold +0.050 ns; across a lane boundary setup +2.214 ns, hold +0.087 ns; ``shift`` slow setup +2.249 ns. Hold buffers 2,597 at the top and 4,463 in each lane, no delay cell
+   * - Flat timing of the kit-update ECO in run 10 (``flat-timing-eco``), both levels' ECO sign-off output (184,436 cells)
+     - Exit 1. Every slack passes (``func`` slow setup +0.043 ns, fast hold +0.050 ns; across a lane boundary +1.949 and +0.109 ns; ``shift`` slow setup +2.142 ns); the spread fails at slow: 0.247, 0.328, 0.329 and 0.317 ns (0.105, 0.100, 0.154 and 0.132 ns at fast). Hold buffers 2,598 at the top and 4,617 in each lane, no delay cell
+   * - IR sum, top check and both scan flushes in run 10, closed design and ECO
+     - Exit 0 each. IR sum worst 0.247% (ECO 0.253%); top utilization 47.5% of the sheet's free area with 498,064 um2 of cells (ECO 498,154 um2); lane chains of 1,184 and 1,185 flops and top chains 4 to 7 of 2,118, 2,118, 180 and 152 flops pass on both variants, each broken copy fails
+   * - Flat timing of the kit-update ECO in run 11 (sources of 457b622, stronger delay buffers at three lane pins), both levels' ECO sign-off output (184,445 cells)
+     - Exit 0. Every check passes: spread 0.247, 0.214, 0.279 and 0.233 ns at slow, 0.105, 0.114, 0.163 and 0.120 ns at fast; ``func`` slow setup +0.043 ns, fast hold +0.050 ns; across a lane boundary setup +1.792 ns, hold +0.095 ns; ``shift`` slow setup +2.147 ns. Hold buffers 2,607 at the top and 4,617 in each lane, no delay cell
 
 Each check was seen to fail on a bad input.
 

@@ -595,15 +595,15 @@ Top ECO sign-off of run 7: SIGNOFF PASS, 31 checks. With the updated rules, func
 ``make handoff`` then wrote every view of both levels and both variants from run 7's databases (rc 0, about 14 minutes on two threads, beside the top's sign-off).
 ``runs/signoff.csv`` holds the four recorded sign-offs of run 7, and the top's pictures are run 7's.
 
-Run 8, sources of 5818bc8 (not complete)
-----------------------------------------
+Run 8, sources of 5818bc8 (stopped at the top ECO's sign-off)
+--------------------------------------------------------------
 
 Run 8 lays out the ingest's enable repair (commit 9bd84c1) and runs the project's checks on the kit-update ECO for the first time (items ``*-eco``).
 The build folder was empty at its start, since the earlier runs' folder was lost.
 Its items ran in two invocations of ``make signoff`` over one build folder:
 
 * ``make -j2 so-mutant-proofs so-lane-cts so-lane-flow`` in a checkout of 74745d9, from 18:56 UTC. These are lane items, and the lane's sources of 74745d9 and 5818bc8 are the same (lane sources key bdab90ed48a6), so the second invocation took their verdicts.
-* ``make -j3 signoff`` in a clean checkout of 5818bc8 after ``scripts/commit_dates.sh``, started at 22:44 UTC, once ``lane-flow`` had passed.
+* ``make -j3 signoff`` in a clean checkout of 5818bc8 after ``scripts/commit_dates.sh``, started at 22:44 UTC, once ``lane-flow`` had passed, and the same command again at 00:54 UTC, after a stop had ended the first while both top sign-offs ran.
 
 To keep the top from waiting for the lane, its flow to detailed route was run by hand (``make top-route`` in a checkout of 9947273, whose RTL, constraints and flow files are those of 5818bc8) from 19:09 to 20:50 UTC.
 The item ``top-route`` then found every stage up to date and passed in 1 s.
@@ -633,10 +633,10 @@ The item ``top-route`` then found every stage up to date and passed in 1 s.
      - PASS (SIGNOFF PASS, 29 and 30 checks)
      - 1,150, 1,142
    * - top sign-off
-     - running at this stop (started 23:40 UTC)
+     - stopped (started again 00:54 UTC), after its timing had passed: functional setup +0.208 ns at slow, hold +0.070 ns at fast
      - 
    * - top ECO sign-off
-     - running at this stop (started 00:17 UTC)
+     - stopped (started again 00:54 UTC), after its timing had failed: functional setup -0.050 ns at slow
      - 
    * - reset X check, ECO check on a broken copy, lane and top ECO placement kept and ban, both floorplan and scan targets, both scan flushes
      - PASS
@@ -644,11 +644,8 @@ The item ``top-route`` then found every stage up to date and passed in 1 s.
    * - lane and top floorplan and scan targets of the ECO, lane and top scan flush of the ECO
      - PASS
      - 37, 58, 102, 228
-   * - flat timing, IR-drop sum
-     - waiting for the top sign-off at this stop
-     - 
-   * - flat timing of the ECO, IR-drop sum of the ECO
-     - not run at this stop (they wait for the top ECO sign-off)
+   * - flat timing, IR-drop sum, and both on the ECO
+     - not run (they wait for the top sign-offs)
      - 
 
 The lane came out as in run 7: every figure of its sign-off and of its ECO sign-off equals run 7's (setup +0.121 and +0.043 ns at slow, hold +0.050 ns at fast, 644,259 and 646,422 um2 of cells), its kit-update ECO kept 36,625 of 36,632 cells in place and added 184, and its picture compares equal to the committed one.
@@ -660,4 +657,104 @@ The route ECO read -0.611 ns on the extracted routed top with ``scan_en`` at 0, 
 The top check reads 47.5% of the free area without buffers, and the top's chains 4 to 7 hold 2,118, 2,118, 180 and 152 flops (the queue's four new flops on chains 4 and 5).
 The top kit-update ECO read -0.265 ns with the updated rules before it and -0.051 ns before its last round (run 7: -0.225 and +0.137 ns); it kept 37,124 of 37,130 cells in place and added 12, with no banned instance.
 The routed top of run 8 and its global-route congestion map are ``runs/kinnow_bcl/route_run8.png`` and ``route_congestion_run8.png`` (``make top-route-images``); the README keeps run 7's pictures.
-Run 8 was stopped with the session while the top's sign-off and the top ECO's sign-off were running; they, flat timing and the IR-drop sum on both variants resume from these items in the same build folder.
+The top ECO's sign-off read functional setup -0.050 ns at slow on four endpoints of ``u_update``'s divider (``mean_intensity_q[4]``, ``mean_lifetime_q[4]`` and ``[5]``); its other timing passed (*kinnow_bcl late kit update by ECO*, section Run 8).
+The run was stopped at 01:20 UTC, before either top sign-off's drc had ended, to repair the top's kit ECO.
+
+Run 9, sources of a884f02 (stopped in the top kit ECO)
+------------------------------------------------------
+
+Commit a884f02 gives the top's kit ECO a setup margin of 0.1 ns and a settings stamp that runs every round again when the settings change.
+``make -j3 signoff`` in a clean checkout of a884f02 over run 8's build folder (01:22 UTC) took the lane items' verdicts, passed the top's flow to GDS in 496 s (the route ECO's last round ran again and read as in run 8), the reset X check, the top check and the top scan flush, and started the top's kit ECO and sign-off.
+The kit ECO's rounds 1 and 2 estimated +0.109 and +0.108 ns and read -0.058 and -0.051 ns once routed, so the run was stopped at 02:00 UTC in round 3 (*kinnow_bcl late kit update by ECO*, section Run 9).
+
+
+Run 10, sources of 4da3ce3
+--------------------------
+
+Commit 4da3ce3 gives the top's kit ECO a pass of stronger cells on slow edges ahead of its repair (``flow/kinnow_bcl/kit_eco_top.tcl``).
+``make -j3 signoff`` in a clean checkout of 4da3ce3, after ``scripts/commit_dates.sh``, over the build folder of runs 8 and 9, ran from 02:02 to 03:42 UTC.
+Items keyed by the lane's sources (bdab90ed48a6) took run 8's verdicts, and the top's flow to detailed route found every stage current.
+The verdicts, each with the commit that it ran on (``build/signoff_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Verdict
+     - Time (s)
+   * - lane flow to views after the tree, lane flow to final views, lane mutant proofs (74745d9); lane kit-update ECO, both lane sign-offs and every lane check (5818bc8)
+     - PASS, taken from run 8
+     - 
+   * - top flow to detailed route, top flow to GDS (the route ECO's last round again, as in run 8)
+     - PASS
+     - 1, 480
+   * - top kit-update ECO (three rounds again, since its settings changed)
+     - PASS
+     - 1,985
+   * - top sign-off
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 2,921
+   * - top ECO sign-off
+     - PASS (SIGNOFF PASS, 31 checks)
+     - 3,308
+   * - reset X check, top floorplan and scan targets, top scan flush, and both on the ECO, top ECO placement kept and ban
+     - PASS
+     - 53, 42, 206, 39, 206, 3
+   * - flat timing, IR-drop sum, IR-drop sum of the ECO
+     - PASS
+     - 247, 1, 1
+   * - flat timing of the ECO
+     - **FAIL**: R10 spread 0.328, 0.329 and 0.317 ns at slow at ``u_lane1`` to ``u_lane3``
+     - 244
+
+The top's closed design equals run 8's: the route ECO's last round read the same slacks, and the routed top's picture and congestion map compare equal to run 8's (now ``runs/kinnow_bcl/route.png`` and ``route_congestion.png``).
+Top sign-off: functional setup +0.208 ns at slow, +1.320 typical, +1.835 fast; hold +0.227 / +0.132 / +0.070 ns; shift setup +4.545 ns at slow; clock slew 98.76 ps at typical; port skew 0.106 ns; IR drop 0.080%; power 265.85 mW; 37,130 cells placed, 25,974 synthesised; drc 0 markers in 2,914 s.
+Top ECO sign-off: see *kinnow_bcl late kit update by ECO*, section Run 10.
+Flat timing of the closed design (183,681 cells): R10 spreads 0.194, 0.268, 0.262 and 0.249 ns at slow and 0.133, 0.110, 0.163 and 0.103 ns at fast; functional setup +0.121 ns at slow, hold +0.050 ns at fast; across a lane boundary setup +2.214 ns, hold +0.087 ns; shift setup +2.249 ns at slow; 2,597 hold buffers at the top and 4,463 in each lane, no delay cell.
+Flat timing of the ECO (184,436 cells) fails R10 (*kinnow_bcl late kit update by ECO*, section Boundary clock window on the ECO); 2,598 hold buffers at the top and 4,617 in each lane.
+IR-drop sum: 0.247% on VDD and 0.238% on VSS at each lane's pins (top 0.64 and 0.63 mV); on the ECO 0.253% and 0.245% (top 0.65 and 0.64 mV, lane 2.39 and 2.30 mV).
+``runs/signoff.csv`` holds run 10's two top sign-offs and run 8's two lane sign-offs, whose figures equal run 7's.
+``make handoff`` then wrote every view of both levels and both variants from run 10's databases.
+``.ci/run`` with an empty HOME passed on a fresh clone of 4da3ce3 (766 s).
+
+Run 11, sources of 457b622
+--------------------------
+
+Commit 457b622 sets stronger delay buffers at the clock pins of ``u_lane1`` to ``u_lane3`` in round 1 of the top's kit ECO (*kinnow_bcl late kit update by ECO*, section Boundary clock window on the ECO).
+``make -j3 signoff`` in a clean checkout of 457b622, after ``scripts/commit_dates.sh``, over the build folder of runs 8 to 10, ran from 04:02 to 05:35 UTC.
+
+Items keyed by the lane's sources took run 8's verdicts, and the top's flow to detailed route found every stage current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Verdict
+     - Time (s)
+   * - lane flow to views after the tree, lane flow to final views, lane mutant proofs (74745d9); lane kit-update ECO, both lane sign-offs and every lane check (5818bc8)
+     - PASS, taken from run 8
+     - 
+   * - top flow to detailed route, top flow to GDS (the route ECO's last round again)
+     - PASS
+     - 1, 461
+   * - top kit-update ECO (three rounds again, since the hook changed)
+     - PASS
+     - 2,357
+   * - top sign-off
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 3,254
+   * - top ECO sign-off
+     - PASS (SIGNOFF PASS, 31 checks)
+     - 2,529
+   * - reset X check, top floorplan and scan targets, top scan flush, and both on the ECO, top ECO placement kept and ban
+     - PASS
+     - 42, 45, 220, 38, 182, 4
+   * - flat timing, IR-drop sum, flat timing of the ECO, IR-drop sum of the ECO
+     - PASS
+     - 199, 2, 194, 2
+
+The closed design's figures equal run 10's: top sign-off as there (drc 0 markers in 3,249 s), flat timing and the IR-drop sum with the same lines.
+The top ECO: *kinnow_bcl late kit update by ECO*, section Run 11.
+``runs/signoff.csv`` holds run 11's two top sign-offs and run 8's two lane sign-offs.
+``make handoff`` then wrote every view of both levels and both variants from run 11's databases (rc 0).
+``.ci/run`` with an empty HOME passed on a fresh clone of 457b622 (754 s).

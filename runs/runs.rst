@@ -581,6 +581,46 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 3,931.20 x 1,965.60
      - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl boundary clock window (R10) in the route ECO*
+   * - Run 8, ``make signoff`` on the sources of 5818bc8 (the ingest's enable repair): both levels and both kit-update ECOs, project checks on both variants
+     - both
+     - Lane, lane ECO SIGNOFF PASS as run 7; top ECO sign-off failed functional setup at slow (stopped): see *Rebuild from committed files (make -j2 signoff)*
+     - top +0.208, top ECO -0.050 (sign-off, slow)
+     - 0
+     - top +0.070 (sign-off, fast)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl late kit update by ECO*
+   * - Run 9, top kit-update ECO with a setup margin of 0.1 ns (a884f02)
+     - kinnow_bcl
+     - Stopped in round 3: rounds 1 and 2 estimated +0.109 and +0.108 ns and read -0.058 and -0.051 ns routed
+     - -0.051 (ECO extraction, slow)
+     - 0
+     - +0.082 (same)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - *kinnow_bcl late kit update by ECO*
+   * - Run 10, ``make signoff`` on the sources of 4da3ce3: the top kit-update ECO upsizes slow edges before its repair
+     - both
+     - Lane, top, lane ECO and top ECO SIGNOFF PASS (29, 30, 30, 31 checks); flat timing passes on the closed design (R10 0.194 to 0.268 ns at slow) and fails R10 on the ECO (0.317 to 0.329 ns at slow on three lanes)
+     - top +0.208, top ECO +0.220 (sign-off, slow)
+     - 0
+     - top +0.070, top ECO +0.081 (sign-off, fast)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl late kit update by ECO*
+   * - Run 11, Release 1.1, ``make signoff`` on the sources of 457b622: stronger delay buffers at three lane clock pins in the top's kit ECO
+     - both
+     - Lane, top, lane ECO and top ECO SIGNOFF PASS (29, 30, 30, 31 checks); flat timing passes on both variants (R10 at most 0.268 ns closed, 0.279 ns ECO, at slow)
+     - top +0.208, top ECO +0.212 (sign-off, slow)
+     - 0
+     - top +0.070, top ECO +0.082 (sign-off, fast)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl late kit update by ECO*
    * - Study: lane chains by clock gate, nearest-neighbour order with a 40 um penalty on a gate change (patch, not in the release flow)
      - bcl_lane
      - Signed off apart from ``record`` (29 checks pass; setup +0.584 ns, hold +0.051 ns); 1,593 hold buffers against 4,463

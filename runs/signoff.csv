@@ -25,31 +25,31 @@ bcl_lane_eco,timed_endpoints,20278
 bcl_lane_eco,wire_length_um,1.79622e+06
 kinnow_bcl,bench_cycles,8192
 kinnow_bcl,bench_frames_per_s,14361.2
-kinnow_bcl,cell_area_um2,633565
+kinnow_bcl,cell_area_um2,627102
 kinnow_bcl,core_area_um2,7.72717e+06
 kinnow_bcl,die_area_um2,7.72717e+06
-kinnow_bcl,excepted_endpoints,4301
+kinnow_bcl,excepted_endpoints,4317
 kinnow_bcl,exceptions,14
-kinnow_bcl,hold_slack_ns,0.039743
+kinnow_bcl,hold_slack_ns,0.070137
 kinnow_bcl,max_delays_ns,8.5
 kinnow_bcl,period_ns,8.5
-kinnow_bcl,power_mw,265.927
-kinnow_bcl,setup_slack_ns,0.102562
-kinnow_bcl,synth_cells,25942
-kinnow_bcl,timed_endpoints,23937
-kinnow_bcl,wire_length_um,2.80607e+06
+kinnow_bcl,power_mw,265.85
+kinnow_bcl,setup_slack_ns,0.207808
+kinnow_bcl,synth_cells,25974
+kinnow_bcl,timed_endpoints,23961
+kinnow_bcl,wire_length_um,2.70187e+06
 kinnow_bcl_eco,bench_cycles,8192
 kinnow_bcl_eco,bench_frames_per_s,14361.2
-kinnow_bcl_eco,cell_area_um2,634256
+kinnow_bcl_eco,cell_area_um2,627719
 kinnow_bcl_eco,core_area_um2,7.72717e+06
 kinnow_bcl_eco,die_area_um2,7.72717e+06
-kinnow_bcl_eco,excepted_endpoints,4301
+kinnow_bcl_eco,excepted_endpoints,4317
 kinnow_bcl_eco,exceptions,14
-kinnow_bcl_eco,hold_slack_ns,0.051796
+kinnow_bcl_eco,hold_slack_ns,0.081702
 kinnow_bcl_eco,max_delays_ns,8.5
 kinnow_bcl_eco,period_ns,8.5
-kinnow_bcl_eco,power_mw,269.675
-kinnow_bcl_eco,setup_slack_ns,0.13695
-kinnow_bcl_eco,synth_cells,25942
-kinnow_bcl_eco,timed_endpoints,23937
-kinnow_bcl_eco,wire_length_um,2.80689e+06
+kinnow_bcl_eco,power_mw,269.634
+kinnow_bcl_eco,setup_slack_ns,0.212061
+kinnow_bcl_eco,synth_cells,25974
+kinnow_bcl_eco,timed_endpoints,23961
+kinnow_bcl_eco,wire_length_um,2.70387e+06
