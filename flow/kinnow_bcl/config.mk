@@ -83,8 +83,8 @@ export ENABLE_DPO = 0
 # their own taps (clock_tree.tcl), then the SDC again and timing repair
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
-# Before global routing: the router's reserve and an antenna diode at each lane input and beside
-# each gate that a lane output drives (pre_global_route.tcl)
+# Before global routing: the router's reserve and an antenna diode at each lane and SRAM input and
+# beside each gate that a lane or SRAM output drives (pre_global_route.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # After the flow's repair at global route: repair_design once more
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl

@@ -1,7 +1,10 @@
 # Top, before global routing: layer capacities and padding (common hook), then an antenna diode
-# beside each lane input pin and beside each gate that a lane output drives. The lane's abstract
-# has no antenna values, so the router's antenna check sees neither the gates behind a lane input
-# nor the lane's drivers on a net that the top routes; the diodes discharge both ends.
+# beside each macro input pin and beside each gate that a macro output drives.
+# The lane's abstract has no antenna values, so the router's check sees neither the gates behind a
+# lane input nor the lane's drivers. An SRAM's LEF has them, but the antenna rule counts a driver
+# or diode only from the metal that joins it, and a driver that the route joins above Metal2 leaves
+# the SRAM's gate and its own wire (up to 41% of the limit) unprotected below. A diode beside the
+# pin joins on Metal2.
 source [file join $::env(FLOW_COMMON) pre_global_route.tcl]
 
 # Stage: the router's reserve
@@ -10,7 +13,8 @@ source [file join [file dirname [info script]] pre_global_route_capacity.tcl]
 namespace eval ::top_diodes {
   variable master sg13g2_antennanp
   variable lane_master bcl_lane
-  variable count 0
+  variable count
+  array set count {lane 0 sram 0}
 }
 
 proc ::top_diodes::block { } {
@@ -18,10 +22,10 @@ proc ::top_diodes::block { } {
 }
 
 # One diode on a net, placed at (x, y) in dbu; legalisation moves it to the nearest free site
-proc ::top_diodes::add { net x y } {
+proc ::top_diodes::add { kind net x y } {
   variable master
   variable count
-  set name "top_lane_diode_$count"
+  set name "top_${kind}_diode_$count($kind)"
   if { [[block] findInst $name] ne "NULL" } {
     error "top_diodes: $name exists already"
   }
@@ -29,13 +33,13 @@ proc ::top_diodes::add { net x y } {
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  incr count
+  incr count($kind)
 }
 
-# Signal nets on a lane's pins of one direction: {iterm net}
-proc ::top_diodes::lane_pins { lane direction } {
+# Signal nets on a macro's pins of one direction: {iterm net}
+proc ::top_diodes::macro_pins { macro direction } {
   set result {}
-  foreach iterm [$lane getITerms] {
+  foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
       continue
@@ -48,28 +52,39 @@ proc ::top_diodes::lane_pins { lane direction } {
   return $result
 }
 
-# Lane inputs: a diode below each pin, in the strip's top row, on the pin's x
-proc ::top_diodes::at_lane_inputs { lane } {
+# Macro inputs: a diode two rows out from the pin's edge, on the pin's x or y
+proc ::top_diodes::at_inputs { kind macro } {
   set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
-  set bottom [[$lane getBBox] yMin]
+  set out [expr { 2 * $row_height }]
+  set box [$macro getBBox]
   set added 0
-  foreach entry [lane_pins $lane INPUT] {
+  foreach entry [macro_pins $macro INPUT] {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] found x y
     if { !$found } {
-      error "top_diodes: [$lane getName]/[[$iterm getMTerm] getName] has no shape"
+      error "top_diodes: [$macro getName]/[[$iterm getMTerm] getName] has no shape"
     }
-    add $net $x [expr { $bottom - 2 * $row_height }]
+    set edges [list \
+      [expr { $y - [$box yMin] }] [list $x [expr { [$box yMin] - $out }]] \
+      [expr { [$box yMax] - $y }] [list $x [expr { [$box yMax] + $out }]] \
+      [expr { $x - [$box xMin] }] [list [expr { [$box xMin] - $out }] $y] \
+      [expr { [$box xMax] - $x }] [list [expr { [$box xMax] + $out }] $y]]
+    set nearest {}
+    foreach {distance point} $edges {
+      if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+        set nearest [list $distance $point]
+      }
+    }
+    add $kind $net {*}[lindex $nearest 1]
     incr added
   }
   return $added
 }
 
-# Lane outputs: a diode beside each standard cell that the net drives (once per cell and net)
-proc ::top_diodes::at_lane_loads { lane } {
-  variable lane_master
+# Macro outputs: a diode beside each standard cell that the net drives (once per cell and net)
+proc ::top_diodes::at_loads { kind macro } {
   set added 0
-  foreach entry [lane_pins $lane OUTPUT] {
+  foreach entry [macro_pins $macro OUTPUT] {
     lassign $entry iterm net
     set seen {}
     foreach load [$net getITerms] {
@@ -82,7 +97,7 @@ proc ::top_diodes::at_lane_loads { lane } {
       }
       lappend seen [$inst getName]
       lassign [$inst getLocation] x y
-      add $net $x $y
+      add $kind $net $x $y
       incr added
     }
   }
@@ -91,22 +106,24 @@ proc ::top_diodes::at_lane_loads { lane } {
 
 proc ::top_diodes::place_all { } {
   variable lane_master
-  set inputs 0
-  set loads 0
-  foreach lane [[block] getInsts] {
-    if { [[$lane getMaster] getName] ne $lane_master } {
+  array set inputs {lane 0 sram 0}
+  array set loads {lane 0 sram 0}
+  foreach macro [[block] getInsts] {
+    if { ![[$macro getMaster] isBlock] } {
       continue
     }
-    incr inputs [at_lane_inputs $lane]
-    incr loads [at_lane_loads $lane]
+    set kind [expr { [[$macro getMaster] getName] eq $lane_master ? "lane" : "sram" }]
+    incr inputs($kind) [at_inputs $kind $macro]
+    incr loads($kind) [at_loads $kind $macro]
   }
-  if { $inputs == 0 } {
-    error "top_diodes: no lane input found"
+  if { $inputs(lane) == 0 || $inputs(sram) == 0 } {
+    error "top_diodes: no lane or no SRAM input found"
   }
   global_connect
   detailed_placement
   check_placement -verbose
-  utl::info FLW 961 "Antenna diodes: $inputs at lane input pins, $loads beside gates that lanes drive"
+  utl::info FLW 961 "Antenna diodes: $inputs(lane) at lane input pins, $loads(lane) beside gates that lanes drive"
+  utl::info FLW 962 "Antenna diodes: $inputs(sram) at SRAM input pins, $loads(sram) beside gates that SRAMs drive"
 }
 
 # Stage: diodes, then legalisation
