@@ -12,6 +12,7 @@ export FLOW_HOME PDK_ROOT WORK_HOME
 export TMPDIR = /tmp
 
 include $(PROJECT_DIR)/flow/bcl_lane/lane.mk
+include $(PROJECT_DIR)/scripts/antenna.mk
 
 # The top's ECO holds the lane's ECO views and layout
 TOP_ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(ECO_VARIANT)
@@ -134,7 +135,8 @@ SIGNOFF_FLOW_ITEMS = lane-cts top-route lane-flow top-flow lane-kit-eco top-kit-
 SIGNOFF_LEVEL_ITEMS = top-signoff lane-eco-signoff top-eco-signoff lane-signoff
 SIGNOFF_CHECK_ITEMS = lane-eco-check top-eco-check eco-check-fails lane-check top-check lane-scan-flush \
   top-scan-flush reset-x-check mutant-proofs flat-timing ir-sum \
-  lane-check-eco top-check-eco lane-scan-flush-eco top-scan-flush-eco flat-timing-eco ir-sum-eco
+  antenna-gds lane-check-eco top-check-eco lane-scan-flush-eco top-scan-flush-eco flat-timing-eco ir-sum-eco \
+  antenna-gds-eco
 SIGNOFF_ALL = $(SIGNOFF_FLOW_ITEMS) $(SIGNOFF_LEVEL_ITEMS) $(SIGNOFF_CHECK_ITEMS)
 
 .PHONY: signoff results $(addprefix so-,$(SIGNOFF_ALL))
@@ -194,6 +196,8 @@ so-flat-timing: so-top-signoff so-lane-signoff
 	$(call signoff_item,flat-timing,flat timing,$(SUBMAKE) flat-timing)
 so-ir-sum: so-top-signoff so-lane-signoff
 	$(call signoff_item,ir-sum,IR-drop sum,$(SUBMAKE) ir-sum)
+so-antenna-gds: so-top-flow
+	$(call signoff_item,antenna-gds,antenna rule on the top's GDS,$(SUBMAKE) antenna-gds)
 
 # The same checks on the kit-update ECO: its databases, views and sign-off outputs
 SIGNOFF_ECO = FLOW_VARIANT=$(ECO_VARIANT) CHECK_WORK=$(PROJECT_DIR)/build/checks_eco \
@@ -212,18 +216,21 @@ so-flat-timing-eco: so-top-eco-signoff so-lane-eco-signoff
 	$(call signoff_item,flat-timing-eco,flat timing of the ECO,$(SUBMAKE) flat-timing $(SIGNOFF_ECO))
 so-ir-sum-eco: so-top-eco-signoff so-lane-eco-signoff
 	$(call signoff_item,ir-sum-eco,IR-drop sum of the ECO,$(SUBMAKE) ir-sum $(SIGNOFF_ECO))
+so-antenna-gds-eco: so-top-kit-eco
+	$(call signoff_item,antenna-gds-eco,antenna rule on the top ECO's GDS,$(SUBMAKE) antenna-gds $(SIGNOFF_ECO))
 
 results: signoff
 
 # Landing test: model, benches, coverage and mutants at both levels, the lane through
-# placement with its floorplan and scan checks, and each level's constraints by signoff --early
+# placement with its floorplan and scan checks, each level's constraints by signoff --early, and
+# the strict antenna check on its sample layouts
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 TOP_SYNTH = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(FLOW_VARIANT)/1_2_yosys.v
 
 .PHONY: ci ci-function ci-lane-early ci-top-early
 
-ci: ci-function ci-lane-early ci-top-early
+ci: ci-function ci-lane-early ci-top-early antenna-gds-fails
 
 ci-function:
 	python3 -m pytest -q tests/test_model.py
