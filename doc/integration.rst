@@ -270,6 +270,17 @@ The static IR-drop limit of 3% per rail is shared: at most 2% inside each lane a
 Sign-off feeds the top's grid at every TopMetal2 strap, so the top's share is small.
 It becomes a real figure once the bump or pad positions are given as sources, and until then R12 passes by number only.
 
+Antennas at macro pins
+----------------------
+
+The antenna rule counts a driver or diode only from the metal layer that joins it to the gate.
+The router's check, and sign-off's, read a macro through its LEF, so neither sees a lane's gates and drivers (the lane's abstract has no antenna values) or the wire inside an SRAM between its pin and its gates, which takes up to 41% of the limit.
+Before global routing the top therefore places an ``sg13g2_antennanp`` two rows out from each input pin of a lane or SRAM and one beside each standard cell that a lane or SRAM output drives (``flow/kinnow_bcl/pre_global_route.tcl``).
+Inside the lane, each input port has a diode of its own in the first row.
+
+``make antenna-gds`` runs the kit's antenna deck on the top's GDS, which holds the lanes' and SRAMs' layout, with each driver and diode credited only from the layer that joins it, and fails on any marker (``scripts/antenna_gds.sh``).
+``make antenna-gds-fails`` shows it failing on small layouts that break the rule, one of them a diode joined only on Metal4, which the kit's own deck passes.
+
 What was checked
 ----------------
 

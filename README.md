@@ -116,20 +116,20 @@ Open:
 | `tb/` | Self-checking testbenches of both levels |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | ORFS configurations and Tcl hooks per level |
-| `scripts/` | The project's own reports and checks: utilization, floorplan targets, scan flush, reset X check, flat timing, IR sum |
+| `scripts/` | The project's own reports and checks: utilization, floorplan targets, scan flush, reset X check, flat timing, IR sum, antennas on the GDS |
 | `signoff/` | Sign-off configurations and the specification's locked limits |
 | `runs/` | Run table, run records, report excerpts and layout pictures |
 
 ## Tools
 
-The project needs the tools installed on the `chip` machine: Yosys (with read_slang), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog (scan flush and reset X check), Python 3 with pytest, and the sign-off command `signoff`.
+The project needs the tools installed on the `chip` machine: Yosys (with read_slang), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog (scan flush and reset X check), KLayout and its Python module (the antenna check on the GDS), Python 3 with pytest, and the sign-off command `signoff`.
 `signoff` is the project's sign-off: only its verdict SIGNOFF PASS counts as signed off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with `signoff run --early`, the top's early constraint check on its synthesized netlist, and the floorplan and scan target check |
+| `make ci` | The test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with `signoff run --early`, the top's early constraint check on its synthesized netlist, the floorplan and scan target check, and the antenna check on its sample layouts (`make antenna-gds-fails`) |
 | `tests/run_bench.sh [bcl_lane\|kinnow_bcl] [RUN]` | Builds and runs the benches with Verilator |
 | `python3 model/gen_cases.py` | Writes every case file in `tests/cases` |
 | `make lane-place`, `make lane-reports` | The lane through placement, and its reports and picture |
@@ -148,5 +148,6 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 | `make lane-scan-flush`, `make top-scan-flush`, `make reset-x-check` | Netlist checks of the project's own, each with a broken copy that must fail |
 | `make mutant-proofs` | Proofs that lane mutants 1, 18 and 101 change nothing the lane uses, with two cases that must fail (about 12 minutes on two threads) |
 | `make flat-timing`, `make ir-sum`, `make top-check` | Hierarchy checks: flat timing of both levels, the two levels' IR drops summed, the top's floorplan targets |
+| `make antenna-gds`, `make antenna-gds-fails` | The kit's antenna deck on the top's GDS (`FLOW_VARIANT`), crediting each driver and diode only from the layer that joins it, into `build/antenna_gds`; and its run on sample layouts, where the bad ones must fail (*Integration notes*, section Antennas at macro pins) |
 | `signoff run signoff/bcl_lane.toml [-D variant=NAME]`, `signoff run signoff/kinnow_bcl.toml [-D variant=NAME -D lane=NAME]` | Sign-off of each level (flow variants: `base` by default) |
 | `signoff run signoff/bcl_lane_eco.toml --out build/signoff/bcl_lane_eco`, `signoff run signoff/kinnow_bcl_eco.toml` | Sign-off of each level's kit-update ECO, against its closed database (`[frozen]`) |
