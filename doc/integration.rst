@@ -278,7 +278,7 @@ The router's check, and sign-off's, read a macro through its LEF, so neither see
 Before global routing the top therefore places an ``sg13g2_antennanp`` two rows out from each input pin of a lane or SRAM and one beside each standard cell that a lane or SRAM output drives (``flow/kinnow_bcl/pre_global_route.tcl``).
 Inside the lane, each input port has a diode of its own in the first row.
 
-``make antenna-gds`` runs the kit's antenna deck on the top's GDS, which holds the lanes' and SRAMs' layout, with each driver and diode credited only from the layer that joins it, and fails on any marker (``scripts/antenna_gds.sh``).
+``make antenna-gds`` runs the kit's antenna deck on the top's GDS, which holds the lanes' and SRAMs' layout, with each driver and diode credited only from the layer that joins it, and fails on any ratio over 220 against the limit of 200 (``scripts/antenna_gds.sh``; a ratio up to 220 may stand, and such markers are listed).
 ``make antenna-gds-fails`` shows it failing on small layouts that break the rule, one of them a diode joined only on Metal4, which the kit's own deck passes.
 
 What was checked

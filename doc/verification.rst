@@ -757,9 +757,10 @@ Antenna check on the GDS
 Sign-off's antenna check reads the routed database, where a macro is only its LEF, so it does not see the gates and wires inside the lanes and SRAMs.
 ``make antenna-gds`` runs the kit's antenna deck (``libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) on the top's GDS with three edits, made at run time by ``scripts/antenna_gds.sh``: the net-wide diode flag is dropped, and each layer's share of the ratio counts only while no driver or diode of more than 0.16 um2 is joined up to that layer.
 Every net is then held to the limits without a diode (Ant.b, Ant.d), 200 for the summed metal.
-The script prints each marker with its rule, box, ratio and cell, exits 1 on any marker and 2 when the deck cannot be edited or run or its report cannot be read.
+A summed ratio up to 220 may stand (``signoff help closing``, section ihp-sg13g2), so such markers are listed with the note ``(stands)`` and counted apart.
+The script prints each marker with its rule, box, ratio and cell, exits 1 on any marker over 220 or without a ratio, and 2 when the deck cannot be edited or run or its report cannot be read.
 
-``make antenna-gds-fails`` draws four small layouts (``scripts/antenna_gds_sample.py``): an NMOS gate of 0.2 um2 whose poly is joined through Metal1 and Metal2 to a 12 x 12 um Metal3 plate (ratio 722.5 at Metal3), the same with an n+ diode of 1 um2 joined on Metal1, the same with the diode joined only through Via3 and Metal4, and the first inside a rotated and mirrored subcell.
+``make antenna-gds-fails`` draws six small layouts (``scripts/antenna_gds_sample.py``): an NMOS gate of 0.2 um2 whose poly is joined through Metal1 and Metal2 to a 12 x 12 um Metal3 plate (ratio 722.5 at Metal3), the same with an n+ diode of 1 um2 joined on Metal1, the same with the diode joined only through Via3 and Metal4, two smaller plates (ratios 210.5 and 226.95), and the first inside a rotated and mirrored subcell.
 
 .. list-table::
    :header-rows: 1
@@ -776,6 +777,12 @@ The script prints each marker with its rule, box, ratio and cell, exits 1 on any
    * - Diode joined only on Metal4
      - PASS
      - FAIL, Ant.b_Metal3 722.50
+   * - Plate of 6.4 x 6.5 um
+     -
+     - PASS, Ant.b_Metal3 210.50 listed as standing
+   * - Plate of 6.7 x 6.7 um
+     -
+     - FAIL, Ant.b_Metal3 226.95
    * - Plate in a placed subcell
      -
      - FAIL, marker at (30.000, 40.400) to (31.000, 40.600) in the top's coordinates

@@ -77,6 +77,10 @@ import xml.etree.ElementTree as ET
 
 report, topcell, markers_path = sys.argv[1:4]
 
+# A summed ratio up to 220 against the limit of 200 may stand ('signoff help closing', section
+# ihp-sg13g2). Such markers are listed and counted; a marker without a ratio always fails.
+ALLOWANCE = 220.0
+
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 METAL_SUMS = ["m1_ratio", "sum_m1_m2", "sum_m1_m3", "sum_m1_m4", "sum_m1_m5", "sum_m1_tm1", "sum_m1_tm2"]
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
@@ -184,28 +188,41 @@ for item in root.find("items").iter("item"):
     xs, ys = zip(*points)
     tag = RATIO_TAG.get(rule)
     ratio = f"{ratios[tag]:.2f}" if tag in ratios else "-"
-    rows.append((RULES.index(rule), rule, min(xs), min(ys), max(xs), max(ys), ratio, cell))
+    standing = tag in ratios and ratios[tag] <= ALLOWANCE
+    rows.append((RULES.index(rule), rule, min(xs), min(ys), max(xs), max(ys), ratio, cell, standing))
 
 # Listing and summary
 rows.sort()
 lines = [f"{'rule':<16}{'left':>11}{'bottom':>11}{'right':>11}{'top':>11}{'ratio':>10}  cell"] if rows else []
-for _, rule, left, bottom, right, top, ratio, cell in rows:
-    lines.append(f"{rule:<16}{left:>11.3f}{bottom:>11.3f}{right:>11.3f}{top:>11.3f}{ratio:>10}  {cell}")
-counts = {}
-for row in rows:
-    counts[row[1]] = counts.get(row[1], 0) + 1
-locations = len({(row[2:6], row[7]) for row in rows})
-if rows:
+for _, rule, left, bottom, right, top, ratio, cell, standing in rows:
+    note = "  (stands)" if standing else ""
+    lines.append(f"{rule:<16}{left:>11.3f}{bottom:>11.3f}{right:>11.3f}{top:>11.3f}{ratio:>10}  {cell}{note}")
+
+
+def summary(selected):
+    counts = {}
+    for row in selected:
+        counts[row[1]] = counts.get(row[1], 0) + 1
+    locations = len({(row[2:6], row[7]) for row in selected})
     per_rule = ", ".join(f"{rule} {count}" for rule, count in counts.items())
-    where = f"{locations} location" + ("s" if locations > 1 else "")
-    lines.append(f"antenna_gds: FAIL, {len(rows)} markers at {where} ({per_rule})")
+    return f"{len(selected)} markers at {locations} location" + ("s" if locations > 1 else "") + f" ({per_rule})"
+
+
+faults = [row for row in rows if not row[8]]
+standing = [row for row in rows if row[8]]
+if standing:
+    lines.append(f"antenna_gds: {summary(standing)} with a ratio from the limit to {ALLOWANCE:g}, which may stand")
+if faults:
+    lines.append(f"antenna_gds: FAIL, {summary(faults)}")
+elif standing:
+    lines.append(f"antenna_gds: PASS, no marker over {ALLOWANCE:g}")
 else:
     lines.append(f"antenna_gds: PASS, no markers in {len(RULES)} rules")
 text = "\n".join(lines) + "\n"
 sys.stdout.write(text)
 with open(markers_path, "w") as markers:
     markers.write(f"# Written by scripts/antenna_gds.sh from {report}\n" + text)
-sys.exit(1 if rows else 0)
+sys.exit(1 if faults else 0)
 EOF
 status=$?
 [ $status -le 1 ] || exit 2

@@ -39,8 +39,15 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
+def ratio_metal3(plate):
+    return (2 * area(PAD) + area(plate)) / area(GATE)
+
+
 # Cumulative ratio at Metal3: both pads and the plate over the gate area (722.5)
-RATIO_METAL3 = (2 * area(PAD) + area(PLATE)) / area(GATE)
+RATIO_METAL3 = ratio_metal3(PLATE)
+# Smaller plates: 210.5, which may stand, and 226.95, just over the allowance of 220
+MARGINAL_PLATE = (-2.5, -1.45, 3.9, 5.05)
+OVER_PLATE = (-2.6, -1.55, 4.1, 5.15)
 # A net over the limit at Metal3 is listed again at every metal above, since the sums keep the
 # lower layers
 METAL3_UP = ["Ant.b_Metal3", "Ant.b_Metal4", "Ant.b_Metal5", "Ant.b_TopMetal1", "Ant.b_TopMetal2"]
@@ -55,7 +62,7 @@ def cut(cell, layer, x, y, size):
     rect(cell, layer, (x - size / 2, y - size / 2, x + size / 2, y + size / 2))
 
 
-def gate_net(cell):
+def gate_net(cell, plate=PLATE):
     # Gate, poly head with its contact, pads up to the Metal3 plate
     rect(cell, ACTIV, (0.0, 0.0, 1.0, 1.0))
     rect(cell, GATPOLY, (GATE[0], -0.18, GATE[2], PAD[1]))
@@ -66,7 +73,7 @@ def gate_net(cell):
     cut(cell, VIA1, x, y, VIA_SIZE)
     rect(cell, METAL2, PAD)
     cut(cell, VIA2, x, y, VIA_SIZE)
-    rect(cell, METAL3, PLATE)
+    rect(cell, METAL3, plate)
 
 
 def diode(cell, x, y):
@@ -109,6 +116,12 @@ def write_cases(work):
     rect(top, METAL4, (5.75, 0.25, 14.75, 0.75))
     layouts["diode_on_metal4"] = layout, top
 
+    # Marginal and just over the allowance: smaller plates
+    for name, plate in (("marginal", MARGINAL_PLATE), ("over_allowance", OVER_PLATE)):
+        layout, top = new(name)
+        gate_net(top, plate)
+        layouts[name] = layout, top
+
     # Placed: the bad net inside a cell, mirrored and turned, so the marker must come back in top
     # coordinates
     layout, top = new("placed")
@@ -130,8 +143,9 @@ def marker_lines(output):
     rows = []
     for line in output.splitlines():
         fields = line.split()
-        if len(fields) == 7 and fields[0].startswith("Ant."):
-            rows.append((fields[0], tuple(float(value) for value in fields[1:5]), fields[5], fields[6]))
+        if len(fields) in (7, 8) and fields[0].startswith("Ant."):
+            standing = fields[7:] == ["(stands)"]
+            rows.append((fields[0], tuple(float(value) for value in fields[1:5]), fields[5], fields[6], standing))
     return rows
 
 
@@ -142,19 +156,22 @@ def judge(case, status, rows):
     expect_fail = case["verdict"] == "FAIL"
     if expect_fail != (status == 1):
         return [f"exit status {status}, expected {1 if expect_fail else 0}"]
-    if not expect_fail:
+    if not expect_fail and "ratio" not in case:
         return [] if not rows else [f"{len(rows)} markers listed on a pass"]
     misses = []
+    if any(row[4] == expect_fail for row in rows):
+        misses.append("markers listed as standing on a failure, or as faults on a pass")
     rules = [row[0] for row in rows]
     if sorted(rules) != sorted(METAL3_UP):
         misses.append(f"rules {rules}, expected {METAL3_UP}")
+    want_ratio = case.get("ratio", RATIO_METAL3)
     metal3 = [row for row in rows if row[0] == "Ant.b_Metal3"]
     if metal3:
-        _, box, ratio, _ = metal3[0]
-        if ratio == "-" or abs(float(ratio) - RATIO_METAL3) > 0.01:
-            misses.append(f"Metal3 ratio {ratio}, expected {RATIO_METAL3:.2f}")
-        if any(abs(got - want) > 0.001 for got, want in zip(box, case["box"])):
-            misses.append(f"marker at {box}, expected {case['box']}")
+        _, box, ratio, _, _ = metal3[0]
+        if ratio == "-" or abs(float(ratio) - want_ratio) > 0.01:
+            misses.append(f"Metal3 ratio {ratio}, expected {want_ratio:.2f}")
+        if any(abs(got - want) > 0.001 for got, want in zip(box, case.get("box", GATE))):
+            misses.append(f"marker at {box}, expected {case.get('box', GATE)}")
     return misses
 
 
@@ -180,6 +197,8 @@ def main():
         {"name": "good", "deck": "kit", "verdict": "PASS"},
         {"name": "diode_on_metal4", "deck": "strict", "verdict": "FAIL", "box": GATE},
         {"name": "diode_on_metal4", "deck": "kit", "verdict": "PASS"},
+        {"name": "marginal", "deck": "strict", "verdict": "PASS", "ratio": ratio_metal3(MARGINAL_PLATE)},
+        {"name": "over_allowance", "deck": "strict", "verdict": "FAIL", "ratio": ratio_metal3(OVER_PLATE)},
         {"name": "placed", "deck": "strict", "verdict": "FAIL", "box": placed_box},
     ]
 
