@@ -10,6 +10,10 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 
 ## Status
 
+The sources since Release 1.1 put an antenna diode at each SRAM pin of the top and beside each gate that an SRAM drives, run the kit's antenna deck on the top's GDS with each driver and diode credited only from the layer that joins it (items `antenna-gds` and `antenna-gds-eco`, *Integration notes*, section Antennas at macro pins), and add bench resets while the lanes' `st_clamped` pulse is high (*Kinnow-BCL verification*, section Reset during a clamp pulse).
+Release 1.1's top GDS breaks the antenna rule at `u_sums_store.u_memory.u_macro/A_ADDR[5]` (222 on Metal3 against 200), which sign-off's antenna check does not see; that figure was not measured here, since Release 1.1's build folder is gone. Its benches do not fail with `st_clamped`'s reset removed (`bcl_lane_pulse.sv` line 130).
+Run 12, `make -j3 signoff` on these sources from an empty build folder, is under way; until it ends, no figure below comes from it.
+
 **Release 1.1** is the sources of commit 457b622 (sources key b61315d0eb3e, lane sources key bdab90ed48a6), and it is signed off.
 It holds the ingest's enable repair (section RTL freeze), the project's checks on the kit-update ECO, and the top's kit ECO that passes them.
 Its record is run 11: `make -j3 signoff` in a clean checkout of 457b622, after `scripts/commit_dates.sh`, over the build folder of runs 8 to 10, from 04:02 to 05:35 UTC (*Rebuild from committed files (make -j2 signoff)*, sections Run 8 to Run 11).
