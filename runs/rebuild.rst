@@ -758,3 +758,29 @@ The top ECO: *kinnow_bcl late kit update by ECO*, section Run 11.
 ``runs/signoff.csv`` holds run 11's two top sign-offs and run 8's two lane sign-offs.
 ``make handoff`` then wrote every view of both levels and both variants from run 11's databases (rc 0).
 ``.ci/run`` with an empty HOME passed on a fresh clone of 457b622 (754 s).
+
+Run 12, sources of 9b366f2
+--------------------------
+
+Run 12 rebuilds everything from an empty build folder, since the folder of runs 8 to 11 was lost.
+Its sources put an antenna diode at each SRAM input of the top and beside each gate that an SRAM output drives (commit 004a897, *Integration notes*, section Antennas at macro pins), add the bench resets at the lanes' ``st_clamped`` pulse (5ad0f45) and the antenna check on the top's GDS (c8825ae, 9b366f2).
+The lane's flow and the top's flow to the tree ran by hand in a checkout of 113f6f7 and 004a897 (the same flow inputs), and from there the items ran in a clean checkout after ``scripts/commit_dates.sh``: ``make -j2 so-top-route`` on c8825ae from 21:49 UTC, ``make -j2 so-lane-flow so-mutant-proofs`` on c8825ae from the lane's route ECO round ``final`` on (23:12 UTC), and ``make -j3 signoff`` on 9b366f2 once the lane's flow has passed. Items keyed by the lane's sources (103279704d00) are the same for both commits.
+
+Top to detailed route
+~~~~~~~~~~~~~~~~~~~~~
+
+The item passed in 7,109 s (global route 24 min, detailed route 95 min on eight threads beside the lane's route ECO).
+Before global routing the hook placed 548 diodes at lane inputs, 288 beside gates that lanes drive, 748 at SRAM inputs and 128 beside gates that SRAMs drive, all legal after ``detailed_placement``.
+Global routing has 0 overflow (Metal2 56.5%, Metal3 49.1% of capacity); the flow's antenna repair there went from 189 nets to 0 in five passes.
+In sign-off's modes at global route (``make top-closure CLOSURE_STAGE=5_1_grt``, ``runs/kinnow_bcl/top_closure_grt_run12.txt``) functional setup is -0.207 ns at slow on six endpoints, all of them ``u_update``'s divider as in run 8 (-0.409 ns there).
+Detailed routing ended at 0 violations after three passes, with 63 and then 2 antenna violations of the router's own check repaired by 123 and 3 diodes between them (run 8: 54 and 8).
+
+The detailed-routed top (``5_route.odb``, before the route ECO) was streamed with the cells' and SRAMs' GDS and empty lanes, since the final lane did not exist yet, and checked with ``scripts/antenna_gds.sh`` on four threads (1,074 s, ``runs/kinnow_bcl/antenna_route_probe.txt``).
+No SRAM input is among the markers. Two nets of ``u_adapt``'s logic, into ``_42056_`` and ``_42085_`` (``sg13g2_a221oi_1``), read 200.01 and 200.27 from Metal3 up, which may stand, and no ratio is over 220.
+Nets into the lanes are not judged there, since the lanes' gates are missing from that layout.
+
+Lane
+~~~~
+
+The lane's route ECO rounds took longer than in run 3 while the top's detailed route ran beside them: ``clock`` 24 min, ``timing`` 70 min, ``final`` 52 min and ``final2`` 58 min.
+After ``final2``'s route the flow read setup -0.521 ns and hold +0.019 ns (extracted), as in run 3, where ``final3`` repaired it.
