@@ -222,15 +222,16 @@ so-antenna-gds-eco: so-top-kit-eco
 results: signoff
 
 # Landing test: model, benches, coverage and mutants at both levels, the lane through
-# placement with its floorplan and scan checks, each level's constraints by signoff --early, and
-# the strict antenna check on its sample layouts
+# placement with its floorplan and scan checks, each level's constraints by signoff --early, the
+# reset X check on both levels' RTL and synthesized netlists, and the strict antenna check on its
+# sample layouts
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 TOP_SYNTH = $(WORK_HOME)/results/$(PLATFORM)/kinnow_bcl/$(FLOW_VARIANT)/1_2_yosys.v
 
 .PHONY: ci ci-function ci-lane-early ci-top-early
 
-ci: ci-function ci-lane-early ci-top-early antenna-gds-fails
+ci: ci-function ci-lane-early ci-top-early reset-x-check antenna-gds-fails
 
 ci-function:
 	python3 -m pytest -q tests/test_model.py
@@ -268,6 +269,8 @@ reset-x-check:
 	python3 $(PROJECT_DIR)/scripts/reset_x_check.py --work $(CHECK_WORK)
 	$(call expect_failure,python3 $(PROJECT_DIR)/scripts/reset_x_check.py --level lane --break wf_ready \
 	  --work $(CHECK_WORK),$(CHECK_WORK)/reset_x_break.log,^FAIL bcl_lane wf_ready)
+	$(call expect_failure,python3 $(PROJECT_DIR)/scripts/reset_x_check.py --level lane --kind rtl --break st_clamped \
+	  --work $(CHECK_WORK)/clamped,$(CHECK_WORK)/reset_x_break_clamped.log,^FAIL bcl_lane st_clamped)
 
 # Hierarchy checks
 #   make flat-timing   both levels' netlists as one hierarchy in sta, each mode and corner a session

@@ -10,8 +10,8 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 
 ## Status
 
-The sources since Release 1.1 put an antenna diode at each SRAM pin of the top and beside each gate that an SRAM drives, run the kit's antenna deck on the top's GDS with each driver and diode credited only from the layer that joins it (items `antenna-gds` and `antenna-gds-eco`, *Integration notes*, section Antennas at macro pins), and add bench resets while the lanes' `st_clamped` pulse is high (*Kinnow-BCL verification*, section Reset during a clamp pulse).
-Release 1.1's top GDS breaks the antenna rule at `u_sums_store.u_memory.u_macro/A_ADDR[5]` (222 on Metal3 against 200), which sign-off's antenna check does not see; that figure was not measured here, since Release 1.1's build folder is gone. Its benches do not fail with `st_clamped`'s reset removed (`bcl_lane_pulse.sv` line 130).
+The sources since Release 1.1 put an antenna diode at each SRAM pin of the top and beside each gate that an SRAM drives, run the kit's antenna deck on the top's GDS with each driver and diode credited only from the layer that joins it (items `antenna-gds` and `antenna-gds-eco`, *Integration notes*, section Antennas at macro pins), and run the reset X check in `make ci`, with a second broken copy that loses the reset of `st_clamped` (*Kinnow-BCL verification*, section Netlist checks).
+Release 1.1's top GDS breaks the antenna rule at `u_sums_store.u_memory.u_macro/A_ADDR[5]` (222 on Metal3 against 200), which sign-off's antenna check does not see; that figure was not measured here, since Release 1.1's build folder is gone. With `st_clamped`'s reset removed (`bcl_lane_pulse.sv` line 130) its benches and its CI pass, while the reset X check, which only `make signoff` ran, fails.
 Run 12, `make -j3 signoff` on these sources from an empty build folder, is under way; until it ends, no figure below comes from it.
 
 **Release 1.1** is the sources of commit 457b622 (sources key b61315d0eb3e, lane sources key bdab90ed48a6), and it is signed off.
@@ -133,7 +133,7 @@ The project needs the tools installed on the `chip` machine: Yosys (with read_sl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with `signoff run --early`, the top's early constraint check on its synthesized netlist, the floorplan and scan target check, and the antenna check on its sample layouts (`make antenna-gds-fails`) |
+| `make ci` | The test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane through global placement with `signoff run --early`, the top's early constraint check on its synthesized netlist, the floorplan and scan target check, the reset X check of both levels, and the antenna check on its sample layouts (`make antenna-gds-fails`) |
 | `tests/run_bench.sh [bcl_lane\|kinnow_bcl] [RUN]` | Builds and runs the benches with Verilator |
 | `python3 model/gen_cases.py` | Writes every case file in `tests/cases` |
 | `make lane-place`, `make lane-reports` | The lane through placement, and its reports and picture |
