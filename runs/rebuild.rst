@@ -759,12 +759,13 @@ The top ECO: *kinnow_bcl late kit update by ECO*, section Run 11.
 ``make handoff`` then wrote every view of both levels and both variants from run 11's databases (rc 0).
 ``.ci/run`` with an empty HOME passed on a fresh clone of 457b622 (754 s).
 
-Run 12, sources of 9b366f2
+Run 12, sources of db903b1
 --------------------------
 
 Run 12 rebuilds everything from an empty build folder, since the folder of runs 8 to 11 was lost.
-Its sources put an antenna diode at each SRAM input of the top and beside each gate that an SRAM output drives (commit 004a897, *Integration notes*, section Antennas at macro pins), add the bench resets at the lanes' ``st_clamped`` pulse (5ad0f45) and the antenna check on the top's GDS (c8825ae, 9b366f2).
-The lane's flow and the top's flow to the tree ran by hand in a checkout of 113f6f7 and 004a897 (the same flow inputs), and from there the items ran in a clean checkout after ``scripts/commit_dates.sh``: ``make -j2 so-top-route`` on c8825ae from 21:49 UTC, ``make -j2 so-lane-flow so-mutant-proofs`` on c8825ae from the lane's route ECO round ``final`` on (23:12 UTC), and ``make -j3 signoff`` on 9b366f2 once the lane's flow has passed. Items keyed by the lane's sources (103279704d00) are the same for both commits.
+Its sources put an antenna diode at each SRAM input of the top and beside each gate that an SRAM output drives (commit 004a897, *Integration notes*, section Antennas at macro pins), add the antenna check on the top's GDS (c8825ae, 9b366f2) and run the reset X check in ``make ci`` (db903b1).
+The lane's flow and the top's flow to the tree ran by hand in a checkout of 113f6f7 and 004a897 (the same flow inputs), and from there the items ran in a clean checkout after ``scripts/commit_dates.sh``: ``make -j2 so-top-route`` on c8825ae from 21:49 UTC, and ``make -j2 so-lane-flow so-mutant-proofs`` on c8825ae from the lane's route ECO round ``final`` on (23:12 UTC).
+The flow inputs of c8825ae and db903b1 are the same. Their keys differ, so ``make signoff`` on db903b1 records those items again, finding their stages up to date.
 
 Top to detailed route
 ~~~~~~~~~~~~~~~~~~~~~
