@@ -783,5 +783,30 @@ Nets into the lanes are not judged there, since the lanes' gates are missing fro
 Lane
 ~~~~
 
-The lane's route ECO rounds took longer than in run 3 while the top's detailed route ran beside them: ``clock`` 24 min, ``timing`` 70 min, ``final`` 52 min and ``final2`` 58 min.
-After ``final2``'s route the flow read setup -0.521 ns and hold +0.019 ns (extracted), as in run 3, where ``final3`` repaired it.
+The lane's route ECO rounds took longer than in run 3, the first of them while the top's detailed route ran beside them (flow's figures, extracted after each round's route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup / hold after route (ns)
+     - Repair and route (min)
+   * - clock
+     - -0.209 / -0.372
+     - 24
+   * - timing
+     - +0.122 / -0.023
+     - 70
+   * - final
+     - +0.075 / -0.128
+     - 52
+   * - final2
+     - -0.521 / +0.019 (run 3: -1.123 / -0.007)
+     - 58
+   * - final3
+     - +0.021 / -0.152 (run 3: +0.048 / +0.041)
+     - 58 (run 3: 16)
+
+Rounds ``final4`` to ``final7``, the lane's final stage and views, and every later item had not run when this record was last written (02:05 UTC).
+
+``.ci/run`` with an empty HOME failed on a clean clone of e8d9bf9, at the lock check (the benches and cases that 5ad0f45 had changed are locked), and passed on db903b1 (1,210 s).

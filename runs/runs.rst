@@ -621,6 +621,26 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 3,931.20 x 1,965.60
      - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl late kit update by ECO*
+   * - Run 12, from an empty build folder on the sources of db903b1: antenna diodes at the top's SRAM pins
+     - kinnow_bcl
+     - Detailed route (before the route ECO); the antenna check on it, without the lanes' layout, finds no SRAM input and two nets at 200.01 and 200.27
+     - -0.207 (global route, sign-off's modes, slow)
+     - -0.479
+     - 0.000 (global route, slow)
+     - 0
+     - 0
+     - 3,931.20 x 1,965.60
+     - *Rebuild from committed files (make -j2 signoff)*, section Run 12
+   * - Run 12, the lane
+     - bcl_lane
+     - Route ECO round ``final3`` of ``final7`` (flow's extraction after it: setup +0.021, hold -0.152)
+     - +0.021 (flow, extracted)
+     - 
+     - -0.152 (flow, extracted)
+     - 0 after its tree
+     - 0 after each round
+     - 957.60 x 1,655.64
+     - *Rebuild from committed files (make -j2 signoff)*, section Run 12
    * - Study: lane chains by clock gate, nearest-neighbour order with a 40 um penalty on a gate change (patch, not in the release flow)
      - bcl_lane
      - Signed off apart from ``record`` (29 checks pass; setup +0.584 ns, hold +0.051 ns); 1,593 hold buffers against 4,463
