@@ -134,6 +134,9 @@ Lane cases
    * - 0x8
      - [16] clock stopped, [15:0] cycles
      - ``rst_n`` low for the given cycles (at least one), then wait for ``st_init_done``. Outputs counted so far stay counted. With [16] set, ``clk`` stays low from the fall of ``rst_n`` until three quarters of a cycle after its rise, so no rising edge falls inside the reset.
+   * - 0x9
+     - [15:0] cycles
+     - Wait for a cycle with ``st_clamped`` high, then as op 0x8 with ``clk`` running. ``rst_n`` falls a quarter cycle after that cycle's falling edge, once the pulse has been counted.
 
 ``lane_NAME.calls`` holds the count and then each ``lc_data`` in order.
 ``lane_NAME.feat`` holds the count and then each record: [32] dim, [31:29] class, [28:24] region, [23:12] lifetime, [11:0] intensity.
@@ -179,8 +182,8 @@ Top cases
      - [16] clear, [15:0] ns
      - ``rst_n`` low for the given time, at once. Clear forgets the calls received so far.
    * - 0x9
-     - [47:32] cycles, [16] clear, [15:0] ns
-     - ``rst_n`` falls that many ``clk`` cycles into the next op; an AXI access that the reset cuts off is dropped unchecked, and the bench prints how many were dropped.
+     - [50] align, [49:48] window, [47:32] cycles, [16] clear, [15:0] ns
+     - ``rst_n`` falls that many ``clk`` cycles into the next op; an AXI access that the reset cuts off is dropped unchecked, and the bench prints how many were dropped. With [50] set it falls at the first falling edge after that at which the count of rising edges since the last release of ``rst_n``, modulo 4, equals [49:48].
 
 The bench resets the block before the first op.
 ``top_NAME.calls`` holds the count and then every call expected after the last clearing reset.
@@ -194,12 +197,12 @@ The generator keeps every expected value independent of timing.
 * A lane centroid set is written only after an op 0x6, or once 32 well-frames have been accepted since the last well-frame that used the set's present contents.
 * A lane configuration copy is written only after an op 0x6, or once 32 well-frames have been accepted since the last well-frame of that parity.
 * At most one lane well-frame waits for an unloaded set before the ops that load it.
-* A lane reset follows an op 0x6 with ``lc_ready`` always high. One well-frame may come between them. The bench resets in the cycle after the lane takes it, while it is still in the port register, so the reset loses it and the model leaves it out.
+* A lane reset follows an op 0x6 with ``lc_ready`` always high. One well-frame may come between them. With op 0x8 the bench resets in the cycle after the lane takes it, while it is still in the port register, so the reset loses it and the model leaves it out. With op 0x9 that well-frame must be classified at once, clamp and end no pulse, so that the reset catches its own ``st_clamped`` pulse; its record and pulse stay counted.
 * At the top, centroid words of classes 0 to 4 are written only while the block is stopped, except in the last part of ``top_axi``. There the host writes words of a region while that region's update runs, and each such word is read back with op 0x4 bit 82. The read accepts the host's value, stored after the engine's write-back, or the engine's step of the host's value, for a write that reached the memory before the engine's read. No later frame uses these words. ``CTRL.adapt`` and ``ADAPT`` change only after an op 0x6, so no region close is pending.
 * Counters other than ``BEATS`` and ``FRAMES``, and the sums and centroid memories, are read after an op 0x6, or after a frame's first beat when they belong to the frame before a short frame.
 * ``BEATS`` counts beats as they enter the lanes, so a read in mid-frame follows 100 idle cycles.
 * ``STALLS`` and memory words never written are read print only.
-* The op after an op 0x9 is a centroid or sums window read, or a write of the value that the word already holds.
+* The op after an op 0x9 is an idle, a centroid or sums window read, or a write of the value that the word already holds.
 * Between clearing resets, the calls of each well carry rising frame numbers with at most one restart. The bench allows a restart for every reset and for every write that sets ``CTRL.enable``, but it reads that write's strobes after they have been scrambled, so it counts such a write only some of the time.
 
 Cases
@@ -244,10 +247,10 @@ R1 to R6, S4 and S5 name the rows of the Design review that a case covers.
      - Regions in shuffled order with 1 to 64 well-frames, centroids rotated per region, well-frames waiting for a set that is not loaded or tagged with another region, both sets tagged with one region but holding different centroids, ``cl_clear`` and reload. A reset with set 0 loaded follows, after which a region 0 well-frame waits for the load of set 0 and is classified with the new centroids.
    * - ``lane_reset``
      - ``+case=reset``
-     - 1,603
+     - 1,614
      - 67
-     - 8,007
-     - 128 wells with pulses open at each reset. After an op 0x6 the lane takes one more well-frame and is reset in the next cycle, first with ``clk`` stopped and then with ``clk`` running. The well-frame must be lost both times, and the wells start again from the initial state word.
+     - 8,606
+     - 128 wells with pulses open at each reset. After an op 0x6 the lane takes one more well-frame and is reset in the next cycle, first with ``clk`` stopped and then with ``clk`` running. The well-frame must be lost both times, and the wells start again from the initial state word. Last, a well-frame with every photon in gate 3 clamps, and the lane is reset with ``clk`` running while its ``st_clamped`` pulse is high. The pulse must be counted once and must not reappear after the release.
    * - ``lane_backpressure``
      - ``+case=backpressure``
      - 3,683
@@ -272,10 +275,10 @@ R1 to R6, S4 and S5 name the rows of the Design review that a case covers.
      - Checks
    * - ``top_reset``
      - ``+case=reset``
-     - 35,461
+     - 36,649
      - 1,289
-     - 90,472
-     - Register reset values, init sweep, no call in frame 0 (R1), an access in the first cycle after a reset, enable without all 160 centroid words (beats discarded, ``STATUS.centroids_valid`` low with 159 words), frame 0 again after the reset. Then a reset in a running frame (S4): enable without rewriting the centroids leaves ``STATUS.centroids_valid`` low, discards a whole frame and moves no counter. After all 160 words are written with other values, beats before the next ``rd_sof`` are still discarded, and the frames from that ``rd_sof`` run with the new centroids. Last, 16 resets that fall 1 to 16 ``clk`` cycles into a centroid or sums window access (op 0x9), so at every step from the address to the answer: the bench drops the access unchecked (13 of the 16 fell inside one), and after each init sweep three window reads must return their own words.
+     - 104,170
+     - Register reset values, init sweep, no call in frame 0 (R1), an access in the first cycle after a reset, enable without all 160 centroid words (beats discarded, ``STATUS.centroids_valid`` low with 159 words), frame 0 again after the reset. Then a reset in a running frame (S4): enable without rewriting the centroids leaves ``STATUS.centroids_valid`` low, discards a whole frame and moves no counter. After all 160 words are written with other values, beats before the next ``rd_sof`` are still discarded, and the frames from that ``rd_sof`` run with the new centroids. Then 16 resets that fall 1 to 16 ``clk`` cycles into a centroid or sums window access (op 0x9), so at every step from the address to the answer: the bench drops the access unchecked (13 of the 16 fell inside one), and after each init sweep three window reads must return their own words. Last, four times 48 and 64 beats with every photon in gate 3, which clamp every record (``CLAMPED`` reads 96 after the first 48), each followed by a reset 8 to 11 cycles after its last beat in another of the four cycles of the lanes' window, so one reset falls on the lanes' ``st_clamped`` pulses. Every counter must read 0 after each release.
    * - ``top_config``
      - ``+case=config``
      - 24,838
@@ -437,6 +440,28 @@ On the mutated copy the run fails with ``ERROR at 27646.250 ns, cycle 3248: feat
 Note that inside ``kinnow_bcl`` the lane's reset comes from the core reset synchroniser, which holds it low over at least two rising edges of ``clk``.
 Only the lane on its own ports sees a reset without a clock edge, for example at power-up with the clock stopped, as in the reset X check.
 
+Reset during a clamp pulse
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's counting pulses (``st_unconverged``, ``st_clamped``, ``st_dim``) are registers with an asynchronous reset, high for one cycle when a record is done.
+With the reset of ``st_clamped`` removed (``bcl_lane_pulse.sv`` line 130), a pulse that is high when ``rst_n`` falls is held through the reset and counted again after the release, at the lane's port and in the top's ``CLAMPED`` counter.
+``lane_reset`` and ``top_reset`` reset the lanes in such a cycle, as their rows above say.
+The lane bench times the reset from its own ``st_clamped`` port. At the top the lanes are not visible, so the case resets in each of the four cycles of the lanes' window in turn.
+Runs of ``tests/run_bench.sh`` on the RTL and on a copy with line 130 removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - RTL as it is
+     - Line 130 removed
+   * - Lane, ``+case=reset``
+     - PASS, 8 of 8 runs
+     - ``ERROR at 73189.250 ns, cycle 8606: st_clamped pulsed 6 times, expected 2``, the other 7 runs pass
+   * - Top, ``+case=reset``
+     - PASS, 12 of 12 runs
+     - ``ERROR at 885275.000 ns, clk cycle 104150: read of 03c (line 36646) gave 00000004, response 0; expected 00000000, response 0``
+
 Mutant 1, pulse base
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -543,10 +568,9 @@ Runs on the final netlists of commit 6f8ca75 (``6_final.odb`` of both levels):
 
 Icarus cannot parse the project's SystemVerilog, so "RTL" here is the RTL as Yosys elaborates it (``read_slang``), written as Verilog.
 
-A register whose reset is lost can pass the benches, which have no case that resets the lane in a cycle in which a counting pulse is high. The reset X check catches it.
-With the reset of ``st_clamped`` removed (``bcl_lane_pulse.sv`` line 130), a pulse that is high when ``rst_n`` falls is held through the reset and counted again after the release, at the lane's port and in the top's ``CLAMPED`` counter.
-In four-state simulation that register stays X through the reset, and the lane's check fails with ``FAIL bcl_lane st_clamped: x at 20 ns`` (exit 1), both on that mutant and on the check's own broken copy, while the RTL as it is passes (run on the RTL and netlists of run 12).
-At the top the lane's pulse reaches only the ``CLAMPED`` counter, which the top's check does not read over AXI, so the top's run passes on the mutant.
+The benches reset the lanes during an ``st_clamped`` pulse only (section Reset during a clamp pulse), so a lost reset of another counting pulse passes them.
+With the reset of ``st_unconverged`` or ``st_dim`` (``bcl_lane_pulse.sv``) or ``st_short_pulse`` (``bcl_lane_prepare.sv``) removed, all eight lane runs and the top's ``+case=reset`` pass.
+The reset X check catches each of these: in four-state simulation the register stays X through the reset, and the lane's check fails with ``FAIL bcl_lane st_unconverged: x at 20 ns`` (``st_dim``, ``st_short_pulse`` and ``st_clamped`` alike, exit 1), while the RTL as it is passes.
 
 Hierarchy checks
 ----------------

@@ -113,6 +113,25 @@ class LaneCase:
         self.ops.append(8 << 60 | int(clock_stopped) << 16 | (cycles & 0xFFFF))
         self.lane.reset_state()
 
+    def reset_at_clamp(self, well_frame, cycles):
+        """Sends one well-frame after an op 0x6, then resets the lane with clk running while its st_clamped
+        pulse is high, and waits for st_init_done.
+
+        well_frame (index, cset, frame, counts) must be classified at once, clamp and end no pulse, so that
+        the pulse caught by the reset is its own. Its record and pulse stay counted; the reset loses only its
+        state write-back, which the sweep overwrites in any case.
+        """
+        if self.recent:
+            raise ValueError(f"{self.name}: reset without a wait before it")
+        clamped = self.lane.stats["clamped"]
+        calls = len(self.lane.calls)
+        self.well_frame(*well_frame)
+        if self.lane.waiting or self.lane.stats["clamped"] != clamped + 1 or len(self.lane.calls) != calls:
+            raise ValueError(f"{self.name}: the well-frame before a reset at st_clamped must clamp at once, without a call")
+        self.ops.append(9 << 60 | (cycles & 0xFFFF))
+        self.recent = []
+        self.lane.reset_state()
+
     # Files
 
     def write(self, folder):

@@ -473,6 +473,12 @@ def lane_reset(folder):
         start(case)
         stream.restart()
         play(stream, 4 + 4 * step)
+
+    # A reset while st_clamped is high, with clk running: the pulse counts once and must not outlast the reset.
+    # All photons in gate 3 drive r to r_max whatever the well's previous frame held.
+    case.wait()
+    case.reset_at_clamp((stream.region * 64 + 9, stream.cset, 12, pack((0, 0, 0, 255))), 4)
+    start(case)
     return case.write(folder)
 
 

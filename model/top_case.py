@@ -109,11 +109,13 @@ class TopCase:
             self.expected = []
         self.cycles += RESET_CYCLES
 
-    def reset_into_next(self, cycles, nanoseconds=100):
+    def reset_into_next(self, cycles, nanoseconds=100, window=None):
         """rst_n falls the given number of clk cycles into the next op, which must give the same
-        expected values whether the reset drops it or not: a centroid window read, or a write of the
-        value that the word holds."""
-        self.ops.append(9 << 92 | (cycles & 0xFFFF) << 32 | (nanoseconds & 0xFFFF))
+        expected values whether the reset drops it or not: an idle, a centroid window read, or a write
+        of the value that the word holds. With window set, it falls at the first clk falling edge after
+        that whose count of clk rising edges since the last release of rst_n is window modulo 4."""
+        align = 0 if window is None else 4 | (window & 3)
+        self.ops.append(9 << 92 | align << 48 | (cycles & 0xFFFF) << 32 | (nanoseconds & 0xFFFF))
         self.top.reset()
         self.cycles += RESET_CYCLES
 

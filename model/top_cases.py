@@ -4,7 +4,7 @@ from bcl_top import (ADAPT, CENTROID_BASE, CLAMP, COUNTERS, CTRL, GATE, MINPH,
                      REGISTERS, STATUS, SUMS_BASE, THRESH)
 from lane_cases import config_words, random_config, region_centroids, rotated_centroids
 from top_case import TopCase
-from well_data import Source
+from well_data import Source, pack
 
 WELLS = 8192
 ENABLE = 0x1
@@ -162,6 +162,26 @@ def top_reset(folder):
         case.read(centroid_address(delay, (word + 1) % 5))
         case.read(sums_address(delay, word))
         case.read(centroid_address(31 - delay, word))
+
+    # Last, resets while the lanes' st_clamped pulses are high. All photons in gate 3 clamp every record,
+    # as CLAMPED shows after 48 beats. Each rst_n falls 8 to 11 cycles after the last of 64 more beats,
+    # while all four lanes still hold records, in each of the four cycles of the lanes' window in turn,
+    # so one reset lands on a pulse. No counter may move after a release.
+    # The beats stay in region 0 and make no call, so a reset cuts off neither a region close nor a call.
+    calls = len(case.expected)
+    clamping = [pack((0, 0, 0, 255))] * 224
+    for window in range(4):
+        setup(case)
+        case.frame(clamping[:96])
+        case.idle(200)
+        case.counters()
+        case.frame(clamping[96:], sof=False)
+        case.reset_into_next(8, window=window)
+        case.idle(100)
+        case.wait_init()
+        case.counters()
+    if len(case.expected) != calls:
+        raise ValueError("top_reset: the beats before a reset at a clamp pulse make calls")
     return case.write_files(folder)
 
 

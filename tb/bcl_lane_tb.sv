@@ -333,6 +333,24 @@ module bcl_lane_tb;
     $display("st_init_done %0d cycles after reset %0d", waited, resets_applied);
   endtask
 
+  // Reset with clk running, from a cycle in which st_clamped is high. rst_n falls a quarter cycle after the
+  // falling edge, once the monitor has counted the pulse and its record, and before the next rising edge.
+  task automatic reset_at_clamp(input int cycles);
+    int waited;
+    waited = 0;
+    while (!st_clamped) begin
+      next_cycle();
+      waited++;
+      if (waited > WAIT_CYCLES_MAX) begin
+        report_error($sformatf("st_clamped did not rise within %0d cycles", WAIT_CYCLES_MAX));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    #(period_ns / 4.0);
+    reset_and_sweep(cycles, 1'b0);
+  endtask
+
   task automatic load_case();
     string stem;
     for (int i = 0; i < STIM_DEPTH; i++) begin
@@ -438,6 +456,9 @@ module bcl_lane_tb;
         end
         4'h8: begin
           reset_and_sweep(int'(word[15:0]), word[16]);
+        end
+        4'h9: begin
+          reset_at_clamp(int'(word[15:0]));
         end
         default: begin
           report_error($sformatf("stimulus line %0d has op %h (no op 0 before it?)", line, word[63:60]));

@@ -750,14 +750,20 @@ module kinnow_bcl_tb;
           apply_reset(int'(word[15:0]), word[16]);
         end
         4'h9: begin
-          // rst_n falls the given number of clk cycles into the next op, which plays meanwhile. The
-          // fields are copied here, because the forked process starts once word holds the next op.
+          // rst_n falls the given number of clk cycles into the next op, which plays meanwhile. With
+          // bit 50 set it waits on for a clk cycle count since the release of rst_n of [49:48] modulo 4.
+          // The fields are copied here, because the forked process starts once word holds the next op.
           automatic int delay = int'(word[47:32]);
+          automatic logic align = word[50];
+          automatic int window = int'(word[49:48]);
           automatic int length_ns = int'(word[15:0]);
           automatic logic clear = word[16];
           fork
             begin
               repeat (delay) @(negedge clk);
+              while (align && clk_edges_since_release % 4 != window) begin
+                @(negedge clk);
+              end
               apply_reset(length_ns, clear);
             end
           join_none

@@ -10,8 +10,8 @@ It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6
 
 ## Status
 
-The sources since Release 1.1 put an antenna diode at each SRAM pin of the top and beside each gate that an SRAM drives, run the kit's antenna deck on the top's GDS with each driver and diode credited only from the layer that joins it (items `antenna-gds` and `antenna-gds-eco`, *Integration notes*, section Antennas at macro pins), and run the reset X check in `make ci`, with a second broken copy that loses the reset of `st_clamped` (*Kinnow-BCL verification*, section Netlist checks).
-Release 1.1's top GDS breaks the antenna rule at `u_sums_store.u_memory.u_macro/A_ADDR[5]` (222 on Metal3 against 200), which sign-off's antenna check does not see; that figure was not measured here, since Release 1.1's build folder is gone. With `st_clamped`'s reset removed (`bcl_lane_pulse.sv` line 130) its benches and its CI pass, while the reset X check, which only `make signoff` ran, fails.
+The sources since Release 1.1 put an antenna diode at each SRAM pin of the top and beside each gate that an SRAM drives, run the kit's antenna deck on the top's GDS with each driver and diode credited only from the layer that joins it (items `antenna-gds` and `antenna-gds-eco`, *Integration notes*, section Antennas at macro pins), run the reset X check in `make ci`, with a second broken copy that loses the reset of `st_clamped` (*Kinnow-BCL verification*, section Netlist checks), and reset the lanes during an `st_clamped` pulse in the benches' cases `lane_reset` and `top_reset` (*Kinnow-BCL verification*, section Reset during a clamp pulse).
+Release 1.1's top GDS breaks the antenna rule at `u_sums_store.u_memory.u_macro/A_ADDR[5]` (222 on Metal3 against 200), which sign-off's antenna check does not see; that figure was not measured here, since Release 1.1's build folder is gone. Release 1.1's benches pass the lane with `st_clamped`'s reset removed (`bcl_lane_pulse.sv` line 130); on that mutant the present lane bench fails `+case=reset` (`st_clamped pulsed 6 times, expected 2`), the top bench fails `+case=reset` (`CLAMPED` reads 00000004 against 00000000) and the lane's reset X check fails.
 These sources are not signed off. Run 12 rebuilds them from an empty build folder (*Rebuild from committed files (make -j2 signoff)*, section Run 12): at this commit the top is routed with the SRAM diodes (0 overflow, 0 violations after detailed routing) and the lane is in its route ECO, so no sign-off, kit ECO or check on the final GDS has run on them, and no figure below comes from run 12. On the routed top before its route ECO, streamed without the lanes' layout, the antenna check puts no marker on an SRAM input and finds two nets of `u_adapt` at 200.01 and 200.27, which may stand (`runs/kinnow_bcl/antenna_route_probe.txt`).
 
 **Release 1.1** is the sources of commit 457b622 (sources key b61315d0eb3e, lane sources key bdab90ed48a6), and it is signed off by the command, although its top GDS breaks the antenna rule as stated above.
@@ -79,7 +79,7 @@ Figures come from run 11, and the lane's from run 8, unless a row names another 
 
 Closed:
 
-- The antenna check on the top's GDS (`make antenna-gds`), which credits each driver and diode only from the layer that joins it and fails on a ratio over 220, with its run on sample layouts in `make ci`; the reset X check in `make ci`, whose broken copy without `st_clamped`'s reset fails as the mutant of that line does.
+- The antenna check on the top's GDS (`make antenna-gds`), which credits each driver and diode only from the layer that joins it and fails on a ratio over 220, with its run on sample layouts in `make ci`; the reset X check in `make ci`, whose broken copy without `st_clamped`'s reset fails as the mutant of that line does; resets during an `st_clamped` pulse in `lane_reset` and `top_reset`, which fail on that mutant, while every run of both benches passes on the RTL.
 - Release 1.1: run 11 passes every item of `make signoff`, on the closed design and on the kit-update ECO. Release 1.0: run 7, from a clean checkout and an empty build folder, passed every item of that time.
 - Specification, interface and review table; reference model with 23 unit tests; 19 generated bench cases.
 - The ingest's enable repair: a `rd_sof` or beat 4,095 is decided by `CTRL.enable` as it stood when the beat was taken. The bench case `top_enable` covers a stop whose `rd_sof` used to be taken again as a start, a started frame that used to be dropped, and a frame's end that used to run on; it fails on the earlier ingest and passes now, with all twelve top bench runs, coverage, mutants, gate-level simulation and equivalence in both top sign-offs of run 11.
@@ -97,7 +97,7 @@ Open:
 
 - The sources since Release 1.1 are not signed off: run 12 has routed the top with the SRAM diodes, but the lane's route ECO, the top's route ECO, both levels' sign-offs and kit-update ECOs, and the antenna check on the final GDS of the closed design and of the ECO (items `antenna-gds`, `antenna-gds-eco`) have not run on them. Whether the SRAM diodes clear the rule on the final GDS, lanes included, is therefore not shown.
 - The SRAMs inside the lane have no diodes of their own at their pins; the lane's nets are judged only in the top's GDS, by `make antenna-gds`.
-- At the top, the reset X check reads no register over AXI, so a lost reset whose value reaches only a counter (such as the lane's `st_clamped`) is seen at the lane's ports, not at the top's.
+- The benches reset the lanes during an `st_clamped` pulse only: with the reset of `st_unconverged`, `st_dim` or `st_short_pulse` removed, every lane run and the top's `+case=reset` pass, and only the lane's reset X check fails. The top's reset X check reads no register over AXI, so it does not see such a loss.
 
 - Release 1.1 was not built from an empty build folder: run 11 took the lane's items' verdicts from run 8, keyed by the lane's sources, and found the top's stages up to detailed routing current. From an empty folder `make signoff` takes about 7 h on this machine.
 - R10 on the kit-update ECO rests on a fixed edit list: the four delay buffers that the top's kit ECO makes `sg13g2_buf_8` were chosen by timing edits of run 10's ECO netlist flat; in run 11 the window is 0.279 ns at slow at its widest. The top's kit ECO has no step that measures the window as flat timing does, so another lane ECO would need the list chosen again.
