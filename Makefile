@@ -113,7 +113,7 @@ SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 6
 # A flow item runs its targets without the jobserver, so that ORFS runs its steps one at a time
 SUBMAKE = $(MAKE) -j1 --no-print-directory
-# $(call signoff_item,ITEM,TITLE,COMMAND)
+# $(call signoff_item,ITEM,TITLE,COMMAND); the recipe quotes TITLE in single quotes, so it holds none
 define signoff_item
 	@mkdir -p $(SIGNOFF_ITEMS)
 	@if grep -qx 'PASS $(call item_key,$(1)) [0-9a-f]* $(2)' $(SIGNOFF_ITEMS)/$(1) 2>/dev/null; then \
@@ -197,7 +197,7 @@ so-flat-timing: so-top-signoff so-lane-signoff
 so-ir-sum: so-top-signoff so-lane-signoff
 	$(call signoff_item,ir-sum,IR-drop sum,$(SUBMAKE) ir-sum)
 so-antenna-gds: so-top-flow
-	$(call signoff_item,antenna-gds,antenna rule on the top's GDS,$(SUBMAKE) antenna-gds)
+	$(call signoff_item,antenna-gds,antenna rule on the top GDS,$(SUBMAKE) antenna-gds)
 
 # The same checks on the kit-update ECO: its databases, views and sign-off outputs
 SIGNOFF_ECO = FLOW_VARIANT=$(ECO_VARIANT) CHECK_WORK=$(PROJECT_DIR)/build/checks_eco \
@@ -217,7 +217,7 @@ so-flat-timing-eco: so-top-eco-signoff so-lane-eco-signoff
 so-ir-sum-eco: so-top-eco-signoff so-lane-eco-signoff
 	$(call signoff_item,ir-sum-eco,IR-drop sum of the ECO,$(SUBMAKE) ir-sum $(SIGNOFF_ECO))
 so-antenna-gds-eco: so-top-kit-eco
-	$(call signoff_item,antenna-gds-eco,antenna rule on the top ECO's GDS,$(SUBMAKE) antenna-gds $(SIGNOFF_ECO))
+	$(call signoff_item,antenna-gds-eco,antenna rule on the top ECO GDS,$(SUBMAKE) antenna-gds $(SIGNOFF_ECO))
 
 results: signoff
 
