@@ -759,31 +759,73 @@ The top ECO: *kinnow_bcl late kit update by ECO*, section Run 11.
 ``make handoff`` then wrote every view of both levels and both variants from run 11's databases (rc 0).
 ``.ci/run`` with an empty HOME passed on a fresh clone of 457b622 (754 s).
 
-Run 12, sources of db903b1
+Run 12, sources of 6122d2a
 --------------------------
 
 Run 12 rebuilds everything from an empty build folder, since the folder of runs 8 to 11 was lost.
-Its sources put an antenna diode at each SRAM input of the top and beside each gate that an SRAM output drives (commit 004a897, *Integration notes*, section Antennas at macro pins), add the antenna check on the top's GDS (c8825ae, 9b366f2) and run the reset X check in ``make ci`` (db903b1).
-The lane's flow and the top's flow to the tree ran by hand in a checkout of 113f6f7 and 004a897 (the same flow inputs), and from there the items ran in a clean checkout after ``scripts/commit_dates.sh``: ``make -j2 so-top-route`` on c8825ae from 21:49 UTC, and ``make -j2 so-lane-flow so-mutant-proofs`` on c8825ae from the lane's route ECO round ``final`` on (23:12 UTC).
-The flow inputs of c8825ae and db903b1 are the same. Their keys differ, so ``make signoff`` on db903b1 records those items again, finding their stages up to date.
+Its sources put an antenna diode at each SRAM input of the top and beside each gate that an SRAM output drives (commit 004a897, *Integration notes*, section Antennas at macro pins), add the antenna check on the top's GDS (c8825ae, 9b366f2), run the reset X check in ``make ci`` (db903b1), reset the lanes during an ``st_clamped`` pulse in the benches' cases ``lane_reset`` and ``top_reset`` (ad131e2), and take the quote out of the antenna items' titles (6122d2a).
+The lane's sources key is 103279704d00 from c8825ae on, since the lane's bench and cases of ad131e2 are those of c8825ae; the top's key changed with each of db903b1, ad131e2 and 6122d2a.
 
-Top to detailed route
-~~~~~~~~~~~~~~~~~~~~~
+How it ran, each in a clean checkout after ``scripts/commit_dates.sh`` over the one build folder:
 
-The item passed in 7,109 s (global route 24 min, detailed route 95 min on eight threads beside the lane's route ECO).
-Before global routing the hook placed 548 diodes at lane inputs, 288 beside gates that lanes drive, 748 at SRAM inputs and 128 beside gates that SRAMs drive, all legal after ``detailed_placement``.
-Global routing has 0 overflow (Metal2 56.5%, Metal3 49.1% of capacity); the flow's antenna repair there went from 189 nets to 0 in five passes.
-In sign-off's modes at global route (``make top-closure CLOSURE_STAGE=5_1_grt``, ``runs/kinnow_bcl/top_closure_grt_run12.txt``) functional setup is -0.207 ns at slow on six endpoints, all of them ``u_update``'s divider as in run 8 (-0.409 ns there).
-Detailed routing ended at 0 violations after three passes, with 63 and then 2 antenna violations of the router's own check repaired by 123 and 3 diodes between them (run 8: 54 and 8).
+* The lane's flow and the top's flow to the tree by hand, in checkouts of 113f6f7 and 004a897 (the same flow inputs).
+* ``make -j2 so-top-route`` on c8825ae from 21:49 UTC; ``make -j2 so-lane-flow so-mutant-proofs`` on c8825ae from the lane's route ECO round ``final`` (23:12 UTC). A stop ended the second at 02:31 UTC in round ``final4``.
+* ``make -j1 lane-abstract lane-route-image``, the command of the item ``lane-flow``, on ac179c8 from 03:26 UTC: rounds ``final4`` to ``final7``, the final stage, views and pictures, to 04:50 UTC.
+* On ad131e2: ``make -j2 so-reset-x-check so-mutant-proofs`` (03:28 UTC), then ``make -j2 so-top-flow so-lane-kit-eco so-lane-signoff`` (04:50 UTC). ``make -j3 so-top-kit-eco so-antenna-gds so-top-signoff`` (07:02 UTC) stopped at once in ``so-antenna-gds`` with a shell syntax error, the quote in its title, and the two other items were stopped five minutes in.
+* On 6122d2a: ``make -j3 so-antenna-gds so-top-signoff so-top-kit-eco`` from 07:07 UTC, then ``make -j2 so-top-eco-signoff so-antenna-gds-eco`` once the kit ECO had passed, the lane's remaining items, and ``make -j3 signoff``.
 
-The detailed-routed top (``5_route.odb``, before the route ECO) was streamed with the cells' and SRAMs' GDS and empty lanes, since the final lane did not exist yet, and checked with ``scripts/antenna_gds.sh`` on four threads (1,074 s, ``runs/kinnow_bcl/antenna_route_probe.txt``).
-No SRAM input is among the markers. Two nets of ``u_adapt``'s logic, into ``_42056_`` and ``_42085_`` (``sg13g2_a221oi_1``), read 200.01 and 200.27 from Metal3 up, which may stand, and no ratio is over 220.
-Nets into the lanes are not judged there, since the lanes' gates are missing from that layout.
+.. list-table::
+   :header-rows: 1
 
+   * - Item
+     - Commit
+     - Verdict
+     - Time (s)
+   * - lane flow to views after the tree, lane mutant proofs
+     - c8825ae
+     - PASS
+     - 49, 547
+   * - lane flow to final views (the item; its rounds ``final4`` to ``final7`` by its command beforehand)
+     - ad131e2
+     - PASS
+     - 122
+   * - lane kit-update ECO, lane sign-off
+     - ad131e2
+     - PASS (lane: SIGNOFF PASS, 29 checks)
+     - 2,932, 2,072
+   * - reset X check
+     - ad131e2
+     - PASS
+     - 129
+   * - top flow to detailed route, top flow to GDS (the route ECO's last round again)
+     - 6122d2a
+     - PASS
+     - 1, 856
+   * - antenna rule on the top GDS
+     - 6122d2a
+     - PASS: no marker over 220
+     - 1,700
+   * - top kit-update ECO (three rounds)
+     - 6122d2a
+     - PASS
+     - 3,892
+   * - antenna rule on the top ECO GDS
+     - 6122d2a
+     - PASS: no marker over 220
+     - 1,754
+   * - top sign-off
+     - 6122d2a
+     - PASS (SIGNOFF PASS, 30 checks)
+     - 6,062
+   * - lane ECO sign-off, top ECO sign-off, flat timing and IR-drop sum of both variants, floorplan, scan and ECO checks
+     - 6122d2a
+     - running or waiting when this record was written (09:10 UTC)
+     - 
 Lane
 ~~~~
 
-The lane's route ECO rounds took longer than in run 3, the first of them while the top's detailed route ran beside them (flow's figures, extracted after each round's route):
+Every round read as in run 4, and the lane's sign-off equals run 8's (setup +0.121 ns at slow, hold +0.050 ns at fast, 644,260 um2 of cells, 56.26 mW); its picture compares equal to the committed one.
+The rounds ``final2`` and ``final3`` ran beside the top's detailed route; ``final4`` to ``final7`` ran alone, on eight threads (flow's figures, extracted after each round's route):
 
 .. list-table::
    :header-rows: 1
@@ -801,12 +843,41 @@ The lane's route ECO rounds took longer than in run 3, the first of them while t
      - +0.075 / -0.128
      - 52
    * - final2
-     - -0.521 / +0.019 (run 3: -1.123 / -0.007)
+     - -0.521 / +0.019
      - 58
    * - final3
-     - +0.021 / -0.152 (run 3: +0.048 / +0.041)
-     - 58 (run 3: 16)
+     - +0.021 / -0.152
+     - 58
+   * - final4
+     - +0.087 / -0.107
+     - 44
+   * - final5
+     - +0.093 / +0.050
+     - 18
+   * - final6
+     - +0.093 / -0.047
+     - 7
+   * - final7
+     - +0.088 / +0.050
+     - 9
 
-Rounds ``final4`` to ``final7``, the lane's final stage and views, and every later item had not run when this record was last written (02:05 UTC).
+Top
+~~~
 
-``.ci/run`` with an empty HOME failed on a clean clone of e8d9bf9, at the lock check (the benches and cases that 5ad0f45 had changed are locked), and passed on db903b1 (1,210 s).
+Before global routing the hook placed 548 diodes at lane inputs, 288 beside gates that lanes drive, 748 at SRAM inputs and 128 beside gates that SRAMs drive, all legal after ``detailed_placement``.
+Global routing has 0 overflow (Metal2 56.5%, Metal3 49.1% of capacity); the flow's antenna repair there went from 189 nets to 0 in five passes.
+In sign-off's modes at global route (``make top-closure CLOSURE_STAGE=5_1_grt``, ``runs/kinnow_bcl/top_closure_grt_run12.txt``) functional setup is -0.207 ns at slow on six endpoints, all of them ``u_update``'s divider as in run 8 (-0.409 ns there).
+Detailed routing took 95 min on eight threads beside the lane's route ECO and ended at 0 violations after three passes, with 63 and then 2 antenna violations of the router's own check repaired by 123 and 3 diodes between them (run 8: 54 and 8).
+The route ECO's repair sessions read -0.216, -0.039, -0.047, +0.170 and +0.170 ns of setup before rounds 1 to 5 (extracted, ``scan_en`` at 0), and every round's detailed route ended at 0 violations.
+The routed top and its global-route congestion map are ``runs/kinnow_bcl/route.png`` and ``route_congestion.png`` (``make top-route-images``).
+
+The antenna check on the top's final GDS, lanes and SRAMs included (item ``antenna-gds``, 1,699 s on four threads, ``runs/kinnow_bcl/antenna_gds_run12.txt``), puts no marker on an SRAM pin or on a net into a lane.
+Its only markers are two nets of ``u_adapt``'s logic, into ``_42056_`` and ``_42085_`` (``sg13g2_a221oi_1``), at 200.01 and 200.27 from Metal3 up, which may stand; no ratio is over 220.
+The detailed-routed top before its route ECO, streamed without the lanes' layout, had given the same two nets and nothing else (``runs/kinnow_bcl/antenna_route_probe.txt``).
+
+The kit-update ECO's repair sessions read -0.226 ns of setup with the updated rules before round 1, then +0.113 and +0.112 ns before rounds 2 and 3 (extracted, ``scan_en`` at 0).
+On its final GDS the antenna check gives the same two markers and nothing else (item ``antenna-gds-eco``, 1,753 s, ``runs/kinnow_bcl/antenna_gds_eco_run12.txt``).
+
+Top sign-off: setup +0.169 ns, hold +0.080 ns (run 11: +0.208 and +0.070 ns), 633,390 um2 of cells, 265.95 mW, drc 0 markers in 6,054 s beside the other items; ``runs/signoff.csv`` holds its figures, beside run 11's top ECO sign-off and run 8's lane sign-offs, whose figures the lane's sign-off of run 12 equals.
+
+``.ci/run`` with an empty HOME failed on a clean clone of e8d9bf9, at the lock check (the benches and cases that 5ad0f45 had changed were locked as before it), and passed on db903b1 (1,210 s), ac179c8 (1,403 s) and ad131e2 (1,535 s).

@@ -621,24 +621,24 @@ DRC is the router's own count at the end of detailed routing; sign-off's counts 
      - 0
      - 3,931.20 x 1,965.60
      - *Rebuild from committed files (make -j2 signoff)* and *kinnow_bcl late kit update by ECO*
-   * - Run 12, from an empty build folder on the sources of db903b1: antenna diodes at the top's SRAM pins
+   * - Run 12, from an empty build folder on the sources of 6122d2a: antenna diodes at the top's SRAM pins
      - kinnow_bcl
-     - Detailed route (before the route ECO); the antenna check on it, without the lanes' layout, finds no SRAM input and two nets at 200.01 and 200.27
-     - -0.207 (global route, sign-off's modes, slow)
-     - -0.479
-     - 0.000 (global route, slow)
+     - SIGNOFF PASS (30 checks); the antenna check on the final GDS, lanes included, finds no SRAM pin and two ``u_adapt`` nets at 200.01 and 200.27, on the closed design and on the kit-update ECO
+     - +0.169 (sign-off, slow)
+     - 0
+     - +0.080 (sign-off, fast)
      - 0
      - 0
      - 3,931.20 x 1,965.60
      - *Rebuild from committed files (make -j2 signoff)*, section Run 12
    * - Run 12, the lane
      - bcl_lane
-     - Route ECO round ``final3`` of ``final7`` (flow's extraction after it: setup +0.021, hold -0.152)
-     - +0.021 (flow, extracted)
-     - 
-     - -0.152 (flow, extracted)
+     - SIGNOFF PASS (29 checks), route ECO rounds ``clock`` to ``final7`` as in run 4; kit-update ECO passed
+     - +0.121 (sign-off, slow)
+     - 0
+     - +0.050 (sign-off, fast)
      - 0 after its tree
-     - 0 after each round
+     - 0
      - 957.60 x 1,655.64
      - *Rebuild from committed files (make -j2 signoff)*, section Run 12
    * - Study: lane chains by clock gate, nearest-neighbour order with a 40 um penalty on a gate change (patch, not in the release flow)

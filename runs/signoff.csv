@@ -25,19 +25,19 @@ bcl_lane_eco,timed_endpoints,20278
 bcl_lane_eco,wire_length_um,1.79622e+06
 kinnow_bcl,bench_cycles,8192
 kinnow_bcl,bench_frames_per_s,14361.2
-kinnow_bcl,cell_area_um2,627102
+kinnow_bcl,cell_area_um2,633394
 kinnow_bcl,core_area_um2,7.72717e+06
 kinnow_bcl,die_area_um2,7.72717e+06
-kinnow_bcl,excepted_endpoints,4317
+kinnow_bcl,excepted_endpoints,4309
 kinnow_bcl,exceptions,14
-kinnow_bcl,hold_slack_ns,0.070137
+kinnow_bcl,hold_slack_ns,0.080075
 kinnow_bcl,max_delays_ns,8.5
 kinnow_bcl,period_ns,8.5
-kinnow_bcl,power_mw,265.85
-kinnow_bcl,setup_slack_ns,0.207808
+kinnow_bcl,power_mw,265.955
+kinnow_bcl,setup_slack_ns,0.169287
 kinnow_bcl,synth_cells,25974
-kinnow_bcl,timed_endpoints,23961
-kinnow_bcl,wire_length_um,2.70187e+06
+kinnow_bcl,timed_endpoints,23957
+kinnow_bcl,wire_length_um,2.73077e+06
 kinnow_bcl_eco,bench_cycles,8192
 kinnow_bcl_eco,bench_frames_per_s,14361.2
 kinnow_bcl_eco,cell_area_um2,627719

@@ -6,13 +6,15 @@ For every laser frame it fits the decay ratio of each well's four time-gate phot
 It is SystemVerilog RTL and an OpenROAD-flow-scripts flow on IHP SG13G2 at 117.6 MHz: a top level `kinnow_bcl` with three SRAMs and four copies of the hardened lane `bcl_lane`, each with four 512x64 SRAMs.
 
 ![Routed lane, run 4](runs/bcl_lane/route.png)
-![Routed top, runs 8 to 11](runs/kinnow_bcl/route.png)
+![Routed top, run 12](runs/kinnow_bcl/route.png)
 
 ## Status
 
 The sources since Release 1.1 put an antenna diode at each SRAM pin of the top and beside each gate that an SRAM drives, run the kit's antenna deck on the top's GDS with each driver and diode credited only from the layer that joins it (items `antenna-gds` and `antenna-gds-eco`, *Integration notes*, section Antennas at macro pins), run the reset X check in `make ci`, with a second broken copy that loses the reset of `st_clamped` (*Kinnow-BCL verification*, section Netlist checks), and reset the lanes during an `st_clamped` pulse in the benches' cases `lane_reset` and `top_reset` (*Kinnow-BCL verification*, section Reset during a clamp pulse).
 Release 1.1's top GDS breaks the antenna rule at `u_sums_store.u_memory.u_macro/A_ADDR[5]` (222 on Metal3 against 200), which sign-off's antenna check does not see; that figure was not measured here, since Release 1.1's build folder is gone. Release 1.1's benches pass the lane with `st_clamped`'s reset removed (`bcl_lane_pulse.sv` line 130); on that mutant the present lane bench fails `+case=reset` (`st_clamped pulsed 6 times, expected 2`), the top bench fails `+case=reset` (`CLAMPED` reads 00000004 against 00000000) and the lane's reset X check fails.
-These sources are not signed off. Run 12 rebuilds them from an empty build folder (*Rebuild from committed files (make -j2 signoff)*, section Run 12): at this commit the top is routed with the SRAM diodes (0 overflow, 0 violations after detailed routing) and the lane is in its route ECO, so no sign-off, kit ECO or check on the final GDS has run on them, and no figure below comes from run 12. On the routed top before its route ECO, streamed without the lanes' layout, the antenna check puts no marker on an SRAM input and finds two nets of `u_adapt` at 200.01 and 200.27, which may stand (`runs/kinnow_bcl/antenna_route_probe.txt`).
+These sources are not signed off yet. Run 12 rebuilds them from an empty build folder (*Rebuild from committed files (make -j2 signoff)*, section Run 12); its figures here are from items that ran on commits c8825ae to 6122d2a, whose flow inputs are the same.
+On the top's final GDS, lanes and SRAMs included, the antenna check puts no marker on an SRAM pin or on a net into a lane, on the closed design and on the kit-update ECO alike: its only markers are two nets of `u_adapt` at 200.01 and 200.27, which may stand, and none is over 220 (items `antenna-gds` and `antenna-gds-eco`, `runs/kinnow_bcl/antenna_gds_run12.txt`, `antenna_gds_eco_run12.txt`).
+The lane's flow, kit-update ECO and sign-off passed (SIGNOFF PASS, 29 checks; every figure equals run 8's), as did the top's flow to GDS, its kit-update ECO and the reset X check. The top's sign-off is SIGNOFF PASS, 30 checks: setup +0.169 ns, hold +0.080 ns, drc 0 markers in 6,054 s, 265.95 mW. The lane's ECO sign-off, the top's ECO sign-off, flat timing, the IR-drop sum and the checks of both variants had not ended at this commit, so the tables below still give Release 1.1's figures.
 
 **Release 1.1** is the sources of commit 457b622 (sources key b61315d0eb3e, lane sources key bdab90ed48a6), and it is signed off by the command, although its top GDS breaks the antenna rule as stated above.
 It holds the ingest's enable repair (section RTL freeze), the project's checks on the kit-update ECO, and the top's kit ECO that passes them.
@@ -20,7 +22,7 @@ Its record is run 11: `make -j3 signoff` in a clean checkout of 457b622, after `
 All 27 items pass: the closed design and the kit-update ECO are each SIGNOFF PASS at both levels, and on each of them flat timing (R10 and the `rst_n` shift path among its checks), the IR-drop sum, both scan flushes and both floorplan and scan target checks pass.
 Run 11 took the verdicts of the items whose sources had not changed: the twelve lane items from run 8 (the lane's sources are those of Release 1.0, and every lane figure equals run 7's) and the top's flow to detailed route.
 Run 10, on the sources of 4da3ce3, had passed every item but flat timing of the ECO, whose R10 window was 0.317 to 0.329 ns at slow on three lanes; commit 457b622 sets stronger delay buffers at those lanes' clock pins in the top's kit ECO.
-`runs/signoff.csv` holds the four recorded sign-offs: the top's two from run 11, the lane's two from run 8.
+`runs/signoff.csv` holds the recorded sign-offs: the top's from run 12 (sources of 6122d2a), the top ECO's from run 11, the lane's two from run 8, which the lane's of run 12 equals.
 Release 1.0 (f102c02, run 7) is the release before; its ingest decides `CTRL.enable` late, and its kit-update ECO had none of the project's checks.
 
 | Check | Closed design | Kit-update ECO | Items of `make signoff` |
@@ -79,7 +81,7 @@ Figures come from run 11, and the lane's from run 8, unless a row names another 
 
 Closed:
 
-- The antenna check on the top's GDS (`make antenna-gds`), which credits each driver and diode only from the layer that joins it and fails on a ratio over 220, with its run on sample layouts in `make ci`; the reset X check in `make ci`, whose broken copy without `st_clamped`'s reset fails as the mutant of that line does; resets during an `st_clamped` pulse in `lane_reset` and `top_reset`, which fail on that mutant, while every run of both benches passes on the RTL.
+- SRAM antennas: on run 12's final top GDS, closed design and kit-update ECO, no marker at an SRAM pin or into a lane. The antenna check on the top's GDS (`make antenna-gds`), which credits each driver and diode only from the layer that joins it and fails on a ratio over 220, with its run on sample layouts in `make ci`; the reset X check in `make ci`, whose broken copy without `st_clamped`'s reset fails as the mutant of that line does; resets during an `st_clamped` pulse in `lane_reset` and `top_reset`, which fail on that mutant, while every run of both benches passes on the RTL.
 - Release 1.1: run 11 passes every item of `make signoff`, on the closed design and on the kit-update ECO. Release 1.0: run 7, from a clean checkout and an empty build folder, passed every item of that time.
 - Specification, interface and review table; reference model with 23 unit tests; 19 generated bench cases.
 - The ingest's enable repair: a `rd_sof` or beat 4,095 is decided by `CTRL.enable` as it stood when the beat was taken. The bench case `top_enable` covers a stop whose `rd_sof` used to be taken again as a start, a started frame that used to be dropped, and a frame's end that used to run on; it fails on the earlier ingest and passes now, with all twelve top bench runs, coverage, mutants, gate-level simulation and equivalence in both top sign-offs of run 11.
@@ -95,7 +97,8 @@ Closed:
 
 Open:
 
-- The sources since Release 1.1 are not signed off: run 12 has routed the top with the SRAM diodes, but the lane's route ECO, the top's route ECO, both levels' sign-offs and kit-update ECOs, and the antenna check on the final GDS of the closed design and of the ECO (items `antenna-gds`, `antenna-gds-eco`) have not run on them. Whether the SRAM diodes clear the rule on the final GDS, lanes included, is therefore not shown.
+- The sources since Release 1.1 are not signed off: in run 12 the lane's and the top's ECO sign-offs, flat timing and the IR-drop sum of both variants, and the floorplan, scan and ECO checks had not ended at this commit (*Rebuild from committed files (make -j2 signoff)*, section Run 12). `make -j3 signoff` in a clean checkout over the same build folder takes the items that have passed and runs the rest.
+- The antenna check on the GDS allows a ratio up to 220: the two `u_adapt` nets at 200.01 and 200.27 stand over the limit of 200.
 - The SRAMs inside the lane have no diodes of their own at their pins; the lane's nets are judged only in the top's GDS, by `make antenna-gds`.
 - The benches reset the lanes during an `st_clamped` pulse only: with the reset of `st_unconverged`, `st_dim` or `st_short_pulse` removed, every lane run and the top's `+case=reset` pass, and only the lane's reset X check fails. The top's reset X check reads no register over AXI, so it does not see such a loss.
 
